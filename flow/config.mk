@@ -77,7 +77,8 @@ export POST_RESIZE_TCL         =  $(HOOKS_DIR)/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL    =  $(HOOKS_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL   =  $(HOOKS_DIR)/post_detail_place.tcl
 
-# scan stitch
+# scan stitch; each scan output gets a buffer of its own
+export SCAN_OUT_BUFFER         =  BUFx2_ASAP7_75t_R
 export ASYNC_INPUTS            =  clk_sel por_n rst_n
 export CORE_CLOCK              =  ck_core
 
@@ -88,6 +89,7 @@ export CTS_BUF_LIST            =  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER         =  BUFx16f_ASAP7_75t_L
 export CTS_SRAM_BUFFER         =  BUFx16f_ASAP7_75t_L
 export CTS_GATE_CELL           =  ICGx3_ASAP7_75t_L
+export CLOCK_PORT_BUFFER       =  BUFx4f_ASAP7_75t_L
 export CTS_MAX_SLEW            =  60
 export CTS_CLUSTER_SIZE        =  64
 export CTS_ARGS                =  -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUFFER) \

@@ -156,7 +156,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
-  $out_port connect $previous
+  # The last flop's output also reads into logic, so the port gets a buffer
+  # of its own, set over its pin for the legaliser to settle.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  $out_port connect $out_net
+  set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
   lappend lengths [llength $order]
 }
 

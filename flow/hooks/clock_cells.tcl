@@ -34,12 +34,48 @@ proc only_load {net pattern} {
   return [lindex $found 0]
 }
 
+# Each clock pin passes one buffer, as every input does. The pre-tree hook
+# puts it there, since the flow's port buffering leaves clock inputs alone.
+# Returns the buffer, made if the pin has none yet.
+proc port_buffer {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[lindex $loads 0] getInst]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)] ${port}_buffer]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  $buffered setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffer
+}
+
+# the net behind a clock pin's buffer, or the pin's own net before it has one
+proc source_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [output_net [[lindex $loads 0] getInst]]
+  }
+  return $net
+}
+
 # The switch cells are found from the clock pins: each source feeds its gate
 # and its test mux, both gates feed the OR, the OR feeds the test clock mux.
 proc clock_switch_cells {} {
-  set block [ord::get_db_block]
-  set g6_net [[$block findBTerm pclk_g6] getNet]
-  set g5_net [[$block findBTerm pclk_g5] getNet]
+  set g6_net [source_net pclk_g6]
+  set g5_net [source_net pclk_g5]
   set cells [dict create \
     g6_gate [only_load $g6_net ICG*] \
     g5_gate [only_load $g5_net ICG*] \
@@ -52,6 +88,13 @@ proc clock_switch_cells {} {
   dict set cells clock_or $clock_or
   dict set cells core_mux [only_load [output_net $clock_or] AO22*]
   return $cells
+}
+
+# x of a pin's centre, in um
+proc pin_x {port} {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
 }
 
 # ----------------------------------------------------------------------------

@@ -26,7 +26,7 @@ foreach iterm [$root_net getITerms] {
 }
 set west [expr {[clock_axis] - [tcl::mathop::+ {*}[lmap inst $first_stage {width_of $inst}]] / 2}]
 foreach inst $first_stage {
-  place_in_row $inst $west 3 0
+  place_in_row $inst $west 4 0
   set west [expr {$west + [width_of $inst]}]
   puts "post cts: first stage [$inst getName] beside the test clock mux"
 }

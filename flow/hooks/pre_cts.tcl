@@ -14,30 +14,38 @@ set_wire_rc -clock -layer M5
 # ----------------------------------------------------------------------------
 # Clock switch cluster
 # ----------------------------------------------------------------------------
-# The two gates stand mirrored about the point between the pclk_g6 and
-# pclk_g5 pins, so that both input wires have the same length. The OR and
-# the test clock mux sit on that axis in the rows above.
+# Each clock pin gets its buffer first, standing over the pin in the bottom
+# row, the pclk_g5 one mirrored like its gate. The two gates stand mirrored
+# about the point between the pclk_g6 and pclk_g5 pins, so that both input
+# wires have the same length. The OR and the test clock mux sit on that axis
+# in the rows above.
+set port_buffers [lmap port {pclk_g6 pclk_g5 scan_clk} {port_buffer $port}]
 set cells [clock_switch_cells]
 dict with cells {}
 set axis [clock_axis]
 
-# row 0: the two gates, back to back on the axis
-place_in_row $g6_gate [expr {$axis - [width_of $g6_gate]}] 0 0
-place_in_row $g5_gate $axis 0 1
+# row 0: each port buffer over its pin
+foreach port {pclk_g6 pclk_g5 scan_clk} buffer $port_buffers mirror {0 1 0} {
+  place_in_row $buffer [expr {[pin_x $port] - [width_of $buffer] / 2}] 0 $mirror
+}
 
-# row 1: the OR on the axis, each test mux outside it
+# row 1: the two gates, back to back on the axis
+place_in_row $g6_gate [expr {$axis - [width_of $g6_gate]}] 1 0
+place_in_row $g5_gate $axis 1 1
+
+# row 2: the OR on the axis, each test mux outside it
 set or_west [expr {$axis - [width_of $clock_or] / 2}]
 set or_east [expr {$axis + [width_of $clock_or] / 2}]
-place_in_row $clock_or $or_west 1 0
-place_in_row $g6_mux [expr {$or_west - [width_of $g6_mux]}] 1 0
-place_in_row $g5_mux $or_east 1 1
+place_in_row $clock_or $or_west 2 0
+place_in_row $g6_mux [expr {$or_west - [width_of $g6_mux]}] 2 0
+place_in_row $g5_mux $or_east 2 1
 
-# row 2: the test clock mux on the axis
-place_in_row $core_mux [expr {$axis - [width_of $core_mux] / 2}] 2 0
+# row 3: the test clock mux on the axis
+place_in_row $core_mux [expr {$axis - [width_of $core_mux] / 2}] 3 0
 
 # A cluster cell on a tap would be an illegal placement that the legaliser
 # cannot mend, since both are fixed.
-set cluster [dict values $cells]
+set cluster [concat $port_buffers [dict values $cells]]
 foreach inst $cluster {
   set box [$inst getBBox]
   foreach other [$block getInsts] {
@@ -71,8 +79,9 @@ detailed_placement
 set root_net [output_net $core_mux]
 set skipped {}
 foreach net [list [[$block findBTerm pclk_g6] getNet] [[$block findBTerm pclk_g5] getNet] \
+               [[$block findBTerm scan_clk] getNet] {*}[lmap buffer $port_buffers {output_net $buffer}] \
                [output_net $g6_gate] [output_net $g5_gate] [output_net $clock_or] \
-               [output_net $g6_mux] [output_net $g5_mux] [[$block findBTerm scan_clk] getNet]] {
+               [output_net $g6_mux] [output_net $g5_mux]] {
   lappend skipped [$net getName]
 }
 set_cts_config -skip_nets $skipped
