@@ -14,9 +14,11 @@ EQUIV_LIBS    = $(foreach vt,RVT LVT, \
 
 .PHONY: equiv-place
 
-# The placed netlist and the target that makes it; the ORFS flow sets both.
-PLACED_NETLIST ?= $(FLOW_BUILD)/place/place.v
-PLACED_DONE    ?= $(PLACE_DONE)
+# The placed netlist and the target that makes it come from the makefile
+# that includes this one.
+ifndef PLACED_NETLIST
+$(error equivalence.mk: PLACED_NETLIST is not set)
+endif
 
 # The scan path is held off (scan_en 0) and the scan outputs, which the RTL
 # ties low, are taken off both designs.
