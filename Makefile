@@ -8,13 +8,14 @@ BUILD_DIR   ?= build
 CONFIG      := signoff/emuwren_ord.toml
 SIGNOFF_JOBS ?= 4
 
+# the ORFS placement is the one that CI holds to the plan, and the one whose
+# netlist is proved equal to the RTL
+PLACED_NETLIST = $(ORFS_RESULTS)/3_place.v
+PLACED_DONE    = orfs-place
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/orfs.mk
-
-# the ORFS placement is the one that CI holds to the plan
-PLACED_NETLIST = $(ORFS_RESULTS)/3_place.v
-PLACED_DONE    = orfs-place
 
 .PHONY: all ci check-rtl early-orfs model signoff clean
 
@@ -40,19 +41,21 @@ early-orfs: orfs-place
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The command judges the routed layout; the project's own checks follow and
-# each one that fails fails the target, after all have run.
-signoff: orfs-final
+# The command judges the routed layout after the ECO stage; the project's own
+# checks and the hand-off views follow, and each one that fails fails the
+# target, after all have run.
+signoff: orfs-eco
 	signoff run $(CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	$(MAKE) --no-print-directory -k project-checks views || status=1; \
 	exit $${status:-0}
 
 # ----------------------------------------------------------------------------
 # Project checks on the final layout
 # ----------------------------------------------------------------------------
-FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
-FINAL_SPEF    = $(ORFS_RESULTS)/6_final.spef
-FINAL_DEF     = $(ORFS_RESULTS)/6_final.def
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+FINAL_SPEF    = $(FINAL_RESULTS)/6_final.spef
+FINAL_DEF     = $(FINAL_RESULTS)/6_final.def
 FINAL_CHAINS  = $(ORFS_WORK)/reports/asap7/$(DESIGN_TOP)/$(ORFS_VARIANT)/scan_chains.tsv
 CHECKS_DIR    = $(abspath $(BUILD_DIR))/checks
 
@@ -73,7 +76,7 @@ CELL_LEFS           = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef 
 
 project-checks: check-clock-tree check-cell-mix check-scan-shift check-reset check-clock-switch
 
-check-clock-tree: orfs-final
+check-clock-tree: orfs-eco
 	rm -rf $(CHECKS_DIR)/clock
 	mkdir -p $(CHECKS_DIR)/clock
 	for corner in $(sort $(TREE_CORNERS) $(SLEW_CORNERS)); do \
@@ -91,20 +94,81 @@ check-clock-tree: orfs-final
 	  --max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION) \
 	  --max-mode-difference $(CLOCK_MAX_MODE_DIFF)
 
-check-cell-mix: orfs-final
+check-cell-mix: orfs-eco
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/cell_mix.py --def $(FINAL_DEF) --lef $(CELL_LEFS) \
 	  --row-height 0.27 --start-utilisation $(CORE_UTILIZATION) --max-growth $(UTILISATION_GROWTH) \
 	  --max-slvt-share $(SLVT_MAX_SHARE) --out $(CHECKS_DIR)/cell_mix.txt
 
-check-scan-shift: orfs-final
+check-scan-shift: orfs-eco
 	python3 scripts/scan_shift_sim.py $(FINAL_NETLIST) --chains $(FINAL_CHAINS) --work $(CHECKS_DIR)/scan_shift
 
 check-reset:
 	bash scripts/reset_xcheck.sh --work $(CHECKS_DIR)/reset_xcheck
 
-check-clock-switch:
-	python3 scripts/clock_switch_sim.py --work $(CHECKS_DIR)/clock_switch
+# The switch is simulated as RTL, then cut from the routed netlist with its
+# extracted delays at each tree corner, one corner loaded at a time.
+check-clock-switch: orfs-eco
+	python3 scripts/clock_switch_sim.py --work $(CHECKS_DIR)/clock_switch/rtl
+	mkdir -p $(CHECKS_DIR)/sdf
+	for corner in $(TREE_CORNERS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_ROOT)/flow DESIGN_TOP=$(DESIGN_TOP) \
+	  NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) CORNER=$$corner OUT=$(CHECKS_DIR)/sdf/$$corner.sdf \
+	  sta -no_splash -threads 2 -exit $(FLOW_ROOT)/scripts/write_sdf.tcl > $(CHECKS_DIR)/sdf/$$corner.log 2>&1; \
+	done
+	status=0; \
+	for corner in $(TREE_CORNERS); do \
+	  python3 scripts/clock_switch_sim.py --netlist $(FINAL_NETLIST) --sdf $(CHECKS_DIR)/sdf/$$corner.sdf \
+	    --corner $$corner --seeds 1 2 3 4 --work $(CHECKS_DIR)/clock_switch/$$corner || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures of the final layout
+# ----------------------------------------------------------------------------
+PICTURES_DIR = $(abspath $(BUILD_DIR))/pictures
+
+.PHONY: pictures
+pictures: orfs-eco
+	mkdir -p $(PICTURES_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PREFIX=$(PICTURES_DIR)/final \
+	  $(PICTURE) $(FLOW_ROOT)/flow/picture.tcl > $(PICTURES_DIR)/picture.log 2>&1
+	ls -l $(PICTURES_DIR)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract LEF, netlist and SPEF of the routed block, its constraints by
+# mode, and a timing model for each mode and corner, each written in a
+# session of its own so that no corner's delays reach another's model.
+VIEWS_DIR   = $(abspath $(BUILD_DIR))/views
+VIEW_MODES  = mode_a mode_b shift
+MODEL_MODES = mode_a mode_b
+VIEW_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DB=$(FINAL_RESULTS)/6_final.odb FINAL_SPEF=$(FINAL_SPEF) \
+              FLOW_SDC=$(FLOW_SDC) DESIGN_TOP=$(DESIGN_TOP)
+
+.PHONY: views
+views: orfs-eco
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/log
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	cp $(FINAL_NETLIST) $(VIEWS_DIR)/$(DESIGN_TOP).v
+	cp $(FINAL_SPEF) $(VIEWS_DIR)/$(DESIGN_TOP).spef
+	$(VIEW_ENV) VIEW=lef VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).lef \
+	  $(ROUTER) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/log/lef.log 2>&1
+	for mode in $(VIEW_MODES); do \
+	  $(VIEW_ENV) VIEW=sdc SIGNOFF_MODE=$$mode VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$$mode.sdc \
+	    $(ROUTER) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/log/sdc_$$mode.log 2>&1; \
+	done
+	for mode in $(MODEL_MODES); do \
+	  for corner in $(SLEW_CORNERS); do \
+	    $(VIEW_ENV) VIEW=model SIGNOFF_MODE=$$mode CORNER=$$corner \
+	      VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$${mode}_$$corner.lib \
+	      $(ROUTER) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/log/model_$${mode}_$$corner.log 2>&1; \
+	  done; \
+	done
+	rm -f $(VIEWS_DIR)/*_undriven.sdc
+	ls -l $(VIEWS_DIR)
 
 clean:
 	rm -rf $(BUILD_DIR)/flow $(BUILD_DIR)/signoff
