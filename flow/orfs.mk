@@ -41,13 +41,68 @@ PLAN_DONE  = $(ORFS_PLAN_DIR)/done.$(PLAN_KEY)
 
 ORFS_INPUTS = $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(PLAN_DONE)
 
-.PHONY: orfs-place orfs-final orfs-check-floorplan
+.PHONY: orfs-place orfs-final orfs-eco orfs-check-floorplan orfs-place-timing
 
 orfs-place: $(ORFS_INPUTS)
 	$(ORFS_MAKE) place
 
 orfs-final: $(ORFS_INPUTS)
 	$(ORFS_MAKE) finish
+
+# Placed timing of the two functional modes, by unit and with the window's
+# pick-and-clear loop, from placement parasitics.
+PLACE_TIMING_MODES ?= mode_a mode_b
+
+orfs-place-timing: orfs-place
+	mkdir -p $(ORFS_WORK)/place_timing
+	for mode in $(PLACE_TIMING_MODES); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(DESIGN_TOP) FLOW_SDC=$(FLOW_SDC) SIGNOFF_MODE=$$mode \
+	  PLACE_DB=$(ORFS_RESULTS)/3_place.odb TIMING_REPORT=$(ORFS_WORK)/place_timing/timing_$$mode.txt \
+	  PICK_LOOP_CELLS="$(PICK_LOOP_CELLS)" WINDOW_UNIT=$(WINDOW_UNIT) \
+	  $(ROUTER) $(FLOW_ROOT)/flow/timing.tcl > $(ORFS_WORK)/place_timing/timing_$$mode.log 2>&1 || exit 1; \
+	done
+	head -4 $(ORFS_WORK)/place_timing/timing_*.txt
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# The ECO stage starts from the routed and filled database of the flow and
+# works through the sign-off modes in turn, each in a session of its own
+# (flow/eco.tcl). Its database becomes the filled database of a flow variant
+# of its own, from which the flow writes the final views and the GDS. The
+# stage is redone when its input database, scripts or settings change.
+ECO_VARIANT      ?= eco
+ECO_MODES        ?= mode_a mode_b shift
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 5
+ECO_MAX_ENDS     ?= 200
+ECO_ROUNDS       ?= 2
+ECO_RESULTS       = $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/$(ECO_VARIANT)
+ECO_LOGS          = $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/$(ECO_VARIANT)
+ECO_SCRIPTS       = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl corners.tcl corner_libraries.tcl vt_budget.tcl) $(FLOW_SDC)
+ECO_SETTINGS      = $(ECO_MODES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_ENDS) $(ECO_ROUNDS)
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_ENDS=$(ECO_MAX_ENDS) ECO_ROUNDS=$(ECO_ROUNDS) \
+  ECO_REPORT=$(ECO_LOGS)/eco_report.txt \
+  $(shell $(ORFS_MAKE) print-SLVT_SHARE print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-CLOCK_MIN_LAYER \
+            print-CLOCK_MAX_LAYER 2>/dev/null | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1=\2/p') \
+  FILL_CELLS="$(shell $(ORFS_MAKE) print-FILL_CELLS 2>/dev/null | sed -n 's/^FILL_CELLS: //p')"
+
+orfs-eco: orfs-final
+	key=$$({ cat $(ORFS_RESULTS)/6_1_fill.odb $(ECO_SCRIPTS); echo '$(ECO_SETTINGS)'; } | sha256sum | cut -c1-16); \
+	if [ ! -f $(ECO_RESULTS)/done.$$key ]; then \
+	  rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
+	  db=$(ORFS_RESULTS)/6_1_fill.odb && \
+	  for mode in $(ECO_MODES); do \
+	    $(ECO_ENV) SIGNOFF_MODE=$$mode ECO_IN=$$db ECO_OUT=$(ECO_RESULTS)/eco_$$mode.odb \
+	      $(ROUTER) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_LOGS)/eco_$$mode.log 2>&1 || exit 1; \
+	    db=$(ECO_RESULTS)/eco_$$mode.odb; \
+	  done && \
+	  cp $$db $(ECO_RESULTS)/6_1_fill.odb && cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  $(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
+	  touch $(ECO_RESULTS)/done.$$key; \
+	fi
+	cat $(ECO_LOGS)/eco_report.txt
 
 # ----------------------------------------------------------------------------
 # Synthesis results

@@ -14,8 +14,8 @@ build = "build"
 
 [files]
 synth = "$build/flow/synth/synth.v"
-def   = "$build/orfs/results/asap7/emuwren_ord/base/6_final.def"
-gds   = "$build/orfs/results/asap7/emuwren_ord/base/6_final.gds"
+def   = "$build/orfs/results/asap7/emuwren_ord/eco/6_final.def"
+gds   = "$build/orfs/results/asap7/emuwren_ord/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Power

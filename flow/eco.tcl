@@ -1,0 +1,169 @@
+# ============================================================================
+# eco.tcl : timing ECO on the routed database, one mode a session
+# ============================================================================
+
+# Each sign-off mode gets a session of its own, in that mode's constraints,
+# and starts from the database that the mode before it left. A round finds
+# the ends under the margins at either corner from freshly extracted
+# parasitics, repairs them, legalises only the new and resized cells, routes
+# again the nets whose pins changed, and extracts again. With nothing under
+# the margins the database passes through unchanged.
+foreach name {PLATFORM_DIR ECO_IN ECO_OUT ECO_REPORT FLOW_SDC SIGNOFF_MODE ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+              ECO_MAX_ENDS ECO_ROUNDS SLVT_SHARE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER
+              CLOCK_MAX_LAYER FILL_CELLS} {
+  if {![info exists ::env($name)]} {
+    error "eco: $name is not set"
+  }
+}
+set flow_dir [file dirname [info script]]
+set platform $::env(PLATFORM_DIR)
+set mode     $::env(SIGNOFF_MODE)
+
+read_db $::env(ECO_IN)
+source $flow_dir/corners.tcl
+source $flow_dir/vt_budget.tcl
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+}
+
+# Ends under the margin of setup (max) or hold (min) at either corner, up to
+# a count one past the limit
+proc failing_ends {side margin limit} {
+  set ends {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $margin \
+                    -group_path_count [expr {$limit + 1}] -endpoint_path_count 1] {
+      lappend ends [get_full_name [get_property $path endpoint]]
+    }
+  }
+  return [lsort -unique $ends]
+}
+
+proc slack_line {label} {
+  set line [format "%-28s" "$::env(SIGNOFF_MODE) $label"]
+  foreach corner {slow fast} {
+    append line [format "  setup %s %8.1f ps  hold %s %8.1f ps" $corner [worst_slack -max -corner $corner] \
+                   $corner [worst_slack -min -corner $corner]]
+  }
+  puts $::report $line
+  puts "eco: $line"
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+# An ECO mends the last few ends. Far more than that is work for the RTL or
+# the earlier stages, and that side is then left as it is and reported.
+proc eco_round {round} {
+  global block
+  set mend {}
+  foreach {side check margin} [list max setup $::env(ECO_SETUP_MARGIN) min hold $::env(ECO_HOLD_MARGIN)] {
+    set failing [llength [failing_ends $side $margin $::env(ECO_MAX_ENDS)]]
+    if {$failing > $::env(ECO_MAX_ENDS)} {
+      puts $::report "$::env(SIGNOFF_MODE) round $round: more than $::env(ECO_MAX_ENDS) $check ends under $margin ps, left to the earlier stages"
+    } elseif {$failing > 0} {
+      lappend mend $check
+    }
+    puts $::report "$::env(SIGNOFF_MODE) round $round: $failing $check ends under $margin ps"
+  }
+  if {[llength $mend] == 0} {
+    return 0
+  }
+
+  # Every cell and every net's pin count is noted first, so that the nets of
+  # new, resized and moved cells can lose their wires and be routed again.
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {"setup" in $mend} {
+    unset_dont_use {*_ASAP7_75t_SL}
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    set_dont_use {*_ASAP7_75t_SL}
+    hold_slvt_share $::env(SLVT_SHARE)
+  }
+  if {"hold" in $mend} {
+    unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+  }
+
+  # Only new and resized cells move in legalisation.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+          && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] != [llength [$net getITerms]]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts $::report "$::env(SIGNOFF_MODE) round $round: [join $mend { and }] repaired, [dict size $touched] nets routed again"
+
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract
+  return 1
+}
+
+set report [open $::env(ECO_REPORT) a]
+extract
+slack_line "routed"
+set rounds 0
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  if {![eco_round $round]} {
+    break
+  }
+  incr rounds
+  slack_line "after round $round"
+}
+check_placement -verbose
+write_db $::env(ECO_OUT)
+puts $report "$mode: $rounds rounds"
+close $report
