@@ -26,10 +26,12 @@ with the 14,045 um2 of macros.
    "r05", "6a07bd5, depth 32", "placement", "+16.1", "+227.3", "0", "n/r", "n/r", "n/r", "57,044", "22,285"
    "r06", "62fdcee", "GDS, sign-off", "met", "met", "0", "met", "0 short (382 over adjusted)", "0", "57,044", "22,285"
    "r07", "4439b3c", "GDS, slack and electrical", "met", "met", "0", "met", "n/r", "0", "57,044", "22,285"
+   "r08", "4e4c8d4 + ECO 3187cea", "GDS after ECO, sign-off", "met (+32.5)", "met", "0", "met (+9.4)", "0 short (437 over adjusted)", "0", "57,044", "22,285"
 
 n/r: the run did not reach the stage that measures it. From r06 on, "met"
 means that the sign-off command's slack check passed in every mode at SS and
-FF with extracted parasitics, and DRC counts the router's markers.
+FF with extracted parasitics (r08: worst setup and hold slack over all
+modes and corners in brackets), and DRC counts the router's markers.
 
 2 Records
 =========
@@ -38,3 +40,12 @@ FF with extracted parasitics, and DRC counts the router's markers.
 * ``r02_scan_chain_ends.rst``: the switch's source-clock flops in the chains (r02 to r04).
 * ``r05_depth32.rst``: the design at depth 32 through placement.
 * ``r06_first_signoff.rst``: the first routed layouts, macro spacing and port buffers (r06, r07).
+* ``r08_eco_signoff.rst``: clock pins and scan outputs buffered, the ECO stage, the routed clock switch, the whole sign-off run.
+
+3 Recorded figures
+==================
+
+``signoff.csv`` is generated: the sign-off command writes it with
+``signoff run signoff/emuwren_ord.toml --record`` (last written by the whole
+run of r08), and its record check holds later runs to those figures within
+2%. It is not edited by hand.

@@ -9,7 +9,7 @@ header from becoming visible ahead of the posted writes it may not pass. Two
 headers enter and two leave per cycle. It is built from RTL to GDS in ASAP7 at
 1.0 GHz (mode A) and 800 MHz (mode B), with a shift mode for scan.
 
-![Routed layout, run r07](runs/final_r07.png)
+![Routed layout, run r08](runs/final_r08.png)
 
 The macro row (eight 256x128 and eight 256x32 SRAMs, the reorder buffer) runs
 along the north edge with six pin channels. The root ports enter on the west
@@ -18,31 +18,42 @@ edge and the release and acknowledge ports leave on the east edge.
 ## Targets and results
 
 The design is not signed off. Each figure names the run that made it (see
-[runs/](runs/README.rst)): r05 is the placed design at commit 6a07bd5, r06 the
-routed layout at commit 62fdcee under a whole sign-off run, and r07 the
-routed layout at commit 4439b3c under the sign-off command's slack and
-electrical checks.
+[runs/](runs/README.rst)): r05 is the placed design at commit 6a07bd5, r06
+the first routed layout under a whole sign-off run, and r08 the routed
+layout of the flow at commit 4e4c8d4 after the ECO stage of commit 3187cea
+(RTL of 6a07bd5), under a whole sign-off run at commit 4ad6e17 and
+`make project-checks`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells | about 48,000 | 57,044 at window depth 32 (19% over) | synthesis, r05 |
+| Cells | about 48,000 | 57,044 synthesized at window depth 32 (19% over; sign-off counts 57,028); 77,996 in the layout with tree, repair and scan buffers | synthesis r05, r08 |
 | Window depth | 32 to 44, planned 40 | 32 | r01, r05 |
-| Release rate | 1.95 or more headers a cycle | 2.00 | bench `workload`, r06 |
-| Unblocked latency | at most 12 edges | 10 | every bench run, r06 |
-| Setup and hold, SS and FF, mode_a, mode_b, shift | met | met (54 of 54 slack items) | r06, r07 |
-| Port buffers | one at every port | 4 ports without (three clock pins, scan_out[0]) | r07 |
-| SLVT share | at most 25% of cells | 7.3% of 76,428 cells | r06 |
-| ck_core skew | at most 80 ps | 48.9 ps (SS), 40.1 ps (FF) | r06 |
-| Insertion delay | at most 350 ps from either source | 321.8 ps (SS) | r06 |
-| Mode A/B insertion difference | at most 25 ps a flop | 0.9 ps | r06 |
-| Static IR drop | at most 3% per rail | met (sign-off ir check), estimate | r06 |
-| DRC, LVS, routing | clean | clean (0 router markers) | r06 |
-| Clock-switch pulses | none under 475 ps | 500 ps shortest on RTL; routed switch not yet run | `scripts/clock_switch_sim.py` |
-| Scan shift | every chain | 32 of 32 chains (12,877 flops) | r06 |
-| Utilization | 54% at start | 54.0% at start, 57.2% routed | r05, r06 |
+| Release rate | 1.95 or more headers a cycle | 2.00 | bench `workload`, r08 |
+| Unblocked latency | at most 12 edges | 10 | every bench run, r08 |
+| Setup and hold, SS and FF, mode_a, mode_b, shift | met | met, 54 of 54 slack items; worst setup +32.5 ps, worst hold +9.4 ps | r08 |
+| Port buffers | one at every port that switches | met (electrical check, 19 of 19 items) | r08 |
+| SLVT share | at most 25% of cells | 5.8% of 77,996 cells | r08 |
+| ck_core skew | at most 80 ps | 38.1 ps (SS), 34.2 ps (FF) | r08 |
+| Insertion delay | at most 350 ps from either source | 329.6 ps (SS), 205.3 ps (FF) | r08 |
+| Mode A/B insertion difference | at most 25 ps a flop | 1.0 ps (SS), 0.6 ps (FF) | r08 |
+| Static IR drop | at most 3% per rail | met (sign-off ir check), estimate | r08 |
+| DRC, LVS, routing | clean | clean (0 router markers after the ECO; sign-off DRC on 96 of 476 windows) | r08 |
+| Clock-switch pulses | none under 475 ps | 494 ps (routed, SS), 500 ps (routed, FF and RTL) | r08 |
+| Clock-pin slew, port-register skew | 60 ps at TT; 50 ps (mode_a) | 44.1 ps; 15.2 ps (SS) | r08 |
+| Scan shift | every chain | 32 of 32 chains (12,877 flops, 402 or 403 a chain) | r08 |
+| Utilization | 54% at start | 54.0% at start, 57.4% routed | r05, r08 |
 
 SRAM timing, power and IR figures rest on typical-only abstract views of the
 macros and are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit 6a07bd5: rtl/ has not changed since, and the
+routed runs r06 to r08 call for no RTL change. The floorplan that 54%
+utilization and the 2.5:1 aspect gave is a die of 332.64 x 138.24 um around
+a core of 328.32 x 133.92 um (2.45:1). A later RTL change needs a reason from
+a report, a review finding or a failing test. Line and branch coverage (at
+least 90%) runs in CI through the sign-off command's coverage check.
 
 ## Status
 
@@ -52,19 +63,18 @@ design-review table (doc/), the reference model and two protocol models
 lanes and a window of 32 entries, the self-checking testbench (twelve runs,
 all passing, 90% of mutants caught, 99% of lines covered), constraints for
 the three modes, and the flow from synthesis to GDS under
-OpenROAD-flow-scripts with the team's hooks. The RTL is not yet declared
-frozen.
+OpenROAD-flow-scripts with the team's hooks: scan stitched by place, the
+clock switch cluster and tree, routing, a scripted ECO stage on the routed
+database, and the hand-off views.
 
-Open, with figures in `signoff/pending`: four ports without a buffer, the
-clock-switch simulation on the routed switch, and the checks that the whole
-sign-off run of r06 did not reach before it was stopped at 90 minutes
-(clocks, sdc, constrained, exceptions, antenna, goals; the early run passes
-sdc, constrained and exceptions on the placed DEF). The cell count is 19% over the
-planned 48,000 at the smallest legal window depth. The 19 flops of the clock
-switch are in no scan chain. The hand-off views (LEF, Liberty by corner, SPEF,
-SDC by mode) and the scripted ECO stage are not yet built by the Makefile.
-The stage scripts in flow/flow.mk still carry their own placement targets
-beside the ORFS flow.
+The whole sign-off run of r08 passed every check but one item: the clocks
+check failed the pending row that r06 had left for it, since nothing under
+it failed any more. The row is removed and `signoff/pending` is empty. A
+whole run with the empty list has not yet been made at this commit.
+
+Open: the cell count is 19% over the planned 48,000 at the smallest legal
+window depth. The 19 flops of the clock switch are in no scan chain. Five mutants survive the bench
+(listed in the design-review table).
 
 ## Use
 
@@ -75,17 +85,30 @@ The test command, which CI runs on every change:
 It runs the sign-off command's lock, design, bench, coverage and mutants
 checks, the ORFS flow through placement with the floorplan check,
 equivalence of the placed netlist with the RTL, and the sign-off command's
-early checks on the placed DEF. `make signoff` routes the design to GDS
-(`make orfs-final`), runs the whole sign-off command and then the project's
-own checks (`make project-checks`). `make model` runs the protocol models,
-outside CI.
+early checks on the placed DEF (about 12 minutes on a clean clone).
+
+`make signoff` routes the design to GDS (`make orfs-final`), runs the ECO
+stage on the routed database (`make orfs-eco`, one session for each of
+mode_a, mode_b and shift; its result is the flow variant `eco`), runs the
+whole sign-off command on that layout, then the project's own checks
+(`make project-checks`) and writes the hand-off views (`make views`). A
+whole sign-off run takes about PASS_MINUTES minutes on eight cores.
+
+| Target | What it does |
+|---|---|
+| `make project-checks` | clock tree (skew, insertion, mode difference, by corner), SLVT share and utilization, scan shift of every chain, four-state reset simulation, clock-switch pulses on the RTL and on the routed switch with SDF at SS and FF |
+| `make views` | `build/views/`: GDS, abstract LEF, netlist, SPEF, SDC of mode_a, mode_b and shift, a Liberty timing model for each of mode_a and mode_b at SS, TT and FF (one corner a session, written without the port drivers) |
+| `make pictures` | layout, density and congestion pictures of the final layout |
+| `make orfs-place-timing` | placed timing of mode_a and mode_b by unit |
+| `make model` | the protocol models, outside CI |
 
 ## Tools needed
 
 - `signoff` (the sign-off command; only `SIGNOFF PASS` is signed off)
 - the team's synthesis, place-and-route, simulation and equivalence tools,
   and OpenROAD for pictures: see [tools/README.rst](tools/README.rst)
-- Verilator 5, Python 3.11, GNU make, ImageMagick for the picture
+- OpenROAD's `sta` for the SDF and clock-tree dumps
+- Verilator 5, Python 3.11, GNU make, ImageMagick for the committed picture
 - Debian's `rumur` for `make model`
 
 ## Layout of the repository
