@@ -368,6 +368,39 @@
       flag_at_pick(gap, 1'b1);
     end
     message_before_remap();
+    free_beside_held_writes();
+  endtask
+
+  // Two counted writes held by a waiting read would fill both pick lanes if
+  // they counted as ready. The RO completions behind them wait for nothing,
+  // so they must leave while the writes stay held.
+  task automatic free_beside_held_writes();
+    int flag;
+    int held [$];
+    int free [$];
+
+    settle();
+    bridge.ack_mode = ord_bridge::ACK_HOLD;
+    send(mem_write(attributes(1'b1, 1'b0), 16'h0200, 8'hC1, address(), 10'd1));
+    wait_released(last_index, 100, "write before a waiting read");
+    send(mem_read(attributes(1'b0, 1'b0), 16'h0420, 8'hC2, address(), 10'd1));
+    flag = last_index;
+    cycles(30);
+    for (int k = 0; k < 2; k++) begin
+      send(mem_write(attributes(1'b1, 1'b0), 16'h0544 + 16'(k), 8'hC3, address(), 10'd1));
+      held.push_back(last_index);
+    end
+    for (int k = 0; k < 2; k++) begin
+      send(unique_completion(1'b1, 1'b0, 16'h0966));
+      free.push_back(last_index);
+    end
+    foreach (free[k])
+      wait_released(free[k], 40, "RO completion behind writes held by a waiting read");
+    expect_waiting(flag, "read with a write unacknowledged");
+    foreach (held[k])
+      expect_waiting(held[k], "counted write in the scope of a waiting read");
+    bridge.ack_mode = ord_bridge::ACK_PROMPT;
+    settle();
   endtask
 
   // A Swap and a read, RO and IDO clear, behind writes of three other
@@ -875,6 +908,43 @@
     set_port_gaps(30);
     bridge.ready_mode = ord_bridge::READY_TOGETHER;
     free_traffic(600);
+
+    round_robin_case();
+  endtask
+
+  // The head waits on port 1 while port 0 offers ten later headers of the
+  // same bank, so only one of the two can be taken each time the bank opens.
+  // A double pick of ports 2 and 3 first puts port 0 ahead of port 1 in the
+  // turn. Round robin takes port 1 at the second opening of the bank, so the
+  // head leaves within 24 edges of its capture. A turn that stays put after a
+  // single pick would let port 0 take all ten first.
+  task automatic round_robin_case();
+    int head;
+    int latency;
+
+    settle();
+    offer_limit = 4;
+    for (int p = 0; p < 4; p++)
+      ports[p].enabled = 1'b0;
+    send(free_header(), 1'b0, 2);
+    send(free_header(), 1'b0, 3);
+    ports[2].enabled = 1'b1;
+    ports[3].enabled = 1'b1;
+    cycles(20);
+    ports[2].enabled = 1'b0;
+    ports[3].enabled = 1'b0;
+
+    head = board.next_index;
+    for (int k = 0; k <= 80; k++)
+      send(free_header(), 1'b0, (k > 0 && k % 8 == 0) ? 0 : 1);
+    ports[0].enabled = 1'b1;
+    ports[1].enabled = 1'b1;
+    wait_released(head, 100, "head on port 1 beside one bank on port 0");
+    latency = board.transfer_edge_of(head) - board.capture_edge_of(head);
+    if (latency > 24)
+      board.fail($sformatf("%s took %0d edges from ingress to release beside port 0, expected at most 24",
+                           board.describe(head), latency));
+    settle();
   endtask
 
   // ==========================================================================

@@ -377,6 +377,10 @@ class ord_checker;
     return entries[index % SLOTS].transfer_edge;
   endfunction
 
+  function int capture_edge_of(int index);
+    return entries[index % SLOTS].capture_edge;
+  endfunction
+
   function int outstanding(int group);
     return written[group] - acked[group];
   endfunction
