@@ -152,6 +152,27 @@ The run wrote runs/signoff.csv, the figures that the record check compares
 later runs with. A clean clone of commit b6657eb rebuilt the same netlist
 and the same final DEF, byte for byte, with ``make signoff``.
 
+With the row removed, ``make signoff SIGNOFF_JOBS=8`` on a clean clone of
+commit 7a36d42 rebuilt the same layout again. Its first sign-off step
+stopped at once, because a stopped earlier run had left files in its output
+folder; the command was run again as the target runs it
+(``signoff run signoff/emuwren_ord.toml -D build=build -j 8``):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 4125 s
+   PASS  clocks       15 of 15 items passed, 4125 s
+   PASS  constrained  26 of 26 items passed, 4125 s
+   PASS  sdc          31 of 31 items passed, 4126 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS emuwren_ord: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   real	68m55.149s
+
+The project checks and the hand-off views of the same ``make signoff``
+passed and were written on that clone.
+
 6 Unchecked
 ===========
 

@@ -17,12 +17,15 @@ edge and the release and acknowledge ports leave on the east edge.
 
 ## Targets and results
 
-The design is not signed off. Each figure names the run that made it (see
-[runs/](runs/README.rst)): r05 is the placed design at commit 6a07bd5, r06
-the first routed layout under a whole sign-off run, and r08 the routed
-layout of the flow at commit 4e4c8d4 after the ECO stage of commit 3187cea
-(RTL of 6a07bd5), under a whole sign-off run at commit 4ad6e17 and
-`make project-checks`.
+The design is signed off at commit 7a36d42: a whole run of the sign-off
+command (`make signoff` on a clean clone) ended in SIGNOFF PASS, 29 checks
+passed and 5 had nothing to judge. Commit b87df89 changed only the
+testbench, and the bench, coverage and mutants checks pass on it. Each
+figure names the run that made it (see [runs/](runs/README.rst)): r05 is
+the placed design at commit 6a07bd5, r06 the first routed layout under a
+whole sign-off run, and r08 the routed layout of the flow at commit 4e4c8d4
+after the ECO stage of commit 3187cea (RTL of 6a07bd5), under whole
+sign-off runs at commits 4ad6e17 and 7a36d42 and `make project-checks`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,20 +64,34 @@ Closed: the specification, interface datasheet, integration notes and
 design-review table (doc/), the reference model and two protocol models
 (model/), the full-size RTL with 16 macros, four ingress ports, two release
 lanes and a window of 32 entries, the self-checking testbench (twelve runs,
-all passing, 90% of mutants caught, 99% of lines covered), constraints for
+all passing, 46 of 50 mutants caught, 99% of lines covered), constraints for
 the three modes, and the flow from synthesis to GDS under
 OpenROAD-flow-scripts with the team's hooks: scan stitched by place, the
 clock switch cluster and tree, routing, a scripted ECO stage on the routed
 database, and the hand-off views.
 
-The whole sign-off run of r08 passed every check but one item: the clocks
-check failed the pending row that r06 had left for it, since nothing under
-it failed any more. The row is removed and `signoff/pending` is empty. A
-whole run with the empty list has not yet been made at this commit.
+`signoff/pending` is empty. The first whole run of r08 (commit 4ad6e17)
+failed only the clocks check's pending row left from r06, since nothing
+under it failed any more. With the row removed, `make signoff` on a clean
+clone of commit 7a36d42 rebuilt the same layout byte for byte, ended in
+SIGNOFF PASS in 69 minutes on eight cores, and the project checks and
+hand-off views that it runs after the command passed and were written.
 
 Open: the cell count is 19% over the planned 48,000 at the smallest legal
-window depth. The 19 flops of the clock switch are in no scan chain. Five mutants survive the bench
-(listed in the design-review table).
+window depth. The 19 flops of the clock switch are in no scan chain. Four
+of the 50 mutants of the sign-off command's default draw survive the bench
+(46 caught):
+
+| Mutant | Change | Why it survives |
+|---|---|---|
+| 7 | the visibility tracker's near-full compare stuck at 1 | no port-visible difference found; two rate and threshold tests did not separate it |
+| 25 | `any_busy` taken out of the window's write hold | the sign-off command's mutant behaves as the RTL in the new `flags_messages` case, which does fail on that change made by hand |
+| 27 | a reorder-buffer written bit set instead of cleared | stale bits only start reads early, which miss and retry; latency and order at the ports are unchanged |
+| 93 | the clock switch's grant falls without seeing the pclk_g5 enable | differs only if `clk_sel` is held for less than the 20 ns that the interface requires; a glitch would show only on `ck_core`, which the clock-switch simulation watches |
+
+The round-robin case that catches the arbiter's turn mutant bounds the head's
+latency at 24 edges, a testbench margin rather than a figure of the
+interface.
 
 ## Use
 
@@ -92,7 +109,8 @@ stage on the routed database (`make orfs-eco`, one session for each of
 mode_a, mode_b and shift; its result is the flow variant `eco`), runs the
 whole sign-off command on that layout, then the project's own checks
 (`make project-checks`) and writes the hand-off views (`make views`). A
-whole sign-off run takes about PASS_MINUTES minutes on eight cores.
+whole sign-off run takes 70 to 90 minutes on eight cores, most of it in the
+clocks check's audit of the 2,349 port registers.
 
 | Target | What it does |
 |---|---|
