@@ -126,3 +126,9 @@ min = 1.95
 [[goal]]
 figure = "bench_max_unblocked_latency_cycles"  # ingress port register to release port register, unblocked headers, every run
 max = 12
+
+# Outline, fixed at RTL freeze: 2.5:1 at 54% starting utilization of the frozen netlist
+
+[[goal]]
+figure = "die_area_um2"
+max = 46300
