@@ -25,6 +25,7 @@ SITE_WIDTH = 0.054
 # in steps of it keeps the macro pins, whose pitch is 0.048, on track.
 OUTLINE_STEP = 2.16
 CORE_MARGIN = 2.16
+UTILIZATION_BAND = 0.005
 
 TRACKS = {
     # layer: (direction of the wires, offset, pitch)
@@ -160,8 +161,26 @@ def outline(cells, sizes, utilization, aspect):
     tap_area = rows * (width / TAP_DISTANCE + 2) * tap_width * tap_height
     area = (cell_area + scan_growth + macro_area + tap_area) / utilization
 
-    height = snap(math.sqrt(area / aspect), OUTLINE_STEP, up=True)
-    width = snap(area / height, OUTLINE_STEP, up=True)
+    # The die's sides are chosen on the grid, nearest the aspect among the
+    # outlines that stay within half a point of the starting utilization.
+    # Snapping one side first and deriving the other moves the aspect by up
+    # to a grid step over the height.
+    best = None
+    steps = round(math.sqrt(area / aspect) / OUTLINE_STEP)
+    for rows in range(steps - 4, steps + 5):
+        height = rows * OUTLINE_STEP
+        for columns in (math.floor(area / height / OUTLINE_STEP), math.ceil(area / height / OUTLINE_STEP)):
+            width = columns * OUTLINE_STEP
+            share = area * utilization / (width * height)
+            if abs(share - utilization) > UTILIZATION_BAND:
+                continue
+            die_aspect = (width + 2 * CORE_MARGIN) / (height + 2 * CORE_MARGIN)
+            key = (round(abs(die_aspect - aspect), 6), abs(share - utilization))
+            if best is None or key < best[0]:
+                best = (key, round(width, 4), round(height, 4))
+    if best is None:
+        sys.exit("floorplan: no outline on the grid near the utilization")
+    _, width, height = best
     return {
         "cell_area": cell_area, "scan_growth": scan_growth, "flops": flops,
         "macro_area": macro_area, "tap_area": tap_area,

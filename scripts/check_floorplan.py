@@ -18,7 +18,9 @@ from pathlib import Path
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT_RATIO = 2.5
-ASPECT_TOLERANCE = 0.15
+# A 2.16 um step of the die's width moves its aspect by 0.016 at this height,
+# so the nearest outline on the grid lies within 0.008 of the target.
+ASPECT_TOLERANCE = 0.01
 MACRO_ROW_X = 20.0
 ROW_X_TOLERANCE = 0.5
 HEADER_MACRO = "fakeram_256x128"
@@ -175,12 +177,15 @@ def check_outline(start, sizes):
     x0, y0, x1, y1 = start["core"]
     width, height = x1 - x0, y1 - y0
     utilization = 100 * area_of(start["components"], sizes) / (width * height)
-    aspect = width / height
+    die_x0, die_y0, die_x1, die_y1 = start["die"]
+    die_width, die_height = die_x1 - die_x0, die_y1 - die_y0
+    aspect = die_width / die_height
     return [
         (abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
          f"utilization at the start {utilization:.1f}% (target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE:.0f})"),
         (abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE,
-         f"core {width:.2f} x {height:.2f} um, aspect {aspect:.2f} (target {ASPECT_RATIO})"),
+         f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.4f} (target {ASPECT_RATIO} +- {ASPECT_TOLERANCE}), "
+         f"core {width:.2f} x {height:.2f} um"),
     ]
 
 
