@@ -56,6 +56,9 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# clock transition, on every pin of the tree
+set_max_transition 80 -clock_path [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Clock switch
 # ----------------------------------------------------------------------------

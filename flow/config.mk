@@ -55,7 +55,7 @@ export POST_PDN_TCL            =  $(HOOKS_DIR)/post_pdn.tcl
 export MACRO_HALO              =  1.08
 export MIN_ROUTING_LAYER       =  M2
 export MAX_ROUTING_LAYER       =  M7
-export CLOCK_MIN_LAYER         =  M5
+export CLOCK_MIN_LAYER         =  M6
 export CLOCK_MAX_LAYER         =  M7
 export MIN_CLK_ROUTING_LAYER   =  $(CLOCK_MIN_LAYER)
 
@@ -88,9 +88,13 @@ export CORE_CLOCK              =  ck_core
 export CTS_BUF_LIST            =  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER         =  BUFx16f_ASAP7_75t_L
 export CTS_SRAM_BUFFER         =  BUFx16f_ASAP7_75t_L
+export CTS_SRAM_FEEDER         =  BUFx6f_ASAP7_75t_L
 export CTS_GATE_CELL           =  ICGx3_ASAP7_75t_L
 export CLOCK_PORT_BUFFER       =  BUFx4f_ASAP7_75t_L
 export CTS_MAX_SLEW            =  60
+export CLOCK_LONG_SPAN         =  150
+export CLOCK_GATE_GROUP        =  8
+export CTS_GATE_FEEDER         =  BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE        =  64
 export CTS_ARGS                =  -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUFFER) \
                                   -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none

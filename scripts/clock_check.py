@@ -39,6 +39,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--tree-corners", nargs="+", required=True)
     parser.add_argument("--slew-corners", nargs="+", required=True)
+    parser.add_argument("--slew-modes", nargs="*", default=[],
+                        help="modes judged for clock slew alone")
     parser.add_argument("--max-skew", type=float, required=True)
     parser.add_argument("--max-insertion", type=float, required=True)
     parser.add_argument("--max-mode-difference", type=float, required=True)
@@ -53,8 +55,9 @@ def main():
         lines.append(f"{'PASS' if ok else 'FAIL'} {text}")
 
     dumps = {}
-    for mode in args.modes:
-        for corner in sorted(set(args.tree_corners) | set(args.slew_corners)):
+    for mode in args.modes + [mode for mode in args.slew_modes if mode not in args.modes]:
+        corners = set(args.slew_corners) | (set(args.tree_corners) if mode in args.modes else set())
+        for corner in sorted(corners):
             path = args.dumps / f"clock_{mode}_{corner}.csv"
             try:
                 dumps[mode, corner] = read_dump(path)
@@ -75,7 +78,7 @@ def main():
         summary.append((mode, corner, len(sinks), f"{first:.1f}", f"{last:.1f}", f"{last - first:.1f}",
                         f"{worst_slew['slew_ps']:.1f}", "" if limit is None else f"{limit:.1f}"))
 
-        if corner in args.tree_corners:
+        if corner in args.tree_corners and mode in args.modes:
             latest = max(sinks, key=sinks.get)
             verdict(last - first <= args.max_skew,
                     f"{args.clock} skew {mode} {corner}: {last - first:.1f} ps over {len(sinks)} pins "
@@ -85,8 +88,8 @@ def main():
                     f"limit {args.max_insertion:g}")
         if corner in args.slew_corners:
             if limit is None:
-                lines.append(f"N/A clock slew {mode} {corner}: the constraints set no clock-path limit "
-                             f"(largest {worst_slew['slew_ps']:.1f} ps at {worst_slew['pin']})")
+                verdict(False, f"clock slew {mode} {corner}: the constraints set no clock-path limit "
+                               f"(largest {worst_slew['slew_ps']:.1f} ps at {worst_slew['pin']})")
             else:
                 over = [row for row in rows if row["slew_ps"] > limit]
                 verdict(not over, f"clock slew {mode} {corner}: {worst_slew['slew_ps']:.1f} ps at "

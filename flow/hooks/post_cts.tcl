@@ -65,7 +65,11 @@ foreach iterm $::sram_clock_pins {
 }
 set mouth_y [expr {$row_south - round(2 * $dbu)}]
 
+# The channel wire makes an SRAM's last stage about 10 ps slower than a
+# leaf's, so each SRAM starts a level higher, beside the leaf's driver, with
+# a small buffer there that drives its own buffer at the mouth.
 set sram_buffer [$db findMaster $::env(CTS_SRAM_BUFFER)]
+set sram_feeder [$db findMaster $::env(CTS_SRAM_FEEDER)]
 set index 0
 foreach iterm $::sram_clock_pins {
   set mouth_x [lindex [centre [$iterm getBBox]] 0]
@@ -79,18 +83,189 @@ foreach iterm $::sram_clock_pins {
       set best_distance $distance
     }
   }
+  set parent [driver_of [[$best findITerm A] getNet]]
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  if {$parent ne "" && [tree_cell $parent] && [[$parent findITerm A] getNet] ne $root_net} {
+    set feeder [odb::dbInst_create $block $sram_feeder clkbuf_sram_feed_$index]
+    set feed [odb::dbNet_create $block clknet_sram_feed_$index]
+    $feed setSigType CLOCK
+    [$feeder findITerm A] connect [[$parent findITerm A] getNet]
+    [$feeder findITerm Y] connect $feed
+    lassign [$parent getLocation] parent_x parent_y
+    $feeder setLocation $parent_x $parent_y
+    $feeder setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set source [$parent getName]
+  } else {
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set source [$best getName]
+  }
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [expr {int($mouth_x)}] $mouth_y
   $buffer setPlacementStatus PLACED
-  puts [format "post cts: %s clocked beside %s, %.1f um from the mouth" \
-    [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "post cts: %s clocked from beside %s, leaf %.1f um from the mouth" \
+    [[$iterm getInst] getName] $source [expr {$best_distance / double($dbu)}]]
   incr index
 }
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Clock gates beside the tree
+# ----------------------------------------------------------------------------
+# The tree builder takes the core's clock gates for sinks and balances them
+# with the flops, so a gated register gets a whole tree below its gate on top
+# of a whole tree above it (386 ps at SS, against 350). The gates hang
+# instead from a tree of their own: a feeder beside the first stage on the
+# test clock mux's output, a hub at the gates' centroid and one buffer for
+# each group of at most CLOCK_GATE_GROUP gates, grouped by unit and from west
+# to east. Tree buffers left with no load go.
+set gate_buffer_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
+proc gate_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::gate_buffer_master clkbuf_gates_$name]
+  set net [odb::dbNet_create $block clknet_gates_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+set ::gate_buffer_master $gate_buffer_master
+
+# The feeder is a small cell, since its input loads the test clock mux that
+# drives the whole tree (a BUFx16f there cost every register 7 ps).
+set feeder [odb::dbInst_create $block [$db findMaster $::env(CTS_GATE_FEEDER)] clkbuf_gates_feed]
+set feed_net [odb::dbNet_create $block clknet_gates_feed]
+$feed_net setSigType CLOCK
+[$feeder findITerm A] connect $root_net
+[$feeder findITerm Y] connect $feed_net
+place_in_row $feeder $west 4 0
+
+set gate_groups [dict create]
+set all_x {}
+set all_y {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_switch.* $name]} {
+    continue
+  }
+  lassign [centre [$inst getBBox]] x y
+  dict lappend gate_groups [lindex [split $name .] 0] [list [$inst findITerm CLK] $x $y]
+  lappend all_x $x
+  lappend all_y $y
+}
+
+set hub_net [gate_buffer hub $feed_net \
+  [expr {[tcl::mathop::+ {*}$all_x] / [llength $all_x]}] [expr {[tcl::mathop::+ {*}$all_y] / [llength $all_y]}]]
+
+set group_size $::env(CLOCK_GATE_GROUP)
+dict for {unit gates} $gate_groups {
+  set gates [lsort -real -index 1 $gates]
+  set count [expr {int(ceil([llength $gates] / double($group_size)))}]
+  set each [expr {int(ceil([llength $gates] / double($count)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set group [lrange $gates [expr {$index * $each}] [expr {($index + 1) * $each - 1}]]
+    set xs [lmap gate $group {lindex $gate 1}]
+    set ys [lmap gate $group {lindex $gate 2}]
+    set net [gate_buffer ${unit}_$index $hub_net \
+      [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    foreach gate $group {
+      set iterm [lindex $gate 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "post cts: [llength $group] clock gates of $unit on clkbuf_gates_${unit}_$index"
+  }
+}
+set removed 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {[tree_cell $inst] && [llength [[output_net $inst] getITerms]] == 1} {
+      lappend idle $inst
+    }
+  }
+  if {[llength $idle] == 0} {
+    break
+  }
+  foreach inst $idle {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "post cts: $removed tree buffers without a load removed"
+
+# ----------------------------------------------------------------------------
+# Long tree nets
+# ----------------------------------------------------------------------------
+# A tree net that spans more than CLOCK_LONG_SPAN can turn its far loads'
+# slew past the clock transition limit at SS. Where two or more loads lie
+# more than half that span from the driver on one side, they are put behind
+# a repeater at their middle, so that the long wire carries one pin. A single
+# far load gains nothing from a repeater but its delay, which the insertion
+# budget cannot spare.
+set repeat_span [expr {$::env(CLOCK_LONG_SPAN) * $dbu}]
+set repeater_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set long_nets {}
+foreach inst [$block getInsts] {
+  if {![tree_cell $inst] || [[$inst findITerm A] getNet] eq $root_net} {
+    continue
+  }
+  set box [[output_net $inst] getTermBBox]
+  if {[$box dx] + [$box dy] > $repeat_span} {
+    lappend long_nets $inst
+  }
+}
+set repeaters 0
+foreach inst $long_nets {
+  set net [output_net $inst]
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  lassign [centre [$inst getBBox]] driver_x driver_y
+  set groups [dict create low {} high {}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $repeat_span / 2} {
+      set side [expr {[lindex [list $x $y] $axis] < [lindex [list $driver_x $driver_y] $axis] ? "low" : "high"}]
+      dict lappend groups $side [list $iterm $x $y]
+    }
+  }
+  foreach side {low high} {
+    set group [dict get $groups $side]
+    if {[llength $group] < 2} {
+      continue
+    }
+    set repeater [odb::dbInst_create $block $repeater_master clkbuf_repeat_$repeaters]
+    set repeat_net [odb::dbNet_create $block clknet_repeat_$repeaters]
+    $repeat_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeat_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $repeat_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $repeater setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $repeater setPlacementStatus PLACED
+    incr repeaters
+  }
+}
+puts "post cts: [llength $long_nets] long tree nets, $repeaters repeaters"
 detailed_placement
 global_connect
 
