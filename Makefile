@@ -44,9 +44,16 @@ early-orfs: orfs-place
 # The command judges the routed layout after the ECO stage; the project's own
 # checks and the hand-off views follow, and each one that fails fails the
 # target, after all have run.
+# SIGNOFF_RELEASE=1 applies the release bars. The output folder is removed
+# first, since the command stops on files that an earlier run left there.
+SIGNOFF_OUT     = $(BUILD_DIR)/signoff/emuwren_ord
+SIGNOFF_RELEASE ?= 0
+RELEASE_FLAG    = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
+
 signoff: orfs-eco
-	signoff run $(CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -k project-checks views || status=1; \
+	rm -rf $(SIGNOFF_OUT)
+	signoff run $(CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(RELEASE_FLAG) || status=1; \
+	$(MAKE) --no-print-directory -k project-checks views check-package-sdc check-package-sdc-bad || status=1; \
 	exit $${status:-0}
 
 # ----------------------------------------------------------------------------
@@ -66,31 +73,51 @@ CLOCK_MAX_MODE_DIFF = 25
 SLVT_MAX_SHARE      = 25
 UTILISATION_GROWTH  = 10
 CHECK_MODES         = mode_a mode_b
+SLEW_MODES          = mode_a mode_b shift
 TREE_CORNERS        = slow fast
 SLEW_CORNERS        = slow typical fast
 CELL_LEFS           = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
                         asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
                         fakeram_256x128.lef fakeram7_256x32.lef)
 
-.PHONY: project-checks check-clock-tree check-cell-mix check-scan-shift check-reset check-clock-switch
+.PHONY: project-checks check-clock-tree check-cell-mix check-scan-shift check-reset check-clock-switch \
+        check-pin-order check-power-sources
 
-project-checks: check-clock-tree check-cell-mix check-scan-shift check-reset check-clock-switch
+project-checks: check-clock-tree check-cell-mix check-scan-shift check-reset check-clock-switch \
+                check-pin-order check-power-sources
+
+# The order check must also fail on a copy of the layout with two pins
+# swapped.
+PIN_ORDER = python3 scripts/check_pin_order.py --def $(FINAL_DEF) --interface doc/interface.rst
+
+check-pin-order: orfs-eco
+	$(PIN_ORDER)
+	$(PIN_ORDER) --swap 'rp0_data[3]' 'rp0_data[4]' --work $(CHECKS_DIR)/pin_order
+	$(PIN_ORDER) --swap 'rel0_valid' 'ack0_valid' --work $(CHECKS_DIR)/pin_order
+
+# The IR sources of the sign-off configuration must lie on the final layout's
+# M7 straps.
+check-power-sources: orfs-eco
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_sources.py $(FINAL_DEF) > $(CHECKS_DIR)/power_sources.toml
+	grep '^sources\.' $(CONFIG) | diff - $(CHECKS_DIR)/power_sources.toml
 
 check-clock-tree: orfs-eco
 	rm -rf $(CHECKS_DIR)/clock
 	mkdir -p $(CHECKS_DIR)/clock
 	for corner in $(sort $(TREE_CORNERS) $(SLEW_CORNERS)); do \
-	  for mode in $(CHECK_MODES); do \
+	  for mode in $(sort $(CHECK_MODES) $(SLEW_MODES)); do \
 	    PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_ROOT)/flow DESIGN_TOP=$(DESIGN_TOP) \
 	    NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) SDC=$(FLOW_SDC) \
 	    SIGNOFF_MODE=$$mode CORNER=$$corner OUT=$(CHECKS_DIR)/clock/clock_$${mode}_$$corner.csv \
-	    sta -no_splash -threads 2 -exit $(FLOW_ROOT)/scripts/clock_tree_dump.tcl \
+	    $(ROUTER) $(FLOW_ROOT)/scripts/clock_tree_dump.tcl \
 	    > $(CHECKS_DIR)/clock/dump_$${mode}_$$corner.log 2>&1 & \
 	  done; \
 	  wait; \
 	done
 	python3 scripts/clock_check.py --dumps $(CHECKS_DIR)/clock --out $(CHECKS_DIR)/clock \
-	  --modes $(CHECK_MODES) --tree-corners $(TREE_CORNERS) --slew-corners $(SLEW_CORNERS) \
+	  --modes $(CHECK_MODES) --slew-modes $(SLEW_MODES) \
+	  --tree-corners $(TREE_CORNERS) --slew-corners $(SLEW_CORNERS) \
 	  --max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION) \
 	  --max-mode-difference $(CLOCK_MAX_MODE_DIFF)
 
@@ -114,7 +141,7 @@ check-clock-switch: orfs-eco
 	for corner in $(TREE_CORNERS); do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_ROOT)/flow DESIGN_TOP=$(DESIGN_TOP) \
 	  NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) CORNER=$$corner OUT=$(CHECKS_DIR)/sdf/$$corner.sdf \
-	  sta -no_splash -threads 2 -exit $(FLOW_ROOT)/scripts/write_sdf.tcl > $(CHECKS_DIR)/sdf/$$corner.log 2>&1; \
+	  $(ROUTER) $(FLOW_ROOT)/scripts/write_sdf.tcl > $(CHECKS_DIR)/sdf/$$corner.log 2>&1; \
 	done
 	status=0; \
 	for corner in $(TREE_CORNERS); do \
@@ -133,6 +160,8 @@ pictures: orfs-eco
 	mkdir -p $(PICTURES_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PREFIX=$(PICTURES_DIR)/final \
 	  $(PICTURE) $(FLOW_ROOT)/flow/picture.tcl > $(PICTURES_DIR)/picture.log 2>&1
+	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) \
+	  --out $(PICTURES_DIR)/final_placement.png > $(PICTURES_DIR)/picture_units.log 2>&1
 	ls -l $(PICTURES_DIR)
 
 # ----------------------------------------------------------------------------
@@ -154,6 +183,14 @@ views: orfs-eco
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/$(DESIGN_TOP).v
 	cp $(FINAL_SPEF) $(VIEWS_DIR)/$(DESIGN_TOP).spef
+	python3 scripts/pin_table.py --def $(FINAL_DEF) --out $(VIEWS_DIR)/$(DESIGN_TOP)_pins.csv
+	for corner in $(TREE_CORNERS); do \
+	  table=$(CHECKS_DIR)/clock_switch/$$corner/clock_switch.csv; \
+	  if [ ! $$table -nt $(FINAL_NETLIST) ]; then \
+	    echo "views: no clock-switch results of this layout at $$corner (make check-clock-switch)"; exit 1; \
+	  fi; \
+	  cp $$table $(VIEWS_DIR)/$(DESIGN_TOP)_clock_switch_$$corner.csv; \
+	done
 	$(VIEW_ENV) VIEW=lef VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).lef \
 	  $(ROUTER) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/log/lef.log 2>&1
 	for mode in $(VIEW_MODES); do \
@@ -169,6 +206,43 @@ views: orfs-eco
 	done
 	rm -f $(VIEWS_DIR)/*_undriven.sdc
 	ls -l $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
+# Package constraints in a plain timer
+# ----------------------------------------------------------------------------
+# Each mode's SDC of the package is read with only the package and the kit's
+# slow Liberty, and must read without a message or a file access.
+PACKAGE_CHECK_DIR = $(CHECKS_DIR)/package_sdc
+PACKAGE_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PACKAGE_DIR=$(VIEWS_DIR) DESIGN_TOP=$(DESIGN_TOP)
+PACKAGE_CHECK     = sta -no_splash -threads 2 -exit $(FLOW_ROOT)/scripts/check_package_sdc.tcl
+
+.PHONY: check-package-sdc check-package-sdc-bad
+
+check-package-sdc:
+	rm -rf $(PACKAGE_CHECK_DIR)
+	mkdir -p $(PACKAGE_CHECK_DIR)
+	status=0; \
+	for mode in $(VIEW_MODES); do \
+	  $(PACKAGE_CHECK_ENV) SIGNOFF_MODE=$$mode $(PACKAGE_CHECK) > $(PACKAGE_CHECK_DIR)/$$mode.log 2>&1 || status=1; \
+	  cat $(PACKAGE_CHECK_DIR)/$$mode.log; \
+	done; \
+	exit $$status
+
+# Two broken copies of the mode_a SDC, one that sources a file and one with a
+# misspelt port, must each fail the check for the reason planted.
+check-package-sdc-bad:
+	rm -rf $(PACKAGE_CHECK_DIR)/bad
+	mkdir -p $(PACKAGE_CHECK_DIR)/bad
+	sed '/^current_design/a source $(FLOW_SDC)' $(VIEWS_DIR)/$(DESIGN_TOP)_mode_a.sdc > $(PACKAGE_CHECK_DIR)/bad/sourced.sdc
+	sed 's/get_ports {rst_n}/get_ports {rst_m}/' $(VIEWS_DIR)/$(DESIGN_TOP)_mode_a.sdc > $(PACKAGE_CHECK_DIR)/bad/misspelt.sdc
+	for planted in "sourced:reaches a file" "misspelt:port 'rst_m' not found"; do \
+	  name=$${planted%%:*}; log=$(PACKAGE_CHECK_DIR)/bad/$$name.log; \
+	  if $(PACKAGE_CHECK_ENV) SIGNOFF_MODE=mode_a PACKAGE_SDC=$(PACKAGE_CHECK_DIR)/bad/$$name.sdc $(PACKAGE_CHECK) > $$log 2>&1; then \
+	    echo "check-package-sdc-bad: $$name.sdc passed"; exit 1; \
+	  fi; \
+	  grep -q "$${planted#*:}" $$log || { echo "check-package-sdc-bad: $$name.sdc failed for another reason"; cat $$log; exit 1; }; \
+	  sed -n '/^package SDC check/,$$p' $$log; \
+	done
 
 clean:
 	rm -rf $(BUILD_DIR)/flow $(BUILD_DIR)/signoff

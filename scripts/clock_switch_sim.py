@@ -6,6 +6,7 @@
 netlist with its SDF. Exits 1 unless every seed passes."""
 
 import argparse
+import csv
 import glob
 import os
 import re
@@ -160,6 +161,8 @@ def main():
     if args.cell_library:
         print(cell_library(work)[0])
         return 0
+    table = work / "clock_switch.csv"
+    table.unlink(missing_ok=True)
     simulator = Path(args.simulator).resolve()
     if not simulator.exists():
         sys.exit(f"clock_switch_sim: no simulator hook at {simulator}")
@@ -177,6 +180,8 @@ def main():
         design = [Path(args.rtl) / name for name in RTL]
     files = [str(cells), *(str(Path(path).resolve()) for path in design), str(BENCH)]
 
+    corner = (args.corner if args.sdf else "no_delay") if args.netlist else "rtl"
+    rows = []
     failed = 0
     print(f"{'seed':>5} {'high ps':>8} {'low ps':>8} {'gap ps':>8} {'por ps':>8} {'switch ps':>10}  result")
     for seed in args.seeds:
@@ -190,6 +195,9 @@ def main():
         failed += not passed
         values = [figures.get(key, "-") for key in
                   ("shortest_high_ps", "shortest_low_ps", "longest_gap_ps", "longest_por_ps", "longest_switch_ps")]
+        rows.append([corner, seed, *(figures.get(key, "") for key in
+                                     ("shortest_high_ps", "shortest_low_ps", "longest_switch_ps")),
+                     "pass" if passed else "fail"])
         print(f"{seed:>5} {values[0]:>8} {values[1]:>8} {values[2]:>8} {values[3]:>8} {values[4]:>10}  "
               f"{'pass' if passed else 'FAIL, see ' + str(log)}")
         if not passed:
@@ -197,6 +205,11 @@ def main():
                 if re.search(r"error|ERROR|FAIL", line):
                     print("   ", line)
                     break
+    with table.open("w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(["corner", "seed", "shortest_high_ps", "shortest_low_ps", "longest_switch_ps", "verdict"])
+        writer.writerows(rows)
+    print(f"results in {table}")
     print("clock switch simulation:", "FAIL" if failed else "PASS")
     return 1 if failed else 0
 

@@ -22,6 +22,8 @@ gds   = "$build/orfs/results/asap7/emuwren_ord/eco/6_final.gds"
 # ----------------------------------------------------------------------------
 # The block is fed where the I/O die's M8 straps, taken 50 um apart at
 # y = 20, 70 and 120 um, cross the block's M7 supply straps (10.8 um pitch).
+# The two lists are written by scripts/power_sources.py from the final DEF,
+# and make check-power-sources fails when they no longer match it.
 [power]
 mode = "mode_a"
 sources.VDD = [["M7", 3.832, 20.0], ["M7", 3.832, 70.0], ["M7", 3.832, 120.0], ["M7", 14.632, 20.0], ["M7", 14.632, 70.0], ["M7", 14.632, 120.0], ["M7", 25.432, 20.0], ["M7", 25.432, 70.0], ["M7", 25.432, 120.0], ["M7", 36.232, 20.0], ["M7", 36.232, 70.0], ["M7", 36.232, 120.0], ["M7", 47.032, 20.0], ["M7", 47.032, 70.0], ["M7", 47.032, 120.0], ["M7", 57.832, 20.0], ["M7", 57.832, 70.0], ["M7", 57.832, 120.0], ["M7", 68.632, 20.0], ["M7", 68.632, 70.0], ["M7", 68.632, 120.0], ["M7", 79.432, 20.0], ["M7", 79.432, 70.0], ["M7", 79.432, 120.0], ["M7", 90.232, 20.0], ["M7", 90.232, 70.0], ["M7", 90.232, 120.0], ["M7", 101.032, 20.0], ["M7", 101.032, 70.0], ["M7", 101.032, 120.0], ["M7", 111.832, 20.0], ["M7", 111.832, 70.0], ["M7", 111.832, 120.0], ["M7", 122.632, 20.0], ["M7", 122.632, 70.0], ["M7", 122.632, 120.0], ["M7", 133.432, 20.0], ["M7", 133.432, 70.0], ["M7", 133.432, 120.0], ["M7", 144.232, 20.0], ["M7", 144.232, 70.0], ["M7", 144.232, 120.0], ["M7", 155.032, 20.0], ["M7", 155.032, 70.0], ["M7", 155.032, 120.0], ["M7", 165.832, 20.0], ["M7", 165.832, 70.0], ["M7", 165.832, 120.0], ["M7", 176.632, 20.0], ["M7", 176.632, 70.0], ["M7", 176.632, 120.0], ["M7", 187.432, 20.0], ["M7", 187.432, 70.0], ["M7", 187.432, 120.0], ["M7", 198.232, 20.0], ["M7", 198.232, 70.0], ["M7", 198.232, 120.0], ["M7", 209.032, 20.0], ["M7", 209.032, 70.0], ["M7", 209.032, 120.0], ["M7", 219.832, 20.0], ["M7", 219.832, 70.0], ["M7", 219.832, 120.0], ["M7", 230.632, 20.0], ["M7", 230.632, 70.0], ["M7", 230.632, 120.0], ["M7", 241.432, 20.0], ["M7", 241.432, 70.0], ["M7", 241.432, 120.0], ["M7", 252.232, 20.0], ["M7", 252.232, 70.0], ["M7", 252.232, 120.0], ["M7", 263.032, 20.0], ["M7", 263.032, 70.0], ["M7", 263.032, 120.0], ["M7", 273.832, 20.0], ["M7", 273.832, 70.0], ["M7", 273.832, 120.0], ["M7", 284.632, 20.0], ["M7", 284.632, 70.0], ["M7", 284.632, 120.0], ["M7", 295.432, 20.0], ["M7", 295.432, 70.0], ["M7", 295.432, 120.0], ["M7", 306.232, 20.0], ["M7", 306.232, 70.0], ["M7", 306.232, 120.0], ["M7", 317.032, 20.0], ["M7", 317.032, 70.0], ["M7", 317.032, 120.0], ["M7", 327.832, 20.0], ["M7", 327.832, 70.0], ["M7", 327.832, 120.0]]
