@@ -1,5 +1,5 @@
 // ============================================================================
-// ord_ingress_arbiter.sv : round-robin pick of two port heads
+// ord_ingress_arbiter.sv : pick of two port heads, oldest per bank
 // ============================================================================
 
 module ord_ingress_arbiter
@@ -30,6 +30,7 @@ module ord_ingress_arbiter
   // reaches it two edges later.
   logic [BANKS-1:0]      bank_closed;
   logic [PORTS-1:0][2:0] port_bank;
+  logic [PORTS-1:0]      yields;
   logic [PORTS-1:0]      eligible;
 
   assign bank_closed = bank_busy | lane_bank[0] | lane_bank[1];
@@ -37,13 +38,44 @@ module ord_ingress_arbiter
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       port_bank[p] = offer_word[p][SEQ_LSB +: 3];
-      eligible[p]  = offer_valid[p] & ~bank_closed[port_bank[p]];
     end
   end
 
   // ----------------------------------------------------------------------------
-  // Pick two in round-robin order, never two to one bank
+  // Oldest offered head of each bank
   // ----------------------------------------------------------------------------
+  // A head yields to an offered head of its own bank that lies nearer the
+  // drain head, because a younger write would close the bank for three cycles
+  // in front of it. Offered heads are less than 2,048 ahead of the drain head
+  // and share the low three bits, so the sign of the difference of their rows
+  // (sequence bits 11:3) orders them. Equal sequence numbers go to the lower
+  // port. The bank is open or closed for both, so bank_closed stays out of
+  // this term.
+  logic signed [8:0] row_step;
+  logic              later_older;
+
+  always_comb begin
+    yields = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = p + 1; q < PORTS; q++) begin
+        row_step    = offer_word[q][SEQ_LSB+3 +: 9] - offer_word[p][SEQ_LSB+3 +: 9];
+        later_older = row_step < 0;
+        if (offer_valid[p] && offer_valid[q] && port_bank[p] == port_bank[q]) begin
+          yields[p] = yields[p] | later_older;
+          yields[q] = yields[q] | ~later_older;
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      eligible[p] = offer_valid[p] & ~yields[p] & ~bank_closed[port_bank[p]];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pick two in round-robin order
+  // ----------------------------------------------------------------------------
+  // At most one head of a bank is eligible, so the second pick needs no bank
+  // compare.
   logic [1:0] turn;
   logic       first_found;
   logic [1:0] first_port;
@@ -62,7 +94,7 @@ module ord_ingress_arbiter
         if (!first_found) begin
           first_found = 1'b1;
           first_port  = port;
-        end else if (!second_found && port_bank[port] != port_bank[first_port]) begin
+        end else if (!second_found) begin
           second_found = 1'b1;
           second_port  = port;
         end
