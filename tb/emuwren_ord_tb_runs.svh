@@ -368,35 +368,61 @@
       flag_at_pick(gap, 1'b1);
     end
     message_before_remap();
-    free_beside_held_writes();
+    for (int lead = 0; lead < 6; lead++)
+      free_beside_held_writes(lead);
+    cancel_arrival_flags();
   endtask
 
   // Two counted writes held by a waiting read would fill both pick lanes if
   // they counted as ready. The RO completions behind them wait for nothing,
-  // so they must leave while the writes stay held.
-  task automatic free_beside_held_writes();
-    int flag;
-    int held [$];
-    int free [$];
+  // so a pair of them taken in one edge must leave in one transfer while the
+  // writes stay held. The window fills its lowest free slot first, so each
+  // extra read ahead moves the held writes up by one slot.
+  task automatic free_beside_held_writes(int lead);
+    int    flags [$];
+    int    held [$];
+    int    free [$];
+    string what;
 
+    what = $sformatf("RO completion pair behind writes held in slots %0d and %0d", lead + 1, lead + 2);
     settle();
     bridge.ack_mode = ord_bridge::ACK_HOLD;
     send(mem_write(attributes(1'b1, 1'b0), 16'h0200, 8'hC1, address(), 10'd1));
     wait_released(last_index, 100, "write before a waiting read");
-    send(mem_read(attributes(1'b0, 1'b0), 16'h0420, 8'hC2, address(), 10'd1));
-    flag = last_index;
+    for (int k = 0; k <= lead; k++) begin
+      send(mem_read(attributes(1'b0, 1'b0), 16'h0420, 8'(8'hC8 + k), address(), 10'd1));
+      flags.push_back(last_index);
+    end
     cycles(30);
     for (int k = 0; k < 2; k++) begin
       send(mem_write(attributes(1'b1, 1'b0), 16'h0544 + 16'(k), 8'hC3, address(), 10'd1));
       held.push_back(last_index);
     end
+    cycles(20);
+
+    // the pair on ports 2 and 3, offered at the same edge
+    for (int p = 0; p < 4; p++)
+      ports[p].enabled = 1'b0;
     for (int k = 0; k < 2; k++) begin
-      send(unique_completion(1'b1, 1'b0, 16'h0966));
+      send(unique_completion(1'b1, 1'b0, 16'h0966), 1'b0, 2 + k);
       free.push_back(last_index);
     end
+    ports[2].enabled = 1'b1;
+    ports[3].enabled = 1'b1;
     foreach (free[k])
-      wait_released(free[k], 40, "RO completion behind writes held by a waiting read");
-    expect_waiting(flag, "read with a write unacknowledged");
+      wait_released(free[k], 40, what);
+    for (int p = 0; p < 4; p++)
+      ports[p].enabled = 1'b1;
+    if (board.capture_edge_of(free[0]) != board.capture_edge_of(free[1]))
+      board.fail($sformatf("testbench: %s taken at edges %0d and %0d", what,
+                           board.capture_edge_of(free[0]), board.capture_edge_of(free[1])));
+    else if (board.transfer_edge_of(free[0]) != board.transfer_edge_of(free[1]))
+      board.fail($sformatf("%s: %s left at edge %0d and %s at edge %0d, expected one transfer",
+                           what, board.describe(free[0]), board.transfer_edge_of(free[0]),
+                           board.describe(free[1]), board.transfer_edge_of(free[1])));
+
+    foreach (flags[k])
+      expect_waiting(flags[k], "read with a write unacknowledged");
     foreach (held[k])
       expect_waiting(held[k], "counted write in the scope of a waiting read");
     bridge.ack_mode = ord_bridge::ACK_PROMPT;
@@ -532,6 +558,8 @@
     // each pick carries one write of each of two groups, far below the hold
     offer_limit = 2;
     rate_check(1, 800, 1.9, "counted writes of two groups in turn");
+    for (int group = 0; group < GROUPS; group++)
+      one_group_burst(group, 40);
     offer_limit = 4;
 
     bridge.ack_mode = ord_bridge::ACK_HOLD;
@@ -578,6 +606,24 @@
     wait_released(flag, 4000, "flag after acknowledges");
     settle();
     cfg_range(REG_FLAG_WAITS, 1, 32'hFFFF_FFFF);
+  endtask
+
+  // Both pick lanes carry writes of one group, which adds two to its count in
+  // one edge. The count stays far below the hold with prompt acknowledges, so
+  // the burst must leave at two per cycle.
+  task automatic one_group_burst(int group, int count);
+    int first;
+    int span;
+    settle();
+    first = board.next_index;
+    for (int k = 0; k < count; k++)
+      send(mem_write(attributes(1'b1, rng.chance(50)), id_in_group(group), 8'(k), address(),
+                     10'd1));
+    wait_released(last_index, 8 * count, $sformatf("burst of writes of group %0d", group));
+    span = board.transfer_edge_of(last_index) - board.transfer_edge_of(first) + 1;
+    if (span > count / 2 + 1)
+      board.fail($sformatf("%0d counted writes of group %0d left over %0d edges, expected at most %0d",
+                           count, group, span, count / 2 + 1));
   endtask
 
   // ==========================================================================
@@ -732,6 +778,7 @@
     remap_behind_write(1'b1, 1'b1);
     remap_then_write();
     shared_group_flags();
+    cancel_arrival_remap();
   endtask
 
   // The data of a CfgWr0 is header dword 3 with the inline bit set. Without
@@ -910,6 +957,131 @@
     free_traffic(600);
 
     round_robin_case();
+    turn_after_single_pick();
+    lone_headers();
+    write_during_commit();
+  endtask
+
+  // Headers sent one at a time into an idle block, over three laps of the
+  // drain's 64-entry written bitmap. With no other port and no bank in use,
+  // each must take exactly the 10 edges of the pipeline. The gap before each
+  // header steps through three lengths, and a lap of 64 moves the step by
+  // one, so every sequence number arrives at three phases of the drain.
+  task automatic lone_headers();
+    int latency;
+    settle();
+    for (int k = 0; k < 192; k++) begin
+      send(unique_completion(1'b1, 1'b0, 16'h0D00));
+      wait_released(last_index, 40, "lone header");
+      latency = board.load_edge_of(last_index) - board.capture_edge_of(last_index);
+      if (latency != 10)
+        board.fail($sformatf("lone %s took %0d edges from ingress to the release register, expected 10",
+                             board.describe(last_index), latency));
+      cycles(3 + k % 3);
+    end
+    settle();
+  endtask
+
+  // A pair sent the given number of edges apart into an idle block. At a
+  // spacing of three the drain reads the second header before its write, and
+  // the write sets its written bit at the edge at which the first commits.
+  // The drain then waits on that bit, so a commit that cleared it would stall
+  // the drain for good. The spacing steps through 2, 3 and 4 every 64 pairs,
+  // and a single header every 32 pairs moves the pair by one entry, so each
+  // spacing meets every bit of the bitmap. Both headers are unblocked and must
+  // reach the release register within the interface's 12 edges.
+  task automatic write_during_commit();
+    int first;
+    int spacing;
+    int latency;
+
+    settle();
+    for (int k = 0; k < 192; k++) begin
+      if (k % 32 == 0) begin
+        send(unique_completion(1'b1, 1'b0, 16'h0E00), 1'b0, 2);
+        wait_released(last_index, 40, "header between pairs");
+        cycles(4);
+      end
+
+      spacing = 2 + k / 64;
+      send(unique_completion(1'b1, 1'b0, 16'h0E01), 1'b0, 0);
+      first = last_index;
+      cycles(spacing);
+      send(unique_completion(1'b1, 1'b0, 16'h0E02), 1'b0, 1);
+      wait_released(last_index, 40, $sformatf("second header of a pair %0d edges apart", spacing));
+      if (!board.is_released(last_index))
+        break;
+
+      if (board.capture_edge_of(last_index) - board.capture_edge_of(first) != spacing)
+        board.fail($sformatf("testbench: pair taken %0d edges apart, expected %0d",
+                             board.capture_edge_of(last_index) - board.capture_edge_of(first),
+                             spacing));
+      for (int index = first; index <= last_index; index++) begin
+        latency = board.load_edge_of(index) - board.capture_edge_of(index);
+        if (latency > 12)
+          board.fail($sformatf("%s of a pair %0d edges apart took %0d edges to the release register, expected at most 12",
+                               board.describe(index), spacing, latency));
+      end
+      cycles(4);
+    end
+    settle();
+  endtask
+
+  // Three ports offer heads of three banks at one edge, right after a single
+  // pick on one of them. Round robin passes the turn to the port after the
+  // last one taken, so the two ports after the single pick go at once and take
+  // the 10 edges of the pipeline. The head on the port of the single pick goes
+  // one cycle later (11 edges). Its header is the youngest of the three, so it
+  // holds back no other. The port of the single pick moves on by one each
+  // round.
+  task automatic turn_after_single_pick();
+    int    single;
+    int    order [3];
+    int    heads [3];
+    int    limit;
+    int    latency;
+    string what;
+
+    settle();
+    offer_limit = 4;
+    for (int round = 0; round < 8; round++) begin
+      single = round % 4;
+      what   = $sformatf("three heads after a single pick on port %0d", single);
+      send(unique_completion(1'b1, 1'b0, 16'h0F00), 1'b0, single);
+      wait_released(last_index, 40, $sformatf("single pick on port %0d", single));
+      cycles(4);
+
+      // oldest on the port after the single pick, youngest on its own port
+      for (int p = 0; p < 4; p++)
+        ports[p].enabled = 1'b0;
+      order = '{(single + 1) % 4, (single + 2) % 4, single};
+      for (int k = 0; k < 3; k++) begin
+        send(unique_completion(1'b1, 1'b0, 16'h0F01), 1'b0, order[k]);
+        heads[k] = last_index;
+      end
+      foreach (order[k])
+        ports[order[k]].enabled = 1'b1;
+      wait_released(heads[2], 40, what);
+      for (int p = 0; p < 4; p++)
+        ports[p].enabled = 1'b1;
+
+      if (board.capture_edge_of(heads[0]) != board.capture_edge_of(heads[2]) ||
+          board.capture_edge_of(heads[1]) != board.capture_edge_of(heads[2])) begin
+        board.fail($sformatf("testbench: %s taken at edges %0d, %0d and %0d", what,
+                             board.capture_edge_of(heads[0]), board.capture_edge_of(heads[1]),
+                             board.capture_edge_of(heads[2])));
+        continue;
+      end
+      foreach (heads[k]) begin
+        limit   = (k == 2) ? 11 : 10;
+        latency = board.load_edge_of(heads[k]) - board.capture_edge_of(heads[k]);
+        if (latency > limit)
+          board.fail($sformatf("%s: %s took %0d edges to the release register, expected at most %0d",
+                               what, board.describe(heads[k]), latency, limit));
+      end
+      cycles(4);
+    end
+    settle();
   endtask
 
   // The head waits on port 1 while port 0 offers ten later headers of the
@@ -1323,6 +1495,7 @@
     cfg_write(REG_STATUS, 32'hFFFF_FF02, 4'h1);
     cfg_check(REG_STATUS, 32'd1);
     settle();
+    status_byte_disabled();
   endtask
 
   // one header dropped as behind and one acknowledge dropped

@@ -381,6 +381,10 @@ class ord_checker;
     return entries[index % SLOTS].capture_edge;
   endfunction
 
+  function int load_edge_of(int index);
+    return entries[index % SLOTS].load_edge;
+  endfunction
+
   function int outstanding(int group);
     return written[group] - acked[group];
   endfunction
