@@ -12,11 +12,14 @@ Emuwren-ORD design review
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Every finding below was shown with a failing case.
 Rows R1 to R13 come from the review of the first plan, and rows S1 to S5 were
-found in the revised plan before the RTL was written. Rows T1 to T9 were found
-while the RTL and the flow were built, each with a failing case from
+found in the revised plan before the RTL was written. Rows T1 to T10 were
+found while the RTL and the flow were built, each with a failing case from
 simulation, synthesis, placement or the protocol models, and record the
-changes to the architecture that followed. These changes have not yet had an
-independent review of their own. All fixes are part of Emuwren-ORD
+changes to the architecture that followed. Rows U1 to U3 come from a review
+of those changes, made like the review of the plan from the requirements and
+the specification alone, through the clock switch and por_n, the write mask
+timing, the group map commit, the window limit and the status clear. The
+window limit held in every case worked. All fixes are part of Emuwren-ORD
 specification and Emuwren-ORD interface.
 
 The table gives each failing case, its severity, the fix or the reason for
@@ -233,4 +236,34 @@ none, and the testbench run or flow record that covers it.
      - minor
      - The interface states that a byte whose enable is clear is not written,
        so in STATUS it clears nothing, as PCIe byte enables mean.
+     - range_underflow
+   * - U1
+     - clk_sel is held at 1 while por_n is low and falls about 2 ns after
+       por_n rises. The two pass separate synchronisers, so the switch first
+       opens pclk_g5 and reaches pclk_g6 up to 20 ns after the change, where
+       the interface promised 15 ns.
+     - minor
+     - None in the RTL. No phase is short and the core is still in reset.
+       The interface counts the value of clk_sel at the rise of por_n as a
+       new value, to be held for 20 ns.
+     - clock-switch pulse simulation (por_n in every phase of a switch); the
+       late change itself is not simulated
+   * - U2
+     - An IDO write P is picked and cancelled at the edge at which a doorbell
+       write N of the same requester arrives. Read literally, the
+       specification gave N no bit on P, so P and N could leave in one
+       transfer. The same holds for a GROUP_MAP completion and an IDO read.
+     - serious
+     - None in the RTL, whose arrival compare, column clear and live set all
+       take the pick after the cancel, as a directed case with a copy of the
+       window that takes the pick before the cancel showed (it fails). The
+       specification now states the rule and the pipeline model's difference.
+     - flags_messages, config_remap (arrival swept through the cancel cycle)
+   * - U3
+     - STATUS is written with data 0x3 and byte enables 1110. The byte-merge
+       sentence and the sentence after it disagreed on whether a bit clears.
+     - minor
+     - The interface states that a STATUS bit clears only when its data bit
+       and its byte enable are both 1, which the RTL and the reference model
+       do.
      - range_underflow

@@ -75,6 +75,38 @@ Every output is driven from a register. Every input except ``rel0_ready`` and
 ``rel1_ready`` is captured in a register before it is used. The release readys
 act in the cycle in which they are presented (section 4.2).
 
+2.1 Pin order
+-------------
+
+Every port bit has one pin on the edge that faces its neighbour. The root
+ports enter on the west edge and the bridge's ports leave on the east edge,
+each in the order in which the neighbour presents them, and scan, clocks and
+controls are on the south edge. The pins of each side are placed in the rows
+below, each read along its side from the end given under From.
+
+=============  =====  =====  ======  ============  ==========  ===============================
+Row            Side   From   Layers  Bits          Encloses    Ports in order
+=============  =====  =====  ======  ============  ==========  ===============================
+root ports     west   north  M4, M6  port by port  none        rp0, rp1, rp2, rp3
+bridge         east   north  M4, M6  port by port  none        rel0, ack0, rel1, ack1
+scan pairs     south  west   M5      bit by bit    any         scan_in, scan_out
+west controls  south  west   M5      port by port  scan pairs  cfg_self_id, clk_sel, por_n
+clocks         south  west   M5      port by port  none        pclk_g6, pclk_g5, scan_clk
+east controls  south  west   M5      port by port  scan pairs  rst_n, test_mode, scan_en
+=============  =====  =====  ======  ============  ==========  ===============================
+
+A name without a suffix (``rp0``) stands for its ports in the order in which
+the port table lists them, which is valid, data and ready. Port by port, the
+bits of a bus follow each other from bit 0 upwards before the next port
+begins. Bit by bit, bit 0 of every port listed comes first, then bit 1, so the
+input and output of each scan chain form a pair.
+
+Positions increase strictly along a row. A pin of another row may lie between
+the first and last pins of a row only when that row is named under Encloses,
+or when Encloses is any. The rows of one side begin in the order listed. The
+clocks enclose no other pin, so they stand next to each other between the two
+groups of controls. A pin may use either layer of its row.
+
 3 Words
 =======
 
@@ -226,7 +258,12 @@ While ``por_n`` is high, ``clk_sel`` must hold each new value for at least
 20 ns. A shorter pulse still gives no short phase on ``ck_core``, but a change
 back to the old source while the handshake is under way can stop ``ck_core``
 for about 10 ns. ``por_n`` may fall at any time, in a switch included, and
-``clk_sel`` may change freely while ``por_n`` is low. No state is lost across
+``clk_sel`` may change freely while ``por_n`` is low. The value of ``clk_sel``
+at the rise of ``por_n`` counts as a new value and must be held for 20 ns
+from that rise, because ``por_n`` and ``clk_sel`` pass separate
+synchronisers. A change inside that time can run ``ck_core`` on the old
+source for a few cycles before the switch, which then completes up to 20 ns
+after the change. No state is lost across
 a switch, but the interfaces must be quiet while it takes place: every
 ``rpN_valid`` and ``ackN_valid`` low, and both release readys low.
 Emuwren-ORD integration notes, Mode switch, gives the procedure.
@@ -448,7 +485,8 @@ A CfgWr0 must carry its data in header dword 3 with the inline bit set.
 Register bit k is word bit 96+k. First byte enable bit b (dword 1 bit b)
 enables register bits 8b+7 to 8b, and the enabled bytes are merged into the
 current value before the write acts. A byte whose enable is clear is not
-written, so in STATUS it clears nothing. A CfgWr0 without the inline bit writes
+written. In STATUS a bit is therefore cleared only when its data bit and its
+byte enable are both 1. A CfgWr0 without the inline bit writes
 nothing and completes with status UR.
 
 9.2 Registers
@@ -549,6 +587,8 @@ until its release:
 
 * every header with a lower sequence number since the last reset was
   transferred at an ingress port no later than it,
+* every older header of its bank (sequence numbers equal in bits 2:0) was
+  transferred at an ingress port at least three edges earlier,
 * every older header that it waits for (section 7) was transferred at least
   one edge earlier and was itself unblocked,
 * if it is a flag, every count in its scope is zero as seen at the bridge,
@@ -569,7 +609,7 @@ in the table below.
 ==============================================  ========================================================
 Events in one cycle                             Outcome
 ==============================================  ========================================================
-two ports, headers for one bank                 one is written, the other a cycle later, nothing lost
+two ports, headers for one bank                 the older is written first, the other three or more cycles later, nothing lost
 two ports, one sequence number                  one header survives, which one is free (section 6)
 buffer write and drain read on one bank         a read of a head known to be stored goes first, then the
                                                 write, then a read of a head not yet seen. Only delay.

@@ -128,12 +128,19 @@ arbiter.
 3.2 Arbitration and banks
 -------------------------
 
-The arbiter takes up to two of the four port heads per cycle in round-robin
-order and never two for one bank. It is not oldest first, so with three or
-more heads offered a younger one can go first. A bank is closed to the arbiter
-while its request flop or a lane register holds a word for it, so one bank
-takes at most one write every three cycles. The bank is sent to the band
-decoded, so the request flop needs no compare after the long wire.
+The arbiter takes up to two of the four port heads per cycle and never two
+for one bank. When two offered heads map to one bank, the one nearer the
+commit pointer is taken first, and equal sequence numbers go to the lower
+port. Offered heads lie less than 2,048 ahead of the commit pointer and share
+sequence bits 2:0, so the sign of the difference of bits 11:3 orders them.
+Heads of different banks are taken in round-robin order, so with three or
+more of them offered a younger one can go first. A bank is closed to the
+arbiter while its request flop or a lane register holds a word for it, so
+one bank takes at most one write every three cycles. Taking the older head
+first keeps a younger header from closing the bank in front of it, which
+with round robin alone delayed an unblocked head by three edges (13 in all).
+The bank is sent to the band decoded, so the request flop needs no compare
+after the long wire.
 
 The reorder buffer holds 2,048 headers in eight banks. Sequence number s is
 stored in bank s[2:0] at row s[10:3], so consecutive sequence numbers never
@@ -229,14 +236,16 @@ the edge after it is freed.
 An entry is ready when it is live, its dependency row is clear, the
 visibility tracker does not hold it and the pick register can move. The pick
 takes the oldest ready entry for lane 0 and the second oldest for lane 1,
-using the age matrix. The pick of entry i clears column i of the dependency
-matrix at the same edge, and an arrival in the same cycle never sets a bit for
-an entry picked in that cycle. Of two arrivals in one cycle, lane 1 is the
-younger and compares against lane 0. Section 5.2 gives the one case in which a
-pick is cancelled after it is made.
+using the age matrix. A ready entry can be cancelled in the same cycle, as
+section 5.2 describes, and every register written at the pick edge takes the
+pick after the cancel. The pick of entry i clears column i of the dependency
+matrix and removes entry i from the live entries. An arrival in the same cycle
+sets no bit for an entry picked in that cycle, and sets its bit for a
+cancelled entry as for any other live entry. Of two arrivals in one cycle,
+lane 1 is the younger and compares against lane 0.
 
-The pick, the column clear and the same-cycle arrival compare form one loop
-across the whole matrix. At placement it meets 1.0 GHz at the slow corner with
+The pick with its cancel, the column clear and the same-cycle arrival compare
+form one loop across the whole matrix. At placement it meets 1.0 GHz at the slow corner with
 27.0 ps to spare over 1,488 registers (run r05).
 
 4.3 Free slots and reports
@@ -304,10 +313,11 @@ The exact write hold needs about seven more logic levels in the pick loop than
    held flag is never picked, so it waits in this cycle exactly when its scope
    is busy.
 2. Flags that start to wait in this cycle are found from the rows beside the
-   pick. A counted write of their scope that was picked is cancelled after the
-   pick, and so is a flag of its own group held only by a write picked at the
-   last edge. A cancelled entry keeps its column and stays live. If the older
-   pick is cancelled, the younger moves to lane 0.
+   pick. A ready counted write in their scope is cancelled in the same cycle,
+   and so is a flag of its own group held only by a write picked at the last
+   edge. The cancel masks the pick before the edge. A cancelled entry keeps its
+   column, stays live and takes the bit of an arrival in that cycle (section
+   4.2). If the older pick is cancelled, the younger moves to lane 0.
 
 A one-cycle-late mask alone is not enough. Flag F (a read with IDO clear)
 waits on an older write D, W is a younger write with RO set in F's scope, and
@@ -554,7 +564,7 @@ cfg_self_id                                16    south  M5
 scan_in, scan_out                          64    south  one pair below each chain's slice, M5
 =========================================  ====  =====  ======================================
 
-The west edge carries 648 pins on 133.9 um over two layers, one pin per
+The west edge carries 648 pins on 131.8 um over two layers, one pin per
 0.41 um of each layer.
 
 10 Floorplan
@@ -564,20 +574,25 @@ The west edge carries 648 pins on 133.9 um over two layers, one pin per
 ------------
 
 The outline follows from the synthesized design at the starting utilisation
-of 54% and an aspect of 2.5, as derived below. Sides are whole multiples of
-2.16 um, which keeps rows, sites and the macro pins on track.
+of 54% and a die aspect of 2.5, as derived below for the netlist of run r09. Sides are whole multiples of
+2.16 um, which keeps rows, sites and the macro pins on track, and the core
+stands 2.16 um inside the die on every side. Of the pairs of sides on that
+grid within half a point of 54%, the one whose die comes nearest 2.5:1 is
+taken. A step of 2.16 um in width moves the die's aspect by 0.016, so the
+nearest pair lies within 0.008 of 2.5, and the floorplan check admits 2.5 ±
+0.01.
 
 =========================  ==========================================
 Quantity                   Value
 =========================  ==========================================
-standard cells             8,525 um2
+standard cells             8,625 um2
 growth at the scan swap    940 um2
 tap cells                  217 um2
 256x128 macros             8 x 16.72 x 84 um = 11,236 um2
 256x32 macros              8 x 8.36 x 42 um = 2,809 um2
-core area at 54%           23,727 / 0.54 = 43,939 um2
-core                       328.32 x 133.92 um (54.0%)
-die                        332.64 x 138.24 um
+core area at 54%           23,827 / 0.54 = 44,124 um2
+core                       334.80 x 131.76 um (54.0%)
+die                        339.12 x 136.08 um (2.492:1, 46,147 um2)
 =========================  ==========================================
 
 The root ports lie to the west and the bridge to the east, so the long axis
@@ -598,25 +613,27 @@ Each channel is as wide as its pins need on the vertical signal layers (M3,
 M5 and M7, 64 tracks per um) when 80% of the tracks are left to signals. A
 channel between two 256x128 carries 534 pins and is 10.44 um wide, and one
 between two 256x32 stacks carries 300 pins and is 5.90 um wide. The row is
-therefore 2 x (4 x 16.72 + 2 x 8.36 + 2 x 10.44 + 5.90) = 220.8 um long, from
-x = 20.0 to 240.8 um.
+therefore 2 x (4 x 16.72 + 2 x 8.36 + 2 x 10.44 + 5.90) + 5 x 0.54 = 223.5 um
+long, from x = 20.0 to 243.5 um, where the backs of neighbouring pairs stand
+two rows (0.54 um) apart.
 
 10.3 Regions
 ------------
 
-Ingress logic fills x = 0 to 20 um at full height. The band of 133.92 - 84 =
-49.9 um under the macro row carries the bank request flops, the drain and the
-AND-OR read buses, and the region east of the row is 87.5 um wide. The window
-is placed without a region. Its cells span 217 x 122 um, from x = 108 um
-eastwards, and take the eastern region and the band under the last four bank
-pairs. The density of each region at placement is listed below (run r05).
+Ingress logic fills x = 0 to 20 um at full height. The band of 131.76 - 84.54
+= 47.2 um under the macro row carries the bank request flops, the drain and
+the AND-OR read buses, and the region east of the row is 93.4 um wide. The
+window is placed without a region. Its cells span 207 x 112 um, from x = 126
+um eastwards, and take the eastern region and the band under the last four
+bank pairs. The density of each region at placement is listed below (run
+r09).
 
 ==================  ================  =======
 Region              Box (um)          Density
 ==================  ================  =======
-west of the row     2,2 to 19,136     52.9%
-band under the row  19,2 to 240,52    40.2%
-east of the row     240,2 to 330,136  39.2%
+west of the row     2,2 to 19,133     54.7%
+band under the row  19,2 to 243,49    40.6%
+east of the row     243,2 to 336,133  41.2%
 ==================  ================  =======
 
 Hard blockages cover the pin channels and 1.08 um under the row, soft
@@ -638,19 +655,30 @@ sources where the I/O die's M8 grid would cross the M7 straps.
 11.1 Power and IR drop
 ----------------------
 
-The power estimate at TT is listed below.
+The power budget at TT is listed below. It was first estimated at 76 mW,
+with 3.0 mW for each 256x128 macro and 1.2 mW for each 256x32. The sign-off
+command's power check on the workload measured 111.6 mW on the layout of
+run r09 (mode_a, TT, activity of every pin from the workload simulation). The
+difference lies in the macros, whose typical Liberty gives 79.6 mW at the
+workload's access rates against the 33.6 mW estimated. The logic and the
+clock tree take 32.0 mW, against the 42 mW estimated. The budget below takes
+the measured figures with 2% for glitch power, which the check leaves out.
+The macro figures rest on a typical-only view and are estimates.
 
-====================  ==================  ===========
-Part                  Basis               Power
-====================  ==================  ===========
-256x128 macros        8 x 3.0 mW          24.0 mW
-256x32 macros         8 x 1.2 mW          9.6 mW
-logic and clock tree  35 mW x 57 / 48     about 42 mW
-total                 sum                 about 76 mW
-====================  ==================  ===========
+====================  ======================================  ===========
+Part                  Basis                                   Power
+====================  ======================================  ===========
+SRAM macros           16 macros, typical Liberty, workload    79.6 mW
+sequential cells      12,896 flops, workload                  12.5 mW
+combinational cells   workload                                14.1 mW
+clock tree            buffers and gates of ck_core            5.5 mW
+total                 measured, run r09                       111.6 mW
+budget                measured plus 2%                        114 mW
+====================  ======================================  ===========
 
-At 0.7 V this is about 110 mA per rail. The static IR limit is 3% per rail,
-21 mV, and it is the block's whole share because the block is flat.
+Leakage is 2.1 mW of the total at TT. At 0.7 V the budget is about 163 mA per
+rail. The static IR limit is 3% per rail, 21 mV, and it is the block's whole
+share because the block is flat.
 
 11.2 Clock tree
 ---------------
@@ -661,10 +689,30 @@ more than 25 ps. The tree is built only below the test clock mux output, so
 that no buffer stands between a source pin and its gate and the two source
 paths stay matched. It is rooted at the switch cluster in the middle of the
 south edge, which is also the middle of the sinks in x. The farthest sinks, at
-the north corners, lie 164 + 134 = 298 um away in Manhattan distance. A trunk
-on M5 to M7 with LVT buffers reaches them within the 350 ps budget. The mode
+the north corners, lie 170 + 134 = 304 um away in Manhattan distance. A trunk
+on M6 and M7 with LVT buffers reaches them within the 350 ps budget. The mode
 difference is the OR gate's pin-to-pin difference plus the mismatch of the two
 source wires into the cluster.
+
+The transition at every pin of the tree (buffers, gates, muxes, the OR and
+the register and SRAM clock pins) must stay under 80 ps at SS in every mode.
+The clock cells are characterised for input transitions from 5 to 320 ps,
+and their delay grows by about 0.14 ps for each ps of input transition
+between 40 and 80 ps (BUFx12f at SS). With five stages below the mux, a spread
+of transition from 20 to 80 ps between branches costs at most about
+5 x 0.14 x 60 = 42 ps of skew, half the 80 ps budget, which leaves the other
+half to wire and load imbalance. The constraints set the limit on the clock
+paths of each mode (set_max_transition -clock_path).
+
+The core's 38 clock gates are not sinks of the register tree. A tree that
+balances them with the flops puts a whole tree below each gate on top of a
+whole tree above it, 386 ps at SS on this outline. They hang instead from a
+tree of their own: a BUFx12f beside the first stage on the mux output, a hub
+at their centroid and one buffer for each group of at most 12 gates. A tree
+net that spans more than 150 um has its far loads, where two or more lie over
+75 um from the driver on one side, put behind a repeater. Each SRAM clock pin
+has a BUFx24 of its own at its channel mouth, a sibling of the nearest
+ungated leaf.
 
 11.3 Threshold mix
 ------------------
@@ -718,7 +766,13 @@ counts rise at the edge of the pick, because a same-edge arrival     section 5.1
 has no bit on the picked write and only the count protects it
 ===================================================================  =====================================
 
-The RTL differs from the models in three points, none visible at the ports.
+The RTL differs from the models in four points, none visible at the ports.
+The pipeline model has an exact ready and no cancel. In the RTL an entry that
+the exact ready would hold can be ready and is then cancelled before the pick
+edge, and every register written at that edge, the rows of same-cycle arrivals
+included, takes the pick after the cancel. A cancelled entry is therefore a
+held entry of the model at that edge, and the only difference left is a lane
+that stays empty, which only delays a release.
 Lane 1 takes the next lowest free slot, where the pipeline model takes the
 highest, and the age matrix gives the order either way. An acknowledge reaches
 the holds at the second edge after it is taken, where the models use the
@@ -838,19 +892,20 @@ command does not measure:
 12.5 Status
 -----------
 
-The state of each check is listed below. Run records are kept in ``runs/``.
+The state of each check on the layout of run r09 is listed below. Run
+records are kept in ``runs/``, and the README gives the sign-off verdict.
 
 =========================================  ====================================================
 Check                                      State
 =========================================  ====================================================
-protocol models                            both pass
+protocol models                            both pass, not rerun with r09
 reference model self-test                  passes
-testbench, twelve runs on the RTL          eleven pass, 2.00 headers per cycle, latency 10
-                                           edges. range_underflow fails: a STATUS write
-                                           with byte 0 disabled clears nothing, where the
-                                           byte merge of the interface clears the set bits.
-clock-switch simulation on the RTL         pass, shortest phase 500 ps
-setup at placement, slow corner            met in mode_a (+16.1 ps) and mode_b (+227.3 ps)
-testbench on netlists, hold, fast corner   not run
-clock tree, routing, IR drop, DRC, LVS     not run
+testbench, twelve runs on the RTL          all pass, 2.00 headers per cycle, unblocked
+                                           latency 10 edges at most
+mutants of the sign-off command            30 of 30, and 19 of 20 in control logic
+clock-switch simulation                    pass on the RTL and on the routed switch at SS
+                                           and FF, shortest phase 494 ps
+clock tree at SS                           insertion 345.2 ps, skew 55.9 ps, largest
+                                           transition 79.7 ps
+setup and hold, SS and FF, every mode      met, +36.5 ps setup and +10.1 ps hold at worst
 =========================================  ====================================================
