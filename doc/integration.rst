@@ -13,9 +13,107 @@ Emuwren-ORD is placed between one bonded group of four root ports on its west
 side and the fabric bridge on its east side. All data interfaces are
 synchronous to the root-port clock selected for the mode, ``pclk_g6`` in mode
 A and ``pclk_g5`` in mode B, and the neighbours must switch with the block.
-Ports, words and timing of every interface are given in Emuwren-ORD interface.
+Ports, words and timing of every interface are given in Emuwren-ORD
+interface, section 2.
 
-2 Resets
+2 Hand-off views
+================
+
+The block is delivered as the files listed below. Corners are those of the
+kit's Liberty, and a mode is one of the three of section 3.
+
+==================================  =============================================  ========  ============
+File                                Content                                        Corner    Mode
+==================================  =============================================  ========  ============
+emuwren_ord.gds                     layout, merged with the macro layouts          \-        all
+emuwren_ord.lef                     abstract with the pins of section 7; every     \-        all
+                                    layer that the block uses is blocked
+emuwren_ord.v                       netlist after the final ECO, scan stitched     \-        all
+emuwren_ord.spef                    parasitics of the routed layout, one           all       all
+                                    extraction read at every corner
+emuwren_ord_mode_a.sdc              constraints, port offsets resolved at SS       SS        mode_a
+emuwren_ord_mode_b.sdc              constraints, port offsets resolved at SS       SS        mode_b
+emuwren_ord_shift.sdc               constraints, port offsets resolved at SS       SS        shift
+emuwren_ord_mode_a_slow.lib         timing model, estimate                         SS        mode_a
+emuwren_ord_mode_a_typical.lib      timing model, estimate                         TT        mode_a
+emuwren_ord_mode_a_fast.lib         timing model, estimate                         FF        mode_a
+emuwren_ord_mode_b_slow.lib         timing model, estimate                         SS        mode_b
+emuwren_ord_mode_b_typical.lib      timing model, estimate                         TT        mode_b
+emuwren_ord_mode_b_fast.lib         timing model, estimate                         FF        mode_b
+emuwren_ord_pins.csv                pin table: every port bit with its side,       \-        all
+                                    layer and position
+emuwren_ord_clock_switch_slow.csv   clock-switch simulation of the routed switch   SS        mode_a and
+                                                                                             mode_b
+emuwren_ord_clock_switch_fast.csv   clock-switch simulation of the routed switch   FF        mode_a and
+                                                                                             mode_b
+==================================  =============================================  ========  ============
+
+The SRAM macros of the reorder buffer have typical-only abstract views. Their
+typical Liberty serves every corner, so the SRAM arcs of every timing model,
+the power and the IR drop of section 6 are estimates. Each timing model is
+written with one corner loaded and without the port drivers, which the parent
+supplies. Shift has no timing model and is timed flat, from the netlist, the
+SPEF and the shift SDC.
+
+3 Modes and constraints
+=======================
+
+The block runs in one of the three modes listed below (Emuwren-ORD
+specification, section 7.1). Each SDC holds ``test_mode`` and ``scan_en`` at
+the values given by case analysis, and the parent must drive them so, with
+both at 0 in operation (Emuwren-ORD interface, section 2).
+
+=======  ========  =========  =======  =========  =======  ================================
+Mode     ck_core   Period     clk_sel  test_mode  scan_en  Use by the parent
+=======  ========  =========  =======  =========  =======  ================================
+mode_a   pclk_g6   1.000 ns   0        0          0        operation at 1.0 GHz
+mode_b   pclk_g5   1.250 ns   1        0          0        operation at 800 MHz
+shift    scan_clk  10.000 ns  \-       1          1        scan load and unload at 100 MHz
+=======  ========  =========  =======  =========  =======  ================================
+
+The parent times each functional mode with its timing model at SS, TT and FF,
+or flat with the netlist, the SPEF and the mode's SDC. The port delays in the
+SDC are the budgets of Emuwren-ORD specification, section 9.1, counted from
+the mean ``ck_core`` arrival at the registers. The SDC gives that mean as the
+clock pin of one register, the ``-reference_pin`` of every port delay, chosen
+as the register whose arrival was nearest the mean at SS. The SDC was written
+with the slow Liberty and the final parasitics loaded, so at TT and FF the
+budgets still count from that register, whose arrival may then differ from the
+mean. The reference register is given below.
+
+In run r09 the reference register is ``u_window.g_entry[17].word[101]`` in
+mode_a and mode_b, and ``u_egress.g_lane[1].skid_q[26]`` in shift.
+
+The clock-to-output of the block at its output pins, from the timing models
+of run r09 at the tables' sharpest clock transition and a 10 fF load, is
+given below.
+
+=======  ======  ===================================================  ===================================================
+Mode     Corner  Longest clock-to-output                              Shortest clock-to-output
+=======  ======  ===================================================  ===================================================
+mode_a   SS      567 ps (``rel1_data[13]``)                            411 ps (``rel0_data[15]``)
+mode_a   FF      306 ps (``rp1_ready``)                                233 ps (``rel0_data[15]``)
+mode_b   SS      567 ps (``rel1_data[13]``)                            409 ps (``rel0_data[15]``)
+mode_b   FF      306 ps (``rp1_ready``)                                232 ps (``rel0_data[15]``)
+=======  ======  ===================================================  ===================================================
+
+``clk_sel``, ``por_n`` and ``rst_n`` are asynchronous and each enters a
+synchroniser, so the parent needs no timing relation for them (Emuwren-ORD
+specification, section 7.4). No view of the package constrains capture, in
+which ``test_mode`` is 1 and ``scan_en`` 0.
+
+In the repository, ``make check-package-sdc`` reads the SDC of each mode in a
+plain timer session with only the package netlist and the kit's slow Liberty.
+It fails on any error, on any warning while the netlist, the link or the SDC
+is read, on a file that the SDC sources or reads, and on a missing clock, case
+value or path of ``ck_core``. In the shift SDC such a session leaves 6,952
+endpoints untimed (run r09): ``scan_en`` at 1 holds the test enable of the 38
+clock gates at 1, and OpenSTA passes no rising edge through a gate whose
+enable is held at 1. The sign-off command times those registers in shift. A
+parent timer that behaves like OpenSTA leaves them untimed too, so their
+shift paths rest on the block's own sign-off.
+
+4 Resets
 ========
 
 ``rst_n`` and ``por_n`` must both be wired to the four root ports and to the
@@ -33,7 +131,7 @@ A root port that kept its sequence across a reset of the block would deadlock
 the reorder buffer, and a bridge that sent old acknowledges after it would
 cancel new counts and let a flag leave early.
 
-The reset lengths are given in the table below.
+The reset lengths of Emuwren-ORD interface, section 5.2, are given below.
 
 =====  ===========  ============================================
 Reset  Minimum low  Notes
@@ -44,10 +142,10 @@ rst_n  8 ns         ck_core keeps running on the selected source
 
 After either reset the block keeps every ready low while it initialises the
 reorder buffer, until the 260th edge of ``ck_core`` after the reset input
-rises. The root ports and the bridge need not wait for it, because the readys
-hold them off.
+rises (Emuwren-ORD interface, section 5.3). The root ports and the bridge need
+not wait for it, because the readys hold them off.
 
-3 Mode switch
+5 Mode switch
 =============
 
 The block switches its clock without a glitch and keeps its state, but the
@@ -60,7 +158,8 @@ procedure is as follows:
 2. Drive ``clk_sel`` to 1 for mode B or 0 for mode A, together with the same
    selection in the root ports and the bridge.
 3. Hold ``clk_sel`` and keep the group quiet for at least 20 ns. The switch
-   completes within 15 ns, and ``ck_core`` pauses for up to 6.5 ns of it.
+   completes within 15 ns, and ``ck_core`` pauses for up to 6.5 ns of it
+   (Emuwren-ORD interface, section 5.1).
 4. Retrain the links at the new rate and resume traffic.
 
 ``clk_sel`` is asynchronous and is synchronised in the ``pclk_g6`` domain
@@ -70,12 +169,70 @@ stop ``ck_core`` for about 10 ns, and is not allowed. ``por_n`` returns the
 block to ``pclk_g6`` while it is low, and may be asserted during a switch.
 When ``clk_sel`` is 1 as ``por_n`` rises, the block starts on ``pclk_g6`` and
 switches to ``pclk_g5`` within 15 ns, inside the initialisation that follows
-the reset, so the neighbours see the readys rise in mode B.
+the reset, so the neighbours see the readys rise in mode B. The value of
+``clk_sel`` at the rise of ``por_n`` counts as a new value and must be held
+for 20 ns from that rise, because the two inputs pass separate synchronisers.
 
-4 Pins
+The switch is checked by simulation on the RTL and on the switch cut from the
+routed netlist with its delays at SS and at FF. Each seed switches 16 times
+each way at random phases and asserts ``por_n`` in each phase of a switch
+(Emuwren-ORD specification, section 12.4). In the repository, ``make
+check-clock-switch`` runs it on the final layout and writes one table for
+each corner, with a row for each seed in the columns listed below.
+
+=================  ==============================================================
+Column             Content
+=================  ==============================================================
+corner             slow (SS), fast (FF), or rtl
+seed               seed of the random phases
+shortest_high_ps   shortest high phase of ``ck_core``
+shortest_low_ps    shortest low phase of ``ck_core``
+longest_switch_ps  longest time from a ``clk_sel`` change to steady ``ck_core``
+                   on the new source
+verdict            pass when no phase is shorter than 475 ps, no pause is
+                   longer than the minimum of ``rst_n`` covers, and ``ck_core``
+                   runs on the selected source after every switch and reset
+=================  ==============================================================
+
+The results of the routed switch in run r09 (four seeds a corner) are given
+below, against the limits of Emuwren-ORD interface, section 5.1.
+
+======  ==============================================  ==============================================  ===============================================
+Corner  Shortest high phase (limit 475 ps)              Shortest low phase (limit 475 ps)               Longest switch (limit 15 ns)
+======  ==============================================  ==============================================  ===============================================
+SS      506 ps                                          494 ps                                          9.03 ns
+FF      499 ps                                          501 ps                                          9.01 ns
+======  ==============================================  ==============================================  ===============================================
+
+6 Power
+=======
+
+The block's supply pins are the M7 straps of its grid, 0.544 um wide at a
+pitch of 10.8 um (Emuwren-ORD specification, section 10.4). The parent must
+run its M8 supply straps across them and connect at every crossing. The IR
+analysis placed its sources where the parent's M8 straps cross the M7 straps,
+with the straps as listed below.
+
+==========================  ======================================================
+Quantity                    Value
+==========================  ======================================================
+M8 strap pitch              50 um
+M8 strap positions          y = 20, 70 and 120 um, across the whole width
+worst static drop per rail  11.8 mV on VDD and 11.7 mV on VSS (1.7%), estimate, run r09
+==========================  ======================================================
+
+The block draws 111.6 mW at TT on the workload (run r09), an estimate
+because 79.6 mW of it is the SRAMs' typical view, and its budget is 114 mW,
+about 163 mA per rail at 0.7 V. The static IR limit is 3% per rail (21 mV),
+and it is the block's whole share because the block is flat (Emuwren-ORD specification, section 11.1). A parent
+grid with wider spacing than assumed above leaves the drop unchecked.
+
+7 Pins
 ======
 
-The pin order matches the neighbours, as listed below.
+The pin order matches the neighbours, as listed below. Layers are given in
+Emuwren-ORD specification, section 9.2, and the position of every bit in the
+pin table of the package.
 
 =====  ========================================================
 Side   Order
@@ -88,11 +245,11 @@ south  pclk_g6, pclk_g5 and scan_clk adjacent in the middle,
 
 The three clock pins feed the switch cluster directly behind them. Their
 wires from the clock sources should be matched and carry no buffer, because
-the difference in insertion delay between modes may not exceed 25 ps. The 32
-pairs of scan pins lie along the south edge, one pair below each chain's slice
-of the block.
+the difference in insertion delay between modes may not exceed 25 ps
+(Emuwren-ORD specification, section 11.2). The 32 pairs of scan pins lie
+along the south edge, one pair below each chain's slice of the block.
 
-5 Bridge requirements
+8 Bridge requirements
 =====================
 
 The bridge must meet the following rules, which the block relies on:
@@ -109,7 +266,7 @@ The bridge must meet the following rules, which the block relies on:
 An acknowledge that would take a count below zero is dropped and reported in
 STATUS and UNDERFLOWS.
 
-6 Configuration
+9 Configuration
 ===============
 
 Software reaches the block with CfgRd0 and CfgWr0 addressed to
@@ -120,31 +277,30 @@ UR. The completion of a read carries its data inline in the same way, with a
 payload handle of 0. ``cfg_self_id`` may change only in reset or while no
 configuration request is in flight.
 
-7 Hand-off views
-================
+10 Test
+=======
 
-The block is delivered with the views listed below.
+The scan interface that the parent must connect is listed below (Emuwren-ORD
+specification, sections 7.1, 8 and 9.2).
 
-=============  =======================================================
-View           Content
-=============  =======================================================
-GDS            merged layout with the macro layouts
-LEF            abstract with pins on the sides of section 4
-Liberty        timing model for each mode at the slow and fast corners
-netlist        Verilog netlist after the final ECO
-SPEF           parasitics of the final layout
-SDC            constraints for mode_a, mode_b and shift
-switch report  clock-switch simulation, 16 switches each way
-=============  =======================================================
+================  ================================================================
+Item              Value
+================  ================================================================
+chains            32, one for each slice of the block in x
+flops on chains   12,877, every flop of ``ck_core``
+chain length      402 or 403 flops
+shift clock       ``scan_clk``, 100 MHz
+shift enables     ``test_mode`` = 1 and ``scan_en`` = 1
+clock gates       38, test enable tied to ``scan_en``, so open in shift
+pins              ``scan_in[31:0]`` and ``scan_out[31:0]`` on the south edge,
+                  one pair below each chain's slice
+================  ================================================================
 
-SRAM timing and power in these views come from typical-only abstract models
-and are estimates.
-
-8 Test
-======
-
-The block has 32 scan chains of 402 or 403 flops, 12,877 in all, shifted by
-``scan_clk`` at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The 19 flops
-of the clock switch run on the source clocks and are on no chain, so scan does
-not observe the switch. After any use of scan the block must be reset with
-``por_n``.
+The 19 flops of the clock switch are in no chain. In the functional modes they
+run on the source clocks, so a chain through them would put a path between
+clocks on a scan input or a scan output in mode_a or mode_b. At the end of a
+chain the switch failed mode_b by 476.8 ps, and at the head it failed mode_a
+by 253.8 ps (Emuwren-ORD specification, section 8). Scan therefore
+does not observe the switch, which is covered by the clock-switch simulation
+of section 5 instead. After any use of scan the block must be reset with
+``por_n`` (Emuwren-ORD interface, section 2).

@@ -9,54 +9,68 @@ header from becoming visible ahead of the posted writes it may not pass. Two
 headers enter and two leave per cycle. It is built from RTL to GDS in ASAP7 at
 1.0 GHz (mode A) and 800 MHz (mode B), with a shift mode for scan.
 
-![Routed layout, run r08](runs/final_r08.png)
+![Placement by unit, run r09](runs/placement_r09.png)
 
 The macro row (eight 256x128 and eight 256x32 SRAMs, the reorder buffer) runs
 along the north edge with six pin channels. The root ports enter on the west
-edge and the release and acknowledge ports leave on the east edge.
+edge and the release and acknowledge ports leave on the east edge. The
+picture shows the placement of run r09 with routing hidden, standard cells
+coloured by unit; the routed layout and the wire demand are in
+[runs/routed_r09.png](runs/routed_r09.png) and
+[runs/congestion_r09.png](runs/congestion_r09.png).
 
 ## Targets and results
 
-The design is signed off at commit 7a36d42: a whole run of the sign-off
-command (`make signoff` on a clean clone) ended in SIGNOFF PASS, 29 checks
-passed and 5 had nothing to judge. Commit b87df89 changed only the
-testbench, and the bench, coverage and mutants checks pass on it. Each
-figure names the run that made it (see [runs/](runs/README.rst)): r05 is
-the placed design at commit 6a07bd5, r06 the first routed layout under a
-whole sign-off run, and r08 the routed layout of the flow at commit 4e4c8d4
-after the ECO stage of commit 3187cea (RTL of 6a07bd5), under whole
-sign-off runs at commits 4ad6e17 and 7a36d42 and `make project-checks`.
+Release 1.0 is commit 4a4d165, and the design is signed off at it: `make
+signoff SIGNOFF_RELEASE=1` on a clean clone with an empty build folder ran
+once, uninterrupted, in 68 minutes on eight cores and ended in SIGNOFF PASS
+with the release bars (29 checks passed, 5 had nothing to judge), and the
+project checks, the hand-off package and its constraints check that it runs
+afterwards passed (run r09, [runs/r09_outline_closure.rst](runs/r09_outline_closure.rst)).
+Later commits change only documents and run records.
+
+Each figure names the run that made it (see [runs/](runs/README.rst)). r09 is
+the layout of the 2.5:1 outline from the flow and ECO stage of commit
+4a4d165, measured by `make project-checks`, `make views`, groups of the
+sign-off command's checks, and the release run, which is the whole sign-off
+run of r09 on the same layout byte for byte. r01 and r05 are the synthesis
+and placement runs that set the window depth.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells | about 48,000 | 57,044 synthesized at window depth 32 (19% over; sign-off counts 57,028); 77,996 in the layout with tree, repair and scan buffers | synthesis r05, r08 |
+| Cells | about 48,000 | 58,113 synthesized at window depth 32 (21% over; sign-off counts 58,097); 79,068 in the layout with tree, repair and scan buffers | r09 |
 | Window depth | 32 to 44, planned 40 | 32 | r01, r05 |
-| Release rate | 1.95 or more headers a cycle | 2.00 | bench `workload`, r08 |
-| Unblocked latency | at most 12 edges | 10 | every bench run, r08 |
-| Setup and hold, SS and FF, mode_a, mode_b, shift | met | met, 54 of 54 slack items; worst setup +32.5 ps, worst hold +9.4 ps | r08 |
-| Port buffers | one at every port that switches | met (electrical check, 19 of 19 items) | r08 |
-| SLVT share | at most 25% of cells | 5.8% of 77,996 cells | r08 |
-| ck_core skew | at most 80 ps | 38.1 ps (SS), 34.2 ps (FF) | r08 |
-| Insertion delay | at most 350 ps from either source | 329.6 ps (SS), 205.3 ps (FF) | r08 |
-| Mode A/B insertion difference | at most 25 ps a flop | 1.0 ps (SS), 0.6 ps (FF) | r08 |
-| Static IR drop | at most 3% per rail | met (sign-off ir check), estimate | r08 |
-| DRC, LVS, routing | clean | clean (0 router markers after the ECO; sign-off DRC on 96 of 476 windows) | r08 |
-| Clock-switch pulses | none under 475 ps | 494 ps (routed, SS), 500 ps (routed, FF and RTL) | r08 |
-| Clock-pin slew, port-register skew | 60 ps at TT; 50 ps (mode_a) | 44.1 ps; 15.2 ps (SS) | r08 |
-| Scan shift | every chain | 32 of 32 chains (12,877 flops, 402 or 403 a chain) | r08 |
-| Utilization | 54% at start | 54.0% at start, 57.4% routed | r05, r08 |
+| Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um | r09 |
+| Release rate | 1.95 or more headers a cycle | 2.00 | bench `workload`, r09 |
+| Unblocked latency | at most 12 edges | 10 in every run | bench, r09 |
+| Setup and hold, SS and FF, mode_a, mode_b, shift | met | met, 54 of 54 slack items; worst setup +36.5 ps, worst hold +10.1 ps | r09 |
+| Port buffers | one at every port that switches | met (electrical check, 19 of 19 items) | r09 |
+| SLVT share | at most 25% of cells | 5.7% of 79,068 cells | r09 |
+| ck_core skew | at most 80 ps | 55.9 ps (SS), 39.0 ps (FF) | r09 |
+| Insertion delay | at most 350 ps from either source | 345.2 ps (SS), 215.2 ps (FF) | r09 |
+| Clock transition | at most 80 ps at every pin of the tree, SS | 79.7 ps (SS), 72.3 ps (TT), 70.4 ps (FF) | r09 |
+| Mode A/B insertion difference | at most 25 ps a flop | 0.6 ps (SS), 0.5 ps (FF) | r09 |
+| Clock-pin slew, port-register skew | 60 ps at TT; 50 ps (mode_a) | 45.9 ps; 20.5 ps (SS) | r09 release run |
+| Static IR drop | at most 3% per rail | 11.8 mV (1.68%) on VDD, 11.7 mV (1.67%) on VSS, at SRAMs of banks 3 and 2; estimate | r09 release run |
+| Power | budget 114 mW at TT (specification, section 11.1) | 111.6 mW on the workload (79.6 mW in the SRAMs); estimate | r09 release run |
+| DRC, LVS, routing | clean | clean: 0 router markers; sign-off DRC passes on the release run's 96 windows and on nine more draws, 270 of 476 windows in all (56.7%); LVS and routing pass | r09 |
+| Clock-switch pulses | none under 475 ps | 494 ps (routed, SS), 499 ps (routed, FF), 500 ps (RTL) | r09 |
+| Scan shift | every chain | 32 of 32 chains (12,877 flops, 402 or 403 a chain) | r09 |
+| Utilization | 54% at start | 54.0% planned, 53.7% at the floorplan, 57.4% routed | r09 |
 
 SRAM timing, power and IR figures rest on typical-only abstract views of the
 macros and are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6a07bd5: rtl/ has not changed since, and the
-routed runs r06 to r08 call for no RTL change. The floorplan that 54%
-utilization and the 2.5:1 aspect gave is a die of 332.64 x 138.24 um around
-a core of 328.32 x 133.92 um (2.45:1). A later RTL change needs a reason from
-a report, a review finding or a failing test. Line and branch coverage (at
-least 90%) runs in CI through the sign-off command's coverage check.
+The RTL was frozen at commit 6a07bd5. Since then one change has been made
+for a failing test: the arbiter gives a bank to the offered head nearest the
+commit pointer (commit dbce7a7), because round robin alone let a younger
+header delay an unblocked head to 13 edges. The outline of the frozen
+netlist at 54% and 2.5:1 is a die of 339.12 x 136.08 um around a core of
+334.80 x 131.76 um. A later RTL change needs a reason from a report, a
+review finding or a failing test. Line and branch coverage (at least 90%)
+runs in CI through the sign-off command's coverage check.
 
 ## Status
 
@@ -64,34 +78,44 @@ Closed: the specification, interface datasheet, integration notes and
 design-review table (doc/), the reference model and two protocol models
 (model/), the full-size RTL with 16 macros, four ingress ports, two release
 lanes and a window of 32 entries, the self-checking testbench (twelve runs,
-all passing, 46 of 50 mutants caught, 99% of lines covered), constraints for
-the three modes, and the flow from synthesis to GDS under
-OpenROAD-flow-scripts with the team's hooks: scan stitched by place, the
-clock switch cluster and tree, routing, a scripted ECO stage on the routed
-database, and the hand-off views.
+all passing, 30 of 30 mutants and 19 of 20 control mutants caught, 99% of
+lines covered), constraints for the three modes, and the flow from
+synthesis to GDS under OpenROAD-flow-scripts with the team's hooks: scan
+stitched by place, the clock switch cluster and tree, routing, a scripted
+ECO stage on the routed database, and the hand-off package.
 
-`signoff/pending` is empty. The first whole run of r08 (commit 4ad6e17)
-failed only the clocks check's pending row left from r06, since nothing
-under it failed any more. With the row removed, `make signoff` on a clean
-clone of commit 7a36d42 rebuilt the same layout byte for byte, ended in
-SIGNOFF PASS in 69 minutes on eight cores, and the project checks and
-hand-off views that it runs after the command passed and were written.
+`signoff/pending` is empty. The design was last signed off at 7a36d42 on
+the earlier outline (r08); r09 replaces that layout.
 
-Open: the cell count is 19% over the planned 48,000 at the smallest legal
-window depth. The 19 flops of the clock switch are in no scan chain. Four
-of the 50 mutants of the sign-off command's default draw survive the bench
-(46 caught):
+Open and weak:
+
+- The cell count is 21% over the planned 48,000 at the smallest legal
+  window depth (58,113 synthesized).
+- The 19 flops of the clock switch are in no scan chain (Emuwren-ORD
+  specification, section 8).
+- The clock tree meets its targets with little margin by the router's timer
+  at SS: 4.8 ps of insertion and 0.3 ps of transition.
+- The 12-edge latency bound is argued for the arbiter's bank order, not
+  proved, and holds under the interface's condition that an older header of
+  the same bank arrives at least three edges earlier.
+- Review finding U1 (a `clk_sel` change within 20 ns of the rise of
+  `por_n`) is handled in the interface; the late change itself is not
+  simulated.
+- SRAM timing, power and IR are estimates from typical-only views.
+- The sign-off DRC has checked 270 of the die's 476 windows over ten draws,
+  those with standard cells; the windows over the macro row and the empty
+  south-west rows are unchecked.
+- The ECO stage judges timing with the router's own extraction.
+- No parent design has read the hand-off package.
+- The clocks check's audit of the 2,349 port registers takes about an hour
+  a mode.
+
+One of the 50 mutants of the sign-off command's default draw survives the
+bench:
 
 | Mutant | Change | Why it survives |
 |---|---|---|
-| 7 | the visibility tracker's near-full compare stuck at 1 | no port-visible difference found; two rate and threshold tests did not separate it |
-| 25 | `any_busy` taken out of the window's write hold | the sign-off command's mutant behaves as the RTL in the new `flags_messages` case, which does fail on that change made by hand |
-| 27 | a reorder-buffer written bit set instead of cleared | stale bits only start reads early, which miss and retry; latency and order at the ports are unchanged |
-| 93 | the clock switch's grant falls without seeing the pclk_g5 enable | differs only if `clk_sel` is held for less than the 20 ns that the interface requires; a glitch would show only on `ck_core`, which the clock-switch simulation watches |
-
-The round-robin case that catches the arbiter's turn mutant bounds the head's
-latency at 24 edges, a testbench margin rather than a figure of the
-interface.
+| 93 | the clock switch's grant falls without seeing the pclk_g5 enable | it differs only for the roughly 5 to 7 ns in which the grant travels to the pclk_g5 side and back, which a `clk_sel` change back within about 10 ns would reach; the interface requires `clk_sel` to hold for 20 ns, and a difference would show only on `ck_core`, which is not a port |
 
 ## Use
 
@@ -106,27 +130,47 @@ early checks on the placed DEF (about 12 minutes on a clean clone).
 
 `make signoff` routes the design to GDS (`make orfs-final`), runs the ECO
 stage on the routed database (`make orfs-eco`, one session for each of
-mode_a, mode_b and shift; its result is the flow variant `eco`), runs the
-whole sign-off command on that layout, then the project's own checks
-(`make project-checks`) and writes the hand-off views (`make views`). A
-whole sign-off run takes 70 to 90 minutes on eight cores, most of it in the
-clocks check's audit of the 2,349 port registers.
+mode_a, mode_b and shift; its result is the flow variant `eco`), empties
+`build/signoff/emuwren_ord/` and runs the whole sign-off command on that
+layout, then the project's own checks (`make project-checks`), the hand-off
+package (`make views`) and its constraints check. `make signoff
+SIGNOFF_RELEASE=1` applies the release bars (`--release`). A whole sign-off
+run takes 70 to 90 minutes on eight cores, most of it in the clocks check's
+audit of the port registers.
 
 | Target | What it does |
 |---|---|
-| `make project-checks` | clock tree (skew, insertion, mode difference, by corner), SLVT share and utilization, scan shift of every chain, four-state reset simulation, clock-switch pulses on the RTL and on the routed switch with SDF at SS and FF |
-| `make views` | `build/views/`: GDS, abstract LEF, netlist, SPEF, SDC of mode_a, mode_b and shift, a Liberty timing model for each of mode_a and mode_b at SS, TT and FF (one corner a session, written without the port drivers) |
-| `make pictures` | layout, density and congestion pictures of the final layout |
+| `make project-checks` | clock tree (skew, insertion, mode difference, and the transition at every pin of the tree in mode_a, mode_b and shift, by corner), SLVT share and utilization, scan shift of every chain, four-state reset simulation, clock-switch pulses on the RTL and on the routed switch with SDF at SS and FF, the pin order against the interface (and its failure on two swapped pins), the IR source points against the final M7 straps |
+| `make views` | the hand-off package, below |
+| `make check-package-sdc` | each mode's package SDC read in a plain timer with only the package and the kit (`check-package-sdc-bad` shows it fail on two broken copies) |
+| `make pictures` | placement by unit, layout, density and congestion pictures of the final layout |
 | `make orfs-place-timing` | placed timing of mode_a and mode_b by unit |
 | `make model` | the protocol models, outside CI |
+
+## Hand-off package
+
+`make views` writes the package for the I/O die's top level into
+`build/views/`. Emuwren-ORD integration notes describe its use.
+
+| File | Content |
+|---|---|
+| `emuwren_ord.gds` | layout, merged with the macro layouts |
+| `emuwren_ord.lef` | abstract with pins and blockages |
+| `emuwren_ord.v` | netlist after the ECO stage, scan stitched |
+| `emuwren_ord.spef` | parasitics of the routed layout |
+| `emuwren_ord_mode_a.sdc`, `_mode_b.sdc`, `_shift.sdc` | constraints of each mode, port offsets resolved at SS, readable without the project's scripts |
+| `emuwren_ord_mode_a_{slow,typical,fast}.lib`, `emuwren_ord_mode_b_*.lib` | timing models of mode_a and mode_b at SS, TT and FF, one corner a session, without the port drivers (estimates for the SRAM arcs) |
+| `emuwren_ord_pins.csv` | every port bit with its side, layer and position, in the neighbours' order |
+| `emuwren_ord_clock_switch_{slow,fast}.csv` | clock-switch simulation of the routed switch: each seed, the shortest high and low phase and the longest switch |
 
 ## Tools needed
 
 - `signoff` (the sign-off command; only `SIGNOFF PASS` is signed off)
 - the team's synthesis, place-and-route, simulation and equivalence tools,
   and OpenROAD for pictures: see [tools/README.rst](tools/README.rst)
-- OpenROAD's `sta` for the SDF and clock-tree dumps
-- Verilator 5, Python 3.11, GNU make, ImageMagick for the committed picture
+- OpenSTA's `sta` for the package constraints check
+- Verilator 5, Python 3.11 with KLayout's module and NumPy (placement
+  picture), GNU make, ImageMagick for the committed pictures
 - Debian's `rumur` for `make model`
 
 ## Layout of the repository
