@@ -44,16 +44,19 @@ early-orfs: orfs-place
 # The command judges the routed layout after the ECO stage; the project's own
 # checks and the hand-off views follow, and each one that fails fails the
 # target, after all have run.
-# SIGNOFF_RELEASE=1 applies the release bars. The output folder is removed
-# first, since the command stops on files that an earlier run left there.
+# SIGNOFF_RELEASE=1 applies the release bars, and SIGNOFF_RECORD=1 writes the
+# run's figures to runs/signoff.csv. The output folder is removed first, since
+# the command stops on files that an earlier run left there.
 SIGNOFF_OUT     = $(BUILD_DIR)/signoff/emuwren_ord
 SIGNOFF_RELEASE ?= 0
-RELEASE_FLAG    = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
+SIGNOFF_RECORD  ?= 0
+RELEASE_FLAG    = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 
 signoff: orfs-eco
 	rm -rf $(SIGNOFF_OUT)
 	signoff run $(CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(RELEASE_FLAG) || status=1; \
-	$(MAKE) --no-print-directory -k project-checks views check-package-sdc check-package-sdc-bad || status=1; \
+	$(MAKE) --no-print-directory -k project-checks check-clock-tree-signoff views check-package-sdc \
+	  check-package-sdc-bad || status=1; \
 	exit $${status:-0}
 
 # ----------------------------------------------------------------------------
@@ -72,6 +75,7 @@ CLOCK_MAX_INSERTION = 350
 CLOCK_MAX_MODE_DIFF = 25
 SLVT_MAX_SHARE      = 25
 UTILISATION_GROWTH  = 10
+HOLD_BUFFER_LIMIT   = 4000
 CHECK_MODES         = mode_a mode_b
 SLEW_MODES          = mode_a mode_b shift
 TREE_CORNERS        = slow fast
@@ -80,11 +84,11 @@ CELL_LEFS           = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef 
                         asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
                         fakeram_256x128.lef fakeram7_256x32.lef)
 
-.PHONY: project-checks check-clock-tree check-cell-mix check-scan-shift check-reset check-clock-switch \
-        check-pin-order check-power-sources
+.PHONY: project-checks check-clock-tree check-clock-tree-signoff check-cell-mix check-hold-buffers check-scan-shift check-reset \
+        check-clock-switch check-pin-order check-power-sources
 
-project-checks: check-clock-tree check-cell-mix check-scan-shift check-reset check-clock-switch \
-                check-pin-order check-power-sources
+project-checks: check-clock-tree check-cell-mix check-hold-buffers check-scan-shift check-reset \
+                check-clock-switch check-pin-order check-power-sources
 
 # The order check must also fail on a copy of the layout with two pins
 # swapped.
@@ -102,30 +106,47 @@ check-power-sources: orfs-eco
 	python3 scripts/power_sources.py $(FINAL_DEF) > $(CHECKS_DIR)/power_sources.toml
 	grep '^sources\.' $(CONFIG) | diff - $(CHECKS_DIR)/power_sources.toml
 
-check-clock-tree: orfs-eco
-	rm -rf $(CHECKS_DIR)/clock
-	mkdir -p $(CHECKS_DIR)/clock
-	for corner in $(sort $(TREE_CORNERS) $(SLEW_CORNERS)); do \
+# The tree is read on the router's extraction, and after a sign-off run on the
+# sign-off command's own at SS, where the two differ most on long clock wires.
+define clock_tree_check
+	rm -rf $(1)
+	mkdir -p $(1)
+	for corner in $(sort $(3) $(4)); do \
 	  for mode in $(sort $(CHECK_MODES) $(SLEW_MODES)); do \
 	    PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_ROOT)/flow DESIGN_TOP=$(DESIGN_TOP) \
-	    NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) SDC=$(FLOW_SDC) \
-	    SIGNOFF_MODE=$$mode CORNER=$$corner OUT=$(CHECKS_DIR)/clock/clock_$${mode}_$$corner.csv \
+	    NETLIST=$(FINAL_NETLIST) SPEF=$(2) SDC=$(FLOW_SDC) \
+	    SIGNOFF_MODE=$$mode CORNER=$$corner OUT=$(1)/clock_$${mode}_$$corner.csv \
 	    $(ROUTER) $(FLOW_ROOT)/scripts/clock_tree_dump.tcl \
-	    > $(CHECKS_DIR)/clock/dump_$${mode}_$$corner.log 2>&1 & \
+	    > $(1)/dump_$${mode}_$$corner.log 2>&1 & \
 	  done; \
 	  wait; \
 	done
-	python3 scripts/clock_check.py --dumps $(CHECKS_DIR)/clock --out $(CHECKS_DIR)/clock \
+	python3 scripts/clock_check.py --dumps $(1) --out $(1) \
 	  --modes $(CHECK_MODES) --slew-modes $(SLEW_MODES) \
-	  --tree-corners $(TREE_CORNERS) --slew-corners $(SLEW_CORNERS) \
+	  --tree-corners $(3) --slew-corners $(4) \
 	  --max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION) \
 	  --max-mode-difference $(CLOCK_MAX_MODE_DIFF)
+endef
+
+check-clock-tree: orfs-eco
+	$(call clock_tree_check,$(CHECKS_DIR)/clock,$(FINAL_SPEF),$(TREE_CORNERS),$(SLEW_CORNERS))
+
+check-clock-tree-signoff: orfs-eco
+	test -s $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "check-clock-tree-signoff: no sign-off parasitics at SS"; exit 1; }
+	$(call clock_tree_check,$(CHECKS_DIR)/clock_signoff,$(SIGNOFF_OUT)/parasitics/SS.spef,slow,slow)
 
 check-cell-mix: orfs-eco
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/cell_mix.py --def $(FINAL_DEF) --lef $(CELL_LEFS) \
 	  --row-height 0.27 --start-utilisation $(CORE_UTILIZATION) --max-growth $(UTILISATION_GROWTH) \
 	  --max-slvt-share $(SLVT_MAX_SHARE) --out $(CHECKS_DIR)/cell_mix.txt
+
+check-hold-buffers: orfs-eco
+	mkdir -p $(CHECKS_DIR)
+	LAYOUT_DB=$(FINAL_RESULTS)/6_final.odb HOLD_REPORT=$(CHECKS_DIR)/hold_buffers.txt \
+	  HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(ROUTER) $(FLOW_ROOT)/scripts/hold_buffers.tcl \
+	  > $(CHECKS_DIR)/hold_buffers.log 2>&1 || { cat $(CHECKS_DIR)/hold_buffers.txt; exit 1; }
+	cat $(CHECKS_DIR)/hold_buffers.txt
 
 check-scan-shift: orfs-eco
 	python3 scripts/scan_shift_sim.py $(FINAL_NETLIST) --chains $(FINAL_CHAINS) --work $(CHECKS_DIR)/scan_shift

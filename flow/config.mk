@@ -92,12 +92,15 @@ export CTS_SRAM_FEEDER         =  BUFx6f_ASAP7_75t_L
 export CTS_GATE_CELL           =  ICGx3_ASAP7_75t_L
 export CLOCK_PORT_BUFFER       =  BUFx4f_ASAP7_75t_L
 export CTS_MAX_SLEW            =  60
-export CLOCK_LONG_SPAN         =  150
+export CLOCK_REACH             =  75
+export CLOCK_SRAM_CLIMB        =  20
 export CLOCK_GATE_GROUP        =  8
 export CTS_GATE_FEEDER         =  BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE        =  64
+export CTS_BUF_DISTANCE        ?= 100
 export CTS_ARGS                =  -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUFFER) \
-                                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
+                                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none \
+                                  -distance_between_buffers $(CTS_BUF_DISTANCE)
 
 # The stock repair after the tree would time the ports against the ideal
 # clock. The post-tree hook reads the constraints again and repairs.
@@ -105,9 +108,11 @@ export SKIP_CTS_REPAIR_TIMING  =  1
 export PRE_CTS_TCL             =  $(HOOKS_DIR)/pre_cts.tcl
 export POST_CTS_TCL            =  $(HOOKS_DIR)/post_cts.tcl
 
-# repair margins in ps, largest SLVT share in percent
+# Repair margins in ps, largest SLVT share in percent. The hold margin comes on
+# top of the constraints' 10 ps of hold uncertainty, and the ECO stage repairs
+# what the extracted layout still misses.
 export SETUP_SLACK_MARGIN      =  10
-export HOLD_SLACK_MARGIN       =  10
+export HOLD_SLACK_MARGIN       =  5
 export SLVT_SHARE              =  24
 
 # ----------------------------------------------------------------------------
@@ -130,9 +135,12 @@ STAGE_RESULTS                  := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_PLAN) $(DESIGN_CONFIG) $(FLOW_DIR)/constraints.tcl \
                                     $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl $(POST_PDN_TCL)
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(HOOKS_DIR)/macro_row.tcl $(FLOW_DIR)/scan_stitch.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(HOOKS_DIR)/macro_row.tcl $(FLOW_DIR)/scan_stitch.tcl \
+                                   $(FLOW_DIR)/scan_cells.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(HOOKS_DIR)/macro_row.tcl \
                                    $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/density.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(HOOKS_DIR)/clock_cells.tcl $(CTS_HOOK) \
-                              $(FLOW_DIR)/tree_constraints.tcl $(FLOW_DIR)/vt_budget.tcl
+                              $(FLOW_DIR)/tree_constraints.tcl $(FLOW_DIR)/vt_budget.tcl $(ROUTER_HOOK) \
+                              $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_cells.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(ROUTER_HOOK)

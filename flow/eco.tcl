@@ -9,8 +9,8 @@
 # again the nets whose pins changed, and extracts again. With nothing under
 # the margins the database passes through unchanged.
 foreach name {PLATFORM_DIR ECO_IN ECO_OUT ECO_REPORT FLOW_SDC SIGNOFF_MODE ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-              ECO_MAX_ENDS ECO_ROUNDS SLVT_SHARE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER
-              CLOCK_MAX_LAYER FILL_CELLS} {
+              ECO_MAX_ENDS ECO_MAX_HOLD_ENDS ECO_ROUNDS ECO_SLEW_MARGIN SLVT_SHARE MIN_ROUTING_LAYER
+              MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER FILL_CELLS ROUTER_HOOK} {
   if {![info exists ::env($name)]} {
     error "eco: $name is not set"
   }
@@ -20,6 +20,8 @@ set platform $::env(PLATFORM_DIR)
 set mode     $::env(SIGNOFF_MODE)
 
 read_db $::env(ECO_IN)
+set hold_options {}
+source $::env(ROUTER_HOOK)
 source $flow_dir/corners.tcl
 source $flow_dir/vt_budget.tcl
 source $platform/setRC.tcl
@@ -60,15 +62,18 @@ proc slack_line {label} {
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
-# An ECO mends the last few ends. Far more than that is work for the RTL or
-# the earlier stages, and that side is then left as it is and reported.
+# An ECO mends the last few setup ends. Far more than that is work for the
+# RTL or the earlier stages, and that side is then left as it is and
+# reported. Hold is repaired here on extracted wires, since the repair at
+# global routing is left out, so its limit is higher.
 proc eco_round {round} {
   global block
   set mend {}
-  foreach {side check margin} [list max setup $::env(ECO_SETUP_MARGIN) min hold $::env(ECO_HOLD_MARGIN)] {
-    set failing [llength [failing_ends $side $margin $::env(ECO_MAX_ENDS)]]
-    if {$failing > $::env(ECO_MAX_ENDS)} {
-      puts $::report "$::env(SIGNOFF_MODE) round $round: more than $::env(ECO_MAX_ENDS) $check ends under $margin ps, left to the earlier stages"
+  foreach {side check margin limit} [list max setup $::env(ECO_SETUP_MARGIN) $::env(ECO_MAX_ENDS) \
+                                          min hold $::env(ECO_HOLD_MARGIN) $::env(ECO_MAX_HOLD_ENDS)] {
+    set failing [llength [failing_ends $side $margin $limit]]
+    if {$failing > $limit} {
+      puts $::report "$::env(SIGNOFF_MODE) round $round: more than $limit $check ends under $margin ps, left to the earlier stages"
     } elseif {$failing > 0} {
       lappend mend $check
     }
@@ -99,9 +104,14 @@ proc eco_round {round} {
   }
   if {"hold" in $mend} {
     unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::hold_options
     set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
   }
+
+  # A delay cell that a hold repair sets before a long wire, such as an SRAM
+  # input high in its channel, can miss the slew limit by a few percent on
+  # the sign-off extraction (328 ps against 320 at SS in a trial run).
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 
   # Only new and resized cells move in legalisation.
   set held {}

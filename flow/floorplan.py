@@ -71,9 +71,11 @@ def on_track(layer, value):
 def read_lef_sizes(paths):
     sizes = {}
     pins = {}
+    pin_rows = {}
     for path in paths:
         name = None
         pin = None
+        signal = False
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
@@ -85,11 +87,23 @@ def read_lef_sizes(paths):
                 sizes[name] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN" and name:
                 pin = words[1]
+                signal = False
             elif words[0] == "USE" and pin and words[1].rstrip(";") == "SIGNAL":
                 pins[name] += 1
+                signal = True
+            elif words[0] == "RECT" and signal and name not in pin_rows:
+                pin_rows[name] = (float(words[2]) + float(words[4])) / 2
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
-    return sizes, pins
+    return sizes, pins, pin_rows
+
+
+def flipped_on_track(target, height, pin_row):
+    """Highest y at or below target that puts a flipped macro's pins on M4 tracks."""
+    _, offset, pitch = TRACKS["M4"]
+    pin = height - pin_row
+    steps = math.floor((target + pin - offset) / pitch + 1e-9)
+    return round(offset - pin + steps * pitch, 4)
 
 
 def read_netlist(path):
@@ -204,7 +218,7 @@ def channel_width(pins):
     return snap(pins / (tracks_per_um * CHANNEL_TRACK_SHARE), SITE_WIDTH, up=True)
 
 
-def macro_row(cells, sizes, signal_pins, row_x, core_top):
+def macro_row(cells, sizes, signal_pins, pin_rows, row_x, core_top):
     headers = {}
     tags = {}
     for master, name in cells:
@@ -225,7 +239,9 @@ def macro_row(cells, sizes, signal_pins, row_x, core_top):
 
     # Each group of four banks is three facing pairs: headers of the first two
     # banks, the tag stacks, headers of the last two. The west column of a pair
-    # is mirrored so that both pin edges face the channel between them.
+    # is turned so that both pin edges face the channel between them. Both
+    # columns are also flipped north to south, which brings the clock, enable
+    # and write pins from the far end of the channel to its mouth.
     placements = []
     channels = []
     x = row_x
@@ -238,11 +254,13 @@ def macro_row(cells, sizes, signal_pins, row_x, core_top):
         ]
         for kind, (west, east), width, channel in pairs:
             x = snap(x, SITE_WIDTH)
-            for column, orient, column_x in ((west, "MY", x), (east, "R0", snap(x + width + channel, SITE_WIDTH))):
+            for column, orient, column_x in ((west, "R180", x), (east, "MX", snap(x + width + channel, SITE_WIDTH))):
                 for level, bank in enumerate(column):
                     name = headers[bank] if kind == "header" else tags[bank]
                     y = row_y + level * (tag_height + MACRO_GAP) if kind == "tag" else row_y
-                    placements.append((name, kind, bank, column_x, round(y, 4), orient))
+                    master = TAG_MACRO if kind == "tag" else HEADER_MACRO
+                    y = flipped_on_track(y, sizes[master][1], pin_rows[master])
+                    placements.append((name, kind, bank, column_x, y, orient))
             channels.append((round(x + width, 4), snap(x + width + channel, SITE_WIDTH), kind))
             x = snap(x + width + channel, SITE_WIDTH) + width + MACRO_GAP
     x -= MACRO_GAP
@@ -381,7 +399,7 @@ def main():
     parser.add_argument("--report", required=True)
     settings = parser.parse_args()
 
-    sizes, signal_pins = read_lef_sizes(settings.lef)
+    sizes, signal_pins, pin_rows = read_lef_sizes(settings.lef)
     ports, cells = read_netlist(settings.netlist)
     plan = outline(cells, sizes, settings.utilization / 100, settings.aspect)
 
@@ -389,7 +407,7 @@ def main():
     plan["core"] = (CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + width, 4), round(CORE_MARGIN + height, 4))
     plan["die"] = (0, 0, round(width + 2 * CORE_MARGIN, 4), round(height + 2 * CORE_MARGIN, 4))
 
-    placements, channels, row_y, row_end = macro_row(cells, sizes, signal_pins, settings.row_x, plan["core"][3])
+    placements, channels, row_y, row_end = macro_row(cells, sizes, signal_pins, pin_rows, settings.row_x, plan["core"][3])
     if row_end > plan["core"][2] - 20:
         sys.exit(f"floorplan: the macro row ends at {row_end} um, too close to the core's east edge {plan['core'][2]}")
     pin_list = pins(ports, plan["die"][2], plan["die"][3], row_end)

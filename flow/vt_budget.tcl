@@ -4,7 +4,8 @@
 
 # Swaps SLVT cells to their LVT twins, those with the most setup slack first,
 # until at most the given share of the cells is SLVT. Fill, decap and taps are
-# not counted. Returns the number of cells swapped.
+# not counted, and clock cells keep their SLVT. Returns the number of cells
+# swapped.
 proc hold_slvt_share {percent} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -17,7 +18,13 @@ proc hold_slvt_share {percent} {
       continue
     }
     incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {[string match *_ASAP7_75t_SL [$master getName]] && !$clock} {
       lappend fast $inst
     }
   }

@@ -35,10 +35,10 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
-# The SRAM clock pins sit at the far end of their pin channels, where no row
-# reaches. Each gets a buffer of its own at the channel mouth, a sibling of
-# the nearest ungated leaf, so that the SRAM is clocked with the flops around
-# that leaf.
+# The SRAM clock pins sit in their pin channels, where no row reaches: at the
+# mouth for the 256x128 and the lower 256x32, halfway up for the upper 256x32.
+# Each gets a buffer of its own at the channel mouth, a sibling of the nearest
+# ungated leaf, so that the SRAM is clocked with the flops around that leaf.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![tree_cell $inst]} {
@@ -65,9 +65,10 @@ foreach iterm $::sram_clock_pins {
 }
 set mouth_y [expr {$row_south - round(2 * $dbu)}]
 
-# The channel wire makes an SRAM's last stage about 10 ps slower than a
-# leaf's, so each SRAM starts a level higher, beside the leaf's driver, with
-# a small buffer there that drives its own buffer at the mouth.
+# A climb of over CLOCK_SRAM_CLIMB up the channel makes an SRAM's last stage
+# slower than a leaf's, so such an SRAM starts a level higher, beside the
+# leaf's driver, with a small buffer there that drives its own buffer at the
+# mouth.
 set sram_buffer [$db findMaster $::env(CTS_SRAM_BUFFER)]
 set sram_feeder [$db findMaster $::env(CTS_SRAM_FEEDER)]
 set index 0
@@ -87,7 +88,9 @@ foreach iterm $::sram_clock_pins {
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  if {$parent ne "" && [tree_cell $parent] && [[$parent findITerm A] getNet] ne $root_net} {
+  set climb [expr {[lindex [centre [$iterm getBBox]] 1] - $mouth_y}]
+  if {$climb > $::env(CLOCK_SRAM_CLIMB) * $dbu && $parent ne "" && [tree_cell $parent]
+      && [[$parent findITerm A] getNet] ne $root_net} {
     set feeder [odb::dbInst_create $block $sram_feeder clkbuf_sram_feed_$index]
     set feed [odb::dbNet_create $block clknet_sram_feed_$index]
     $feed setSigType CLOCK
@@ -106,8 +109,8 @@ foreach iterm $::sram_clock_pins {
   $iterm connect $net
   $buffer setLocation [expr {int($mouth_x)}] $mouth_y
   $buffer setPlacementStatus PLACED
-  puts [format "post cts: %s clocked from beside %s, leaf %.1f um from the mouth" \
-    [[$iterm getInst] getName] $source [expr {$best_distance / double($dbu)}]]
+  puts [format "post cts: %s clocked from beside %s, leaf %.1f um from the mouth, pin %.1f um up" \
+    [[$iterm getInst] getName] $source [expr {$best_distance / double($dbu)}] [expr {$climb / double($dbu)}]]
   incr index
 }
 detailed_placement
@@ -206,22 +209,26 @@ puts "post cts: $removed tree buffers without a load removed"
 # ----------------------------------------------------------------------------
 # Long tree nets
 # ----------------------------------------------------------------------------
-# A tree net that spans more than CLOCK_LONG_SPAN can turn its far loads'
-# slew past the clock transition limit at SS. Where two or more loads lie
-# more than half that span from the driver on one side, they are put behind
-# a repeater at their middle, so that the long wire carries one pin. A single
-# far load gains nothing from a repeater but its delay, which the insertion
-# budget cannot spare.
-set repeat_span [expr {$::env(CLOCK_LONG_SPAN) * $dbu}]
+# A load more than CLOCK_REACH of wire from its driver is fed mostly through
+# the wire's resistance, and the far leaf inputs of such nets came within 1 to
+# 5 ps of the clock transition limit at SS (runs r09 and r10). The far loads
+# on each side of the driver go behind a repeater: at their middle where there
+# are several, so that the long wire carries one pin, and halfway to a single
+# one, which halves the wire that each stage drives.
+set reach [expr {$::env(CLOCK_REACH) * $dbu}]
 set repeater_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set long_nets {}
 foreach inst [$block getInsts] {
-  if {![tree_cell $inst] || [[$inst findITerm A] getNet] eq $root_net} {
+  if {![tree_cell $inst]} {
     continue
   }
-  set box [[output_net $inst] getTermBBox]
-  if {[$box dx] + [$box dy] > $repeat_span} {
-    lappend long_nets $inst
+  lassign [centre [$inst getBBox]] driver_x driver_y
+  foreach iterm [[output_net $inst] getITerms] {
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    if {[$iterm isInputSignal] && abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend long_nets $inst
+      break
+    }
   }
 }
 set repeaters 0
@@ -236,14 +243,14 @@ foreach inst $long_nets {
       continue
     }
     lassign [centre [[$iterm getInst] getBBox]] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $repeat_span / 2} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
       set side [expr {[lindex [list $x $y] $axis] < [lindex [list $driver_x $driver_y] $axis] ? "low" : "high"}]
       dict lappend groups $side [list $iterm $x $y]
     }
   }
   foreach side {low high} {
     set group [dict get $groups $side]
-    if {[llength $group] < 2} {
+    if {[llength $group] == 0} {
       continue
     }
     set repeater [odb::dbInst_create $block $repeater_master clkbuf_repeat_$repeaters]
@@ -260,7 +267,13 @@ foreach inst $long_nets {
       incr sum_x $x
       incr sum_y $y
     }
-    $repeater setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {[llength $group] == 1} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     incr repeaters
   }
@@ -284,6 +297,7 @@ create_ndr -name clock_sram -width {M5 0.12 M6 0.16 M7 0.16} -spacing [list $clo
 for {set index 0} {$index < [llength $::sram_clock_pins]} {incr index} {
   assign_ndr -ndr clock_sram -net clknet_sram_$index
 }
+
 set trunk 0
 foreach inst [concat [list $core_mux] [$block getInsts]] {
   if {$inst ne $core_mux && ![tree_cell $inst]} {
@@ -301,6 +315,31 @@ foreach inst [concat [list $core_mux] [$block getInsts]] {
   }
 }
 puts "post cts: $trunk trunk nets on $clock_layers"
+
+# ----------------------------------------------------------------------------
+# Clock cells in SLVT
+# ----------------------------------------------------------------------------
+# The tree is built and balanced in LVT, since the flow bars SLVT until setup
+# repair. Every tree buffer and core clock gate then takes its SLVT twin, which
+# shortens each stage alike and keeps the balance. SLVT costs leakage on some
+# 600 cells, against 55 of the 345 ps of insertion delay at SS (run r09).
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set net [output_net $inst]
+  set buffer [expr {[string match BUF* $master] && $net ne "" && [$net getSigType] eq "CLOCK"}]
+  set gate [expr {[string match ICG* $master] && ![string match u_clock_switch.* [$inst getName]]}]
+  if {($buffer || $gate) && ![$inst isDoNotTouch]} {
+    $inst swapMaster [$db findMaster [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]]
+    incr swapped
+  }
+}
+puts "post cts: $swapped clock cells swapped to SLVT"
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+source $flow_dir/scan_reorder.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree
@@ -325,9 +364,11 @@ if {[hold_slvt_share $::env(SLVT_SHARE)] > 0} {
 }
 
 # The delay cells are barred with the other weak cells, and are let in for
-# hold alone: the SRAM write data and the scan hops each need several.
+# hold alone, mostly for the SRAM inputs and their 50 ps hold time.
+set hold_options {}
+source $::env(ROUTER_HOOK)
 unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_options
 set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 detailed_placement

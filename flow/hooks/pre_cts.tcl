@@ -59,12 +59,12 @@ foreach inst $cluster {
 }
 
 # The cluster is the first part of every insertion delay, so its cells take
-# their LVT twins, as the tree buffers do. Both gates change alike, and the
-# two modes still differ by the OR's pins alone.
+# their SLVT twins, as the tree buffers do after the tree. Both gates change
+# alike, and the two modes still differ by the OR's pins alone.
 foreach inst $cluster {
-  set lvt [regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] _ASAP7_75t_L]
-  $inst swapMaster [$db findMaster $lvt]
-  puts [format "pre cts: %-40s %-22s at %s" [$inst getName] $lvt [$inst getLocation]]
+  set slvt [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+  $inst swapMaster [$db findMaster $slvt]
+  puts [format "pre cts: %-40s %-22s at %s" [$inst getName] $slvt [$inst getLocation]]
 }
 set_dont_touch [lmap inst $cluster {$inst getName}]
 detailed_placement
