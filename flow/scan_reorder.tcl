@@ -30,6 +30,32 @@ while {[gets $listing line] >= 0} {
 }
 close $listing
 
+# The net that a chain's first scan input hangs on, found from the scan_in
+# port through its port buffer. The listing may come from an earlier run of
+# this step, whose first flop is not the one the stitch made first.
+proc chain_head {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [output_net [$iterm getInst]]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  error "scan reorder: scan_in\[$chain\] reaches no scan input"
+}
+
 proc clock_leaf {inst} {
   set net [[$inst findITerm CLK] getNet]
   set driver [driver_of $net]
@@ -103,8 +129,10 @@ set hops 0
 set listing [open $listing_path w]
 puts $listing "chain\tposition\tflop"
 foreach chain [lsort -integer [dict keys $chains]] {
-  set flops [dict get $chains $chain]
-  set head [[[lindex $flops 0] findITerm SI] getNet]
+  # by name, so that the order does not depend on the listing's
+  set named [lsort -index 0 [lmap inst [dict get $chains $chain] {list [$inst getName] $inst}]]
+  set flops [lmap pair $named {lindex $pair 1}]
+  set head [chain_head $chain]
   set out_buffer [$block findInst "scan_out_buffer_$chain"]
   if {$head eq "NULL" || $out_buffer eq "NULL"} {
     error "scan reorder: chain $chain has no head net or no scan output buffer"
