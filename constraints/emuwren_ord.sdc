@@ -90,8 +90,9 @@ if {$functional} {
 # ----------------------------------------------------------------------------
 # Static inputs
 # ----------------------------------------------------------------------------
-# test_mode selects scan_clk at the test clock muxes and scan_en selects the
-# scan path, so each sign-off mode holds both at their values for that mode.
+# test_mode selects scan_clk at the test clock muxes and keeps one value for
+# a whole test, so each sign-off mode holds it. scan_en selects the scan path
+# and is held at 0 in the functional modes.
 switch $mode {
   mode_a -
   mode_b {
@@ -99,8 +100,10 @@ switch $mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
+    # test_mode stays 1 through shift and capture. scan_en is left free and
+    # given a delay under Port delays, so that both of its edges and the
+    # capture paths are timed at the scan_clk period.
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
   }
   flow {
     # test_mode is static in every sign-off mode. Left free here, it put
@@ -183,11 +186,18 @@ set_output_delay {*}$outside -min 0 $outputs
 set_output_delay {*}$outside -max $side_port $side_outputs
 set_output_delay {*}$outside -min 0 $side_outputs
 
-# scan enable, free in the flow only
+# scan enable
 # scan_en reaches every scan flop and clock gate, so the flow gives it a
 # whole mode_a period to build its buffer tree in.
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
+
+# In shift scan_en takes the scan ports' budget. Its own tree needs under a
+# mode_a period, which leaves more than half of scan_clk as margin.
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max $side_port [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
 

@@ -49,11 +49,12 @@ proc messages {log kind} {
 # ----------------------------------------------------------------------------
 # What each mode must hold
 # ----------------------------------------------------------------------------
+# scan_en is free in shift, where it has an input delay like every port (X).
 #                 clocks (name period ps)             ck_core from  test_mode scan_en
 array set expected {
   mode_a  {{pclk_g6 1000 pclk_g5 1250}               pclk_g6       0         0}
   mode_b  {{pclk_g6 1000 pclk_g5 1250}               pclk_g5       0         0}
-  shift   {{scan_clk 10000}                          scan_clk      1         1}
+  shift   {{scan_clk 10000}                          scan_clk      1         X}
 }
 if {![info exists expected($mode)]} {
   puts "check_package_sdc: unknown mode $mode"

@@ -78,6 +78,14 @@ reason = "asynchronous resets, each taken into its domain by a reset synchronise
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# scan_en is timed in shift against the scan clock, with the budget of the
+# other scan ports (Emuwren-ORD specification, section 8).
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
