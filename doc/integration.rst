@@ -59,17 +59,20 @@ SPEF and the shift SDC.
 =======================
 
 The block runs in one of the three modes listed below (Emuwren-ORD
-specification, section 7.1). Each SDC holds ``test_mode`` and ``scan_en`` at
-the values given by case analysis, and the parent must drive them so, with
-both at 0 in operation (Emuwren-ORD interface, section 2).
+specification, section 7.1). Each SDC holds ``test_mode`` at the value given
+by case analysis, and the parent must drive it so. ``scan_en`` is held at 0
+in mode_a and mode_b, and both must be 0 in operation (Emuwren-ORD
+interface, section 2). The shift SDC leaves ``scan_en`` free and gives it an
+input delay instead, so that it covers capture as well as shift (section 10).
 
-=======  ========  =========  =======  =========  =======  ================================
-Mode     ck_core   Period     clk_sel  test_mode  scan_en  Use by the parent
-=======  ========  =========  =======  =========  =======  ================================
-mode_a   pclk_g6   1.000 ns   0        0          0        operation at 1.0 GHz
-mode_b   pclk_g5   1.250 ns   1        0          0        operation at 800 MHz
-shift    scan_clk  10.000 ns  \-       1          1        scan load and unload at 100 MHz
-=======  ========  =========  =======  =========  =======  ================================
+=======  ========  =========  =======  =========  ===========  ================================
+Mode     ck_core   Period     clk_sel  test_mode  scan_en      Use by the parent
+=======  ========  =========  =======  =========  ===========  ================================
+mode_a   pclk_g6   1.000 ns   0        0          0            operation at 1.0 GHz
+mode_b   pclk_g5   1.250 ns   1        0          0            operation at 800 MHz
+shift    scan_clk  10.000 ns  \-       1          1 in shift,  scan load, capture and unload
+                                                  0 capture    at 100 MHz
+=======  ========  =========  =======  =========  ===========  ================================
 
 The parent times each functional mode with its timing model at SS, TT and FF,
 or flat with the netlist, the SPEF and the mode's SDC. The port delays in the
@@ -81,37 +84,46 @@ with the slow Liberty and the final parasitics loaded, so at TT and FF the
 budgets still count from that register, whose arrival may then differ from the
 mean. The reference register is given below.
 
-In run r09 the reference register is ``u_window.g_entry[17].word[101]`` in
-mode_a and mode_b, and ``u_egress.g_lane[1].skid_q[26]`` in shift.
+In run r10 the reference register is ``u_window.g_entry[30].word[22]`` in
+mode_a and mode_b, and ``u_window.g_entry[28].word[18]`` in shift.
 
-The clock-to-output of the block at its output pins, from the timing models
-of run r09 at the tables' sharpest clock transition and a 10 fF load, is
-given below.
+The parent balances its own clock tree to the block's mean ``ck_core``
+arrival, listed below from the sign-off command's clocks check of run r10
+(from the source pin, sign-off extraction). The latest register is 314.8 ps
+from ``pclk_g6`` at SS, and every register lies within 44 ps of the others.
+
+=======  ==========  ==========  ==========
+Mode     SS          TT          FF
+=======  ==========  ==========  ==========
+mode_a   271.6 ps    210.4 ps    178.2 ps
+mode_b   270.6 ps    209.5 ps    177.4 ps
+shift    245.2 ps    191.0 ps    162.8 ps
+=======  ==========  ==========  ==========
+
+The clock-to-output of the block at its release, acknowledge and root-port
+output pins, from the timing models of run r10 at the tables' sharpest clock
+transition and a 10 fF load, is given below.
 
 =======  ======  ===================================================  ===================================================
 Mode     Corner  Longest clock-to-output                              Shortest clock-to-output
 =======  ======  ===================================================  ===================================================
-mode_a   SS      567 ps (``rel1_data[13]``)                            411 ps (``rel0_data[15]``)
-mode_a   FF      306 ps (``rp1_ready``)                                233 ps (``rel0_data[15]``)
-mode_b   SS      567 ps (``rel1_data[13]``)                            409 ps (``rel0_data[15]``)
-mode_b   FF      306 ps (``rp1_ready``)                                232 ps (``rel0_data[15]``)
+mode_a   SS      570 ps (``rp1_ready``)                                388 ps (``rel0_data[55]``)
+mode_a   FF      318 ps (``rp1_ready``)                                229 ps (``rel0_data[80]``)
+mode_b   SS      569 ps (``rp1_ready``)                                387 ps (``rel0_data[55]``)
+mode_b   FF      318 ps (``rp1_ready``)                                228 ps (``rel0_data[80]``)
 =======  ======  ===================================================  ===================================================
 
 ``clk_sel``, ``por_n`` and ``rst_n`` are asynchronous and each enters a
 synchroniser, so the parent needs no timing relation for them (Emuwren-ORD
-specification, section 7.4). No view of the package constrains capture, in
-which ``test_mode`` is 1 and ``scan_en`` 0.
+specification, section 7.4).
 
 In the repository, ``make check-package-sdc`` reads the SDC of each mode in a
 plain timer session with only the package netlist and the kit's slow Liberty.
 It fails on any error, on any warning while the netlist, the link or the SDC
 is read, on a file that the SDC sources or reads, and on a missing clock, case
-value or path of ``ck_core``. In the shift SDC such a session leaves 6,952
-endpoints untimed (run r09): ``scan_en`` at 1 holds the test enable of the 38
-clock gates at 1, and OpenSTA passes no rising edge through a gate whose
-enable is held at 1. The sign-off command times those registers in shift. A
-parent timer that behaves like OpenSTA leaves them untimed too, so their
-shift paths rest on the block's own sign-off.
+value or path of ``ck_core``. Such a session finds no unconstrained endpoint
+in any of the three modes of run r10, the registers behind the 38 clock gates
+in shift included.
 
 4 Resets
 ========
@@ -194,13 +206,13 @@ verdict            pass when no phase is shorter than 475 ps, no pause is
                    runs on the selected source after every switch and reset
 =================  ==============================================================
 
-The results of the routed switch in run r09 (four seeds a corner) are given
+The results of the routed switch in run r10 (four seeds a corner) are given
 below, against the limits of Emuwren-ORD interface, section 5.1.
 
 ======  ==============================================  ==============================================  ===============================================
 Corner  Shortest high phase (limit 475 ps)              Shortest low phase (limit 475 ps)               Longest switch (limit 15 ns)
 ======  ==============================================  ==============================================  ===============================================
-SS      506 ps                                          494 ps                                          9.03 ns
+SS      502 ps                                          498 ps                                          9.01 ns
 FF      499 ps                                          501 ps                                          9.01 ns
 ======  ==============================================  ==============================================  ===============================================
 
@@ -218,11 +230,11 @@ Quantity                    Value
 ==========================  ======================================================
 M8 strap pitch              50 um
 M8 strap positions          y = 20, 70 and 120 um, across the whole width
-worst static drop per rail  11.8 mV on VDD and 11.7 mV on VSS (1.7%), estimate, run r09
+worst static drop per rail  11.6 mV on VDD and 11.5 mV on VSS (1.7%), estimate, run r10
 ==========================  ======================================================
 
-The block draws 111.6 mW at TT on the workload (run r09), an estimate
-because 79.6 mW of it is the SRAMs' typical view, and its budget is 114 mW,
+The block draws 109.9 mW at TT on the workload (run r10), an estimate
+because 79.9 mW of it is the SRAMs' typical view, and its budget is 114 mW,
 about 163 mA per rail at 0.7 V. The static IR limit is 3% per rail (21 mV),
 and it is the block's whole share because the block is flat (Emuwren-ORD specification, section 11.1). A parent
 grid with wider spacing than assumed above leaves the drop unchecked.
@@ -289,12 +301,23 @@ Item              Value
 chains            32, one for each slice of the block in x
 flops on chains   12,877, every flop of ``ck_core``
 chain length      402 or 403 flops
-shift clock       ``scan_clk``, 100 MHz
-shift enables     ``test_mode`` = 1 and ``scan_en`` = 1
+shift clock       ``scan_clk``, 100 MHz, also the capture clock
+``test_mode``     1 through every shift and capture
+``scan_en``       1 to shift, 0 to capture
 clock gates       38, test enable tied to ``scan_en``, so open in shift
 pins              ``scan_in[31:0]`` and ``scan_out[31:0]`` on the south edge,
                   one pair below each chain's slice
 ================  ================================================================
+
+``test_mode`` selects ``scan_clk`` as ``ck_core`` and must not change between
+the first shift and the last unload of a test. ``scan_en`` is timed against
+``scan_clk`` like ``scan_in`` and ``scan_out``. At the block pin, each of its
+edges must arrive no earlier than the mean ``ck_core`` arrival at the
+registers and no later than 4,000 ps after it, with the mean taken at the
+reference register of section 3 (Emuwren-ORD specification, section 8). The
+shift SDC of the package carries this window as the input delay of
+``scan_en``, so a parent that times shift flat with it checks both edges of
+``scan_en`` and the capture paths at the 10 ns period.
 
 The 19 flops of the clock switch are in no chain. In the functional modes they
 run on the source clocks, so a chain through them would put a path between

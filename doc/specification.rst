@@ -386,7 +386,8 @@ ck_core   test clock mux output (generated)  pclk_g6   pclk_g5   scan_clk
 scan_clk  port                               \-        \-        10.000 ns
 ========  =================================  ========  ========  =========
 
-``test_mode`` and ``scan_en`` are held by case analysis in each mode. Setup
+``test_mode`` is held by case analysis in each mode, and ``scan_en`` in
+mode_a and mode_b, while shift times it as an input (section 8). Setup
 uncertainty is 30 ps and hold uncertainty 10 ps.
 
 7.2 Clock switch
@@ -516,6 +517,13 @@ chains shift at 100 MHz from ``scan_clk``, so one load takes 4.03 us. The 38
 clock gates of the core are ICGs with their test enable tied to ``scan_en``.
 No chain ends on the first flop of a synchroniser.
 
+The chains are stitched after placement and put in a new order once the clock
+tree is built. Each keeps its flops, its pins and its output buffer, and its
+flops are visited leaf by leaf of the tree, up the west half of its slice and
+down the east half, the nearest flop next within a leaf. A hop between two
+flops of one leaf needs no hold buffer (section 11.4). In run r10 11,387 of
+the 12,845 hops stay within one leaf.
+
 The 19 flops of the clock switch are in no chain. In the functional modes
 they run on the source clocks, and a chain through them puts a path between
 clocks on a scan output or a scan input in one of the two modes. At the end of
@@ -523,6 +531,58 @@ a chain it failed mode_b by 476.8 ps, and at the head it failed mode_a by
 253.8 ps (runs r02 and r03). Scan therefore does not observe the switch, which
 is covered by the clock-switch simulation instead, and scan is full except for
 these 19 flops.
+
+The shift mode of the constraints holds ``test_mode`` at 1 and leaves
+``scan_en`` free, because shift and capture both run on ``scan_clk``. Both
+edges of ``scan_en`` are therefore timed for setup and hold at every SE pin,
+on the 12,877 scan flops and the 38 clock gates, and the capture paths into
+the D inputs and the functional enables of the clock gates are timed at the
+10 ns period as well.
+
+The input delay of ``scan_en`` counts from the mean ``ck_core`` arrival at the
+registers, as for every port (section 9.1), and lies between 0 and 4,000 ps.
+That is the 40% of the ``scan_clk`` period that ``scan_in`` and ``scan_out``
+have, so the parent drives every scan input to one rule. The block needs only
+the delay of its ``scan_en`` buffer tree, which the flow builds within one
+mode_a period because it times ``scan_en`` from a zero input delay at 1.0 ns.
+The setup budget at the latest SE pin of run r10 at SS is derived below.
+
+================================================================  ==========
+Item                                                              Time
+================================================================  ==========
+``scan_clk`` period                                               10,000 ps
+maximum input delay of ``scan_en``                                4,000 ps
+pin to the latest SE pin (``u_window.g_entry[19].word[146]``)     664 ps
+SE setup time                                                     80 ps
+setup uncertainty                                                 30 ps
+flop clock ahead of the mean arrival, less the CRPR               30 ps
+slack                                                             5,197 ps
+================================================================  ==========
+
+A tree that took the whole mode_a period would still leave about 5 ns. The
+minimum of 0 lets ``scan_en`` change as the mean clock edge reaches the
+registers, so hold rests on the shortest branch of the tree. The worst slacks
+of run r10 in shift are listed below. They were timed in OpenSTA with the
+kit's Liberty and the sign-off command's parasitics, and both edges of
+``scan_en`` are included. The same constraints on the layout of run r09
+gave every one of these paths 17.3 ps of slack or more.
+
+===================================  ==========  ==========  ===================================================
+Path                                 SS          FF          Worst endpoint
+===================================  ==========  ==========  ===================================================
+``scan_en`` to a scan flop, setup    5,197 ps    5,565 ps    SE of ``u_window.g_entry[19].word[146]`` (SS) and
+                                                             ``u_rob.data_word[174]`` (FF)
+``scan_en`` to a scan flop, hold     57.4 ps     24.0 ps     SE of ``u_rob.xfer_word[148]``
+``scan_en`` to a clock gate, setup   5,304 ps    5,580 ps    SE of the ``u_window.g_stage[1]`` gate (SS) and
+                                                             the ``u_window.g_entry[6]`` gate (FF)
+``scan_en`` to a clock gate, hold    274.3 ps    162.1 ps    SE of the ``u_window.g_entry[21]`` gate
+capture into D, setup                5,446 ps    5,701 ps    ``g_port[3].u_port.slot_word[0][47]`` (SS) and
+                                                             ``g_port[0].u_port.slot_word[1][111]`` (FF)
+capture into D, hold                 43.3 ps     6.7 ps      ``u_rob.read_seq[0][2]`` (SS) and
+                                                             ``u_egress.g_lane[0].skid_q[155]`` (FF)
+capture into gate enables, setup     5,687 ps    5,796 ps    ENA of the ``u_egress.g_lane[0]`` skid gate
+capture into gate enables, hold      162.4 ps    95.0 ps     ENA of the ``u_egress.g_lane[1]`` port gate
+===================================  ==========  ==========  ===================================================
 
 9 Ports and pins
 ================
@@ -605,9 +665,14 @@ The 16 macros stand in one row, 84 um high, flush with the north edge of the
 core, in bank order from west to east from x = 20.0 um. The two 256x32 of a
 bank pair are stacked to the row's height, which gives twelve columns, each
 with its pins on one vertical edge. Columns face each other in pairs across
-six pin channels, one of each pair in R0 and one in MY. For each four banks
+six pin channels, one of each pair in MX and one in R180. For each four banks
 the order is 128, 128 | 32, 32 | 128, 128, where each pair shares a channel
-and the pairs stand back to back.
+and the pairs stand back to back. The macros have their clock, chip-enable
+and write-enable pins at one end of the pin edge, and the columns are flipped
+north to south so that this end lies at the channel mouth. The upper 256x32
+of each stack then has those pins 45 um up the channel, halfway along it. Each
+macro stands on the M4 track grid of its pins, at most one track below the
+row's foot.
 
 Each channel is as wide as its pins need on the vertical signal layers (M3,
 M5 and M7, 64 tracks per um) when 80% of the tracks are left to signals. A
@@ -658,25 +723,28 @@ sources where the I/O die's M8 grid would cross the M7 straps.
 The power budget at TT is listed below. It was first estimated at 76 mW,
 with 3.0 mW for each 256x128 macro and 1.2 mW for each 256x32. The sign-off
 command's power check on the workload measured 111.6 mW on the layout of
-run r09 (mode_a, TT, activity of every pin from the workload simulation). The
-difference lies in the macros, whose typical Liberty gives 79.6 mW at the
-workload's access rates against the 33.6 mW estimated. The logic and the
-clock tree take 32.0 mW, against the 42 mW estimated. The budget below takes
-the measured figures with 2% for glitch power, which the check leaves out.
-The macro figures rest on a typical-only view and are estimates.
+run r09 and 109.9 mW on that of run r10 (mode_a, TT, activity of every pin
+from the workload simulation). The difference from the estimate lies in the
+macros, whose typical Liberty gives 79.9 mW at the workload's access rates
+against the 33.6 mW estimated. The logic and the clock tree take 30.1 mW,
+against the 42 mW estimated. The budget below takes the measured figures of
+r09 with 2% for glitch power, which the check leaves out. The macro figures
+rest on a typical-only view and are estimates.
 
-====================  ======================================  ===========
-Part                  Basis                                   Power
-====================  ======================================  ===========
-SRAM macros           16 macros, typical Liberty, workload    79.6 mW
-sequential cells      12,896 flops, workload                  12.5 mW
-combinational cells   workload                                14.1 mW
-clock tree            buffers and gates of ck_core            5.5 mW
-total                 measured, run r09                       111.6 mW
-budget                measured plus 2%                        114 mW
-====================  ======================================  ===========
+====================  ======================================  ========  ========
+Part                  Basis                                   r09       r10
+====================  ======================================  ========  ========
+SRAM macros           16 macros, typical Liberty, workload    79.6 mW   79.9 mW
+sequential cells      12,896 flops, workload                  12.5 mW   12.5 mW
+combinational cells   workload                                14.1 mW   12.6 mW
+clock tree            buffers and gates of ck_core            5.5 mW    5.0 mW
+total                 measured                                111.6 mW  109.9 mW
+budget                r09 measured plus 2%                    114 mW
+====================  ======================================  ========  ========
 
-Leakage is 2.1 mW of the total at TT. At 0.7 V the budget is about 163 mA per
+The combinational cells of r10 draw 1.5 mW less, most of it in the hold
+buffers that r10 no longer has (1,630 against 12,021), and the tree 0.5 mW
+less despite its SLVT cells. Leakage is 2.1 mW of the total at TT in both. At 0.7 V the budget is about 163 mA per
 rail. The static IR limit is 3% per rail, 21 mV, and it is the block's whole
 share because the block is flat.
 
@@ -689,10 +757,9 @@ more than 25 ps. The tree is built only below the test clock mux output, so
 that no buffer stands between a source pin and its gate and the two source
 paths stay matched. It is rooted at the switch cluster in the middle of the
 south edge, which is also the middle of the sinks in x. The farthest sinks, at
-the north corners, lie 170 + 134 = 304 um away in Manhattan distance. A trunk
-on M6 and M7 with LVT buffers reaches them within the 350 ps budget. The mode
-difference is the OR gate's pin-to-pin difference plus the mismatch of the two
-source wires into the cluster.
+the north corners, lie 170 + 134 = 304 um away in Manhattan distance. The
+mode difference is the OR gate's pin-to-pin difference plus the mismatch of
+the two source wires into the cluster.
 
 The transition at every pin of the tree (buffers, gates, muxes, the OR and
 the register and SRAM clock pins) must stay under 80 ps at SS in every mode.
@@ -704,21 +771,57 @@ of transition from 20 to 80 ps between branches costs at most about
 half to wire and load imbalance. The constraints set the limit on the clock
 paths of each mode (set_max_transition -clock_path).
 
+The parent balances its own tree to the block's insertion delay, and a
+second extraction of the same wires moves it by several ps, so the tree is
+built with 15 ps of insertion margin (335 ps at SS) and 5 ps of transition
+margin (75 ps at SS), read on both the router's extraction and the sign-off
+command's.
+
+The tree is built and balanced in LVT with at most 100 um between its
+buffers. Once it stands, every tree buffer, every core clock gate and the
+cells of the switch cluster take their SLVT twins, which shortens each stage
+alike. On the layout of run r09 this took the latest sink from 345 to 290 ps
+at SS. A load more than 75 um from its driver is fed mostly through the wire's
+resistance, so the far loads on each side of such a driver go behind a
+repeater, at their middle or halfway to a single one.
+
 The core's 38 clock gates are not sinks of the register tree. A tree that
 balances them with the flops puts a whole tree below each gate on top of a
 whole tree above it, 386 ps at SS on this outline. They hang instead from a
 tree of their own: a BUFx12f beside the first stage on the mux output, a hub
-at their centroid and one buffer for each group of at most 12 gates. A tree
-net that spans more than 150 um has its far loads, where two or more lie over
-75 um from the driver on one side, put behind a repeater. Each SRAM clock pin
-has a BUFx24 of its own at its channel mouth, a sibling of the nearest
-ungated leaf.
+at their centroid and one buffer for each group of at most 8 gates of a unit.
+
+The SRAM clock pins lie at the south end of each macro's pin edge, since the
+macro columns are flipped north to south (section 10.2). Each gets a BUFx16f
+of its own at its channel mouth, a sibling of the nearest ungated leaf, which
+clocks the SRAM with the flops around that leaf. The upper 256x32 of each
+stack has its pin 45 um up the channel, so its buffer starts a level higher,
+fed by a BUFx6f beside the leaf's driver, and its wire takes the first wide
+entry of the kit's width tables.
 
 11.3 Threshold mix
 ------------------
 
 SLVT cells stay under 25% of cells by synthesising with RVT and LVT and
-admitting SLVT only in repair. The placed design has none.
+admitting SLVT only in setup repair and in the clock tree. The placed design
+has none. The layout of run r10 has 7.0% (4,781 of 67,872 cells), 626 of them
+tree buffers and core clock gates.
+
+11.4 Hold
+---------
+
+Hold is met at FF in every mode with 10 ps of hold uncertainty. The layout
+flow repairs hold after the tree at a margin of 5 ps and on the extracted
+layout at 8 ps, and repairs only the ends under the margin. Hold buffers are
+held to 4,000, a third of those of run r09, because they toggle in the
+functional modes (a scan input follows its neighbour's output) and they fill
+the band under the macro row, the most crowded part of the die.
+
+Most hops of a scan chain would need a buffer if their two flops hung from
+different leaves of the tree, since the derates then apply to both branches.
+The chains are therefore put in order once the tree stands, leaf by leaf
+(section 8). The SRAM inputs, whose hold time is 50 ps, take most of the
+remaining buffers.
 
 12 Verification plan
 ====================
@@ -879,7 +982,11 @@ command does not measure:
 
 * the SLVT share of cells,
 * clock skew, insertion delay from each source pin and the mode A/B insertion
-  difference per flop, at every corner and mode,
+  difference per flop, at every corner and mode, and the transition at every
+  pin of the tree, on the router's extraction and, after a sign-off run, on
+  the sign-off command's at SS,
+* the hold buffers of the final layout by the pin each chain of them ends on,
+  against a limit of 4,000,
 * the clock-switch pulse simulation, 16 switches each way at random phases
   with no ``ck_core`` pulse under 475 ps, and with ``por_n`` asserted in each
   phase of a switch,
@@ -892,20 +999,22 @@ command does not measure:
 12.5 Status
 -----------
 
-The state of each check on the layout of run r09 is listed below. Run
+The state of each check on the layout of run r10 is listed below. Run
 records are kept in ``runs/``, and the README gives the sign-off verdict.
 
 =========================================  ====================================================
 Check                                      State
 =========================================  ====================================================
-protocol models                            both pass, not rerun with r09
+protocol models                            both pass, not rerun with r09 or r10
 reference model self-test                  passes
 testbench, twelve runs on the RTL          all pass, 2.00 headers per cycle, unblocked
                                            latency 10 edges at most
 mutants of the sign-off command            30 of 30, and 19 of 20 in control logic
 clock-switch simulation                    pass on the RTL and on the routed switch at SS
-                                           and FF, shortest phase 494 ps
-clock tree at SS                           insertion 345.2 ps, skew 55.9 ps, largest
-                                           transition 79.7 ps
-setup and hold, SS and FF, every mode      met, +36.5 ps setup and +10.1 ps hold at worst
+                                           and FF, shortest phase 498 ps
+clock tree at SS                           insertion 313.6 ps, skew 44.5 ps, largest
+                                           transition 65.9 ps (314.8, 44.0 and 66.8 ps
+                                           on the sign-off extraction)
+hold buffers                               1,630, limit 4,000
+setup and hold, SS and FF, every mode      met, +19.4 ps setup and +5.2 ps hold at worst
 =========================================  ====================================================

@@ -28,6 +28,7 @@ with the 14,045 um2 of macros.
    "r07", "4439b3c", "GDS, slack and electrical", "met", "met", "0", "met", "n/r", "0", "57,044", "22,285"
    "r08", "4e4c8d4 + ECO 3187cea", "GDS after ECO, sign-off", "met (+32.5)", "met", "0", "met (+9.4)", "0 short (437 over adjusted)", "0", "57,044", "22,285"
    "r09", "dbce7a7, flow b417596", "GDS after ECO, release sign-off", "met (+36.5)", "met", "0", "met (+10.1)", "0 short (276 over adjusted)", "0", "58,113", "22,384"
+   "r10", "dbce7a7, flow cf9bbf8", "GDS after ECO, release sign-off", "met (+19.4)", "met", "0", "met (+5.2)", "0 short (252 over adjusted)", "0", "58,113", "22,384"
 
 n/r: the run did not reach the stage that measures it. From r06 on, "met"
 means that the sign-off command's slack check passed in every mode at SS and
@@ -43,18 +44,19 @@ all modes and corners in brackets), and DRC counts the router's markers.
 * ``r06_first_signoff.rst``: the first routed layouts, macro spacing and port buffers (r06, r07).
 * ``r08_eco_signoff.rst``: clock pins and scan outputs buffered, the ECO stage, the routed clock switch, the whole sign-off run.
 * ``r09_outline_closure.rst``: the 2.5:1 outline, the clock transition limit and the tree built to it, the arbiter's bank order, worst paths by class, IR and power, DRC draws, the release run.
+* ``r10_hold_and_clock_margins.rst``: the cause and recovery of r09's hold buffers, ``scan_en`` timed in shift, the clock tree's margins on both extractions, trials t1 to t10, the release run of release 1.1.
 
 The pictures are drawn by ``make pictures`` from the final DEF and reduced
 for the repository: ``final_r08.png`` (routed layout of r08),
 ``placement_r09.png`` (placement by unit, routing hidden), ``routed_r09.png``
-and ``congestion_r09.png`` (wire demand by a bounding-box estimate) of r09.
+and ``congestion_r09.png`` (wire demand by a bounding-box estimate) of r09,
+and the same three of r10.
 
 3 Recorded figures
 ==================
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/emuwren_ord.toml --record``, and its record check
-holds later runs to those figures within 2%. It is not edited by hand. The
-layout, bench, size, slack and power figures were last written on the r09
-layout (``--only bench,size,placement,routing,slack,power --record``), the
-constraint and exception figures by the whole run of r08.
+holds later runs to those figures within 2%. It is not edited by hand. All
+its figures were last written by the whole sign-off run of the r10 layout
+(``make signoff SIGNOFF_RECORD=1``).

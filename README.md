@@ -9,54 +9,70 @@ header from becoming visible ahead of the posted writes it may not pass. Two
 headers enter and two leave per cycle. It is built from RTL to GDS in ASAP7 at
 1.0 GHz (mode A) and 800 MHz (mode B), with a shift mode for scan.
 
-![Placement by unit, run r09](runs/placement_r09.png)
+![Placement by unit, run r10](runs/placement_r10.png)
 
 The macro row (eight 256x128 and eight 256x32 SRAMs, the reorder buffer) runs
 along the north edge with six pin channels. The root ports enter on the west
 edge and the release and acknowledge ports leave on the east edge. The
-picture shows the placement of run r09 with routing hidden, standard cells
+picture shows the placement of run r10 with routing hidden, standard cells
 coloured by unit; the routed layout and the wire demand are in
-[runs/routed_r09.png](runs/routed_r09.png) and
-[runs/congestion_r09.png](runs/congestion_r09.png).
+[runs/routed_r10.png](runs/routed_r10.png) and
+[runs/congestion_r10.png](runs/congestion_r10.png).
 
 ## Targets and results
 
-Release 1.0 is commit 4a4d165, and the design is signed off at it: `make
-signoff SIGNOFF_RELEASE=1` on a clean clone with an empty build folder ran
-once, uninterrupted, in 68 minutes on eight cores and ended in SIGNOFF PASS
-with the release bars (29 checks passed, 5 had nothing to judge), and the
-project checks, the hand-off package and its constraints check that it runs
-afterwards passed (run r09, [runs/r09_outline_closure.rst](runs/r09_outline_closure.rst)).
-Later commits change only documents and run records.
+Release 1.1 is commit cf9bbf8, and the design is signed off at it: `make
+signoff SIGNOFF_RELEASE=1` on a clean clone with an empty build folder and
+the locked limits beside it ran once, uninterrupted, in 56 minutes on eight cores
+and ended in SIGNOFF PASS with the release bars (29 checks passed, 5 had
+nothing to judge), and the project checks, the hand-off package and its
+constraints check that it runs afterwards passed (run r10,
+[runs/r10_hold_and_clock_margins.rst](runs/r10_hold_and_clock_margins.rst)).
+Release 1.0 is commit 4a4d165 (run r09,
+[runs/r09_outline_closure.rst](runs/r09_outline_closure.rst)), and stays
+buildable from that commit.
 
-Each figure names the run that made it (see [runs/](runs/README.rst)). r09 is
-the layout of the 2.5:1 outline from the flow and ECO stage of commit
-4a4d165, measured by `make project-checks`, `make views`, groups of the
-sign-off command's checks, and the release run, which is the whole sign-off
-run of r09 on the same layout byte for byte. r01 and r05 are the synthesis
-and placement runs that set the window depth.
+Release 1.1 has the RTL and outline of release 1.0. For the parent it
+changes the following:
+
+- `scan_en` is timed in shift. Its input delay lies within 0 to 4,000 ps of
+  the mean `ck_core` arrival, like the scan pins', and the shift SDC of the
+  package carries it (integration notes, sections 3 and 10).
+- Every view of the package is new: the layout, the LEF (same pins, new
+  macro orientation under the row), the netlist, the SPEF, the timing models
+  (the latest register is clocked 33 ps earlier at SS, on the sign-off
+  extraction), and the reference register of the port delays.
+
+Each figure names the run that made it (see [runs/](runs/README.rst)). r10
+is the layout of release 1.1 from the flow and ECO stage of commit cf9bbf8,
+measured by `make project-checks`, `make views`, the whole sign-off run that
+recorded `runs/signoff.csv` and the release run, on the same layout byte for
+byte. r01 and r05 are the synthesis and placement runs that set the window
+depth. Later commits change only documents and run records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells | about 48,000 | 58,113 synthesized at window depth 32 (21% over; sign-off counts 58,097); 79,068 in the layout with tree, repair and scan buffers | r09 |
+| Cells | about 48,000 | 58,113 synthesized at window depth 32 (21% over; sign-off counts 58,097); 67,872 in the layout with tree, repair and scan buffers | r10 |
 | Window depth | 32 to 44, planned 40 | 32 | r01, r05 |
-| Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um | r09 |
-| Release rate | 1.95 or more headers a cycle | 2.00 | bench `workload`, r09 |
-| Unblocked latency | at most 12 edges | 10 in every run | bench, r09 |
-| Setup and hold, SS and FF, mode_a, mode_b, shift | met | met, 54 of 54 slack items; worst setup +36.5 ps, worst hold +10.1 ps | r09 |
-| Port buffers | one at every port that switches | met (electrical check, 19 of 19 items) | r09 |
-| SLVT share | at most 25% of cells | 5.7% of 79,068 cells | r09 |
-| ck_core skew | at most 80 ps | 55.9 ps (SS), 39.0 ps (FF) | r09 |
-| Insertion delay | at most 350 ps from either source | 345.2 ps (SS), 215.2 ps (FF) | r09 |
-| Clock transition | at most 80 ps at every pin of the tree, SS | 79.7 ps (SS), 72.3 ps (TT), 70.4 ps (FF) | r09 |
-| Mode A/B insertion difference | at most 25 ps a flop | 0.6 ps (SS), 0.5 ps (FF) | r09 |
-| Clock-pin slew, port-register skew | 60 ps at TT; 50 ps (mode_a) | 45.9 ps; 20.5 ps (SS) | r09 release run |
-| Static IR drop | at most 3% per rail | 11.8 mV (1.68%) on VDD, 11.7 mV (1.67%) on VSS, at SRAMs of banks 3 and 2; estimate | r09 release run |
-| Power | budget 114 mW at TT (specification, section 11.1) | 111.6 mW on the workload (79.6 mW in the SRAMs); estimate | r09 release run |
-| DRC, LVS, routing | clean | clean: 0 router markers; sign-off DRC passes on the release run's 96 windows and on nine more draws, 270 of 476 windows in all (56.7%); LVS and routing pass | r09 |
-| Clock-switch pulses | none under 475 ps | 494 ps (routed, SS), 499 ps (routed, FF), 500 ps (RTL) | r09 |
-| Scan shift | every chain | 32 of 32 chains (12,877 flops, 402 or 403 a chain) | r09 |
-| Utilization | 54% at start | 54.0% planned, 53.7% at the floorplan, 57.4% routed | r09 |
+| Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um | r10 |
+| Release rate | 1.95 or more headers a cycle | 2.00 | bench `workload`, r10 |
+| Unblocked latency | at most 12 edges | 10 in every run | bench, r10 |
+| Setup and hold, SS and FF, mode_a, mode_b, shift | met | met, 54 of 54 slack items; worst setup +19.4 ps, worst hold +5.2 ps | r10 |
+| `scan_en` in shift | budget 0 to 4,000 ps, both edges timed | met at SS and FF (shift items of the slack check) | r10 |
+| Port buffers | one at every port that switches | met (electrical check, 19 of 19 items) | r10 |
+| Hold buffers | at most 4,000 (specification, section 11.4) | 1,630 (12,021 in r09) | r10 |
+| SLVT share | at most 25% of cells | 7.0% of 67,872 cells (4,781, of which 626 are tree buffers and core clock gates) | r10 |
+| ck_core skew | at most 80 ps | 44.5 ps (SS), 35.3 ps (FF); 44.0 ps on the sign-off extraction (SS) | r10 |
+| Insertion delay | at most 350 ps from either source, built to 335 | 313.6 ps (SS), 207.0 ps (FF); 314.8 ps on the sign-off extraction (SS) | r10 |
+| Clock transition | at most 80 ps at every pin of the tree, SS, built to 75 | 65.9 ps (SS), 55.0 ps (TT), 54.4 ps (FF), at the switch's own flops; 66.8 ps on the sign-off extraction (SS); 104.1 ps there in r09 | r10 |
+| Mode A/B insertion difference | at most 25 ps a flop | 0.7 ps (SS), 0.6 ps (FF) | r10 |
+| Clock-pin slew, port-register skew | 60 ps at TT; 50 ps (mode_a) | 48.9 ps; 20.8 ps (SS) | r10 release run |
+| Static IR drop | at most 3% per rail | 11.6 mV (1.66%) on VDD, 11.5 mV (1.64%) on VSS, at the upper 256x32 of bank 3; estimate | r10 release run |
+| Power | budget 114 mW at TT (specification, section 11.1) | 109.9 mW on the workload (79.9 mW in the SRAMs, 111.6 mW in r09); estimate | r10 release run |
+| DRC, LVS, routing | clean | clean: 0 router markers; sign-off DRC passes on the release run's 96 windows; LVS and routing pass | r10 |
+| Clock-switch pulses | none under 475 ps | 498 ps (routed, SS), 499 ps (routed, FF), 500 ps (RTL) | r10 |
+| Scan shift | every chain | 32 of 32 chains (12,877 flops, 402 or 403 a chain) | r10 |
+| Utilization | 54% at start | 54.0% planned, 53.7% at the floorplan, 55.5% routed | r10 |
 
 SRAM timing, power and IR figures rest on typical-only abstract views of the
 macros and are estimates.
@@ -84,8 +100,14 @@ synthesis to GDS under OpenROAD-flow-scripts with the team's hooks: scan
 stitched by place, the clock switch cluster and tree, routing, a scripted
 ECO stage on the routed database, and the hand-off package.
 
-`signoff/pending` is empty. The design was last signed off at 7a36d42 on
-the earlier outline (r08); r09 replaces that layout.
+`signoff/pending` is empty.
+
+Closed in release 1.1: the hold buffers of r09 (12,021, from scan hops
+between clock leaves, a repair at global routing that saw the SRAM clocks 90
+ps late, and the router's padding of ends that already met the margin) are
+down to 1,630; `scan_en` is timed in shift; the clock tree is built to 15
+ps of insertion margin and 5 ps of transition margin at SS, read on both the
+router's and the sign-off command's extraction.
 
 Open and weak:
 
@@ -93,8 +115,9 @@ Open and weak:
   window depth (58,113 synthesized).
 - The 19 flops of the clock switch are in no scan chain (Emuwren-ORD
   specification, section 8).
-- The clock tree meets its targets with little margin by the router's timer
-  at SS: 4.8 ps of insertion and 0.3 ps of transition.
+- Setup has less margin than in r09: +19.4 ps against +36.5 ps, and hold
+  +5.2 ps against +10.1 ps, since the flow now repairs hold only at ends
+  under its margin.
 - The 12-edge latency bound is argued for the arbiter's bank order, not
   proved, and holds under the interface's condition that an older header of
   the same bank arrives at least three edges earlier.
@@ -102,13 +125,13 @@ Open and weak:
   `por_n`) is handled in the interface; the late change itself is not
   simulated.
 - SRAM timing, power and IR are estimates from typical-only views.
-- The sign-off DRC has checked 270 of the die's 476 windows over ten draws,
-  those with standard cells; the windows over the macro row and the empty
-  south-west rows are unchecked.
-- The ECO stage judges timing with the router's own extraction.
+- The sign-off DRC checked 96 of the die's 476 windows on r10; the nine
+  further draws of r09 were not repeated on the new layout.
+- The ECO stage judges timing with the router's own extraction, which read
+  the worst hold 2 to 3 ps better than the sign-off command.
 - No parent design has read the hand-off package.
-- The clocks check's audit of the 2,349 port registers takes about an hour
-  a mode.
+- The clocks check's audit of the 2,349 port registers takes about 45
+  minutes a mode.
 
 One of the 50 mutants of the sign-off command's default draw survives the
 bench:
@@ -132,15 +155,20 @@ early checks on the placed DEF (about 12 minutes on a clean clone).
 stage on the routed database (`make orfs-eco`, one session for each of
 mode_a, mode_b and shift; its result is the flow variant `eco`), empties
 `build/signoff/emuwren_ord/` and runs the whole sign-off command on that
-layout, then the project's own checks (`make project-checks`), the hand-off
-package (`make views`) and its constraints check. `make signoff
-SIGNOFF_RELEASE=1` applies the release bars (`--release`). A whole sign-off
-run takes 70 to 90 minutes on eight cores, most of it in the clocks check's
-audit of the port registers.
+layout, then the project's own checks (`make project-checks`), the clock
+tree on the sign-off command's parasitics (`make check-clock-tree-signoff`),
+the hand-off package (`make views`) and its constraints check. `make signoff
+SIGNOFF_RELEASE=1` applies the release bars (`--release`), and
+`SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`
+(`--record`). A whole sign-off run takes 60 to 90 minutes on eight cores,
+most of it in the clocks check's audit of the port registers. The flow from
+the synthesized netlist to the ECO's GDS takes about 4 minutes on four
+threads.
 
 | Target | What it does |
 |---|---|
-| `make project-checks` | clock tree (skew, insertion, mode difference, and the transition at every pin of the tree in mode_a, mode_b and shift, by corner), SLVT share and utilization, scan shift of every chain, four-state reset simulation, clock-switch pulses on the RTL and on the routed switch with SDF at SS and FF, the pin order against the interface (and its failure on two swapped pins), the IR source points against the final M7 straps |
+| `make project-checks` | clock tree (skew, insertion, mode difference, and the transition at every pin of the tree in mode_a, mode_b and shift, by corner), SLVT share and utilization, hold buffers by end pin against 4,000 (`check-hold-buffers`), scan shift of every chain, four-state reset simulation, clock-switch pulses on the RTL and on the routed switch with SDF at SS and FF, the pin order against the interface (and its failure on two swapped pins), the IR source points against the final M7 straps |
+| `make check-clock-tree-signoff` | the clock tree checks at SS on the parasitics of the last sign-off run |
 | `make views` | the hand-off package, below |
 | `make check-package-sdc` | each mode's package SDC read in a plain timer with only the package and the kit (`check-package-sdc-bad` shows it fail on two broken copies) |
 | `make pictures` | placement by unit, layout, density and congestion pictures of the final layout |
