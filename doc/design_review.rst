@@ -19,8 +19,11 @@ changes to the architecture that followed. Rows U1 to U3 come from a review
 of those changes, made like the review of the plan from the requirements and
 the specification alone, through the clock switch and por_n, the write mask
 timing, the group map commit, the window limit and the status clear. The
-window limit held in every case worked. All fixes are part of Emuwren-ORD
-specification and Emuwren-ORD interface.
+window limit held in every case worked. The fixes of rows R to U are part of
+Emuwren-ORD specification and Emuwren-ORD interface, and each V row gives
+what was done with it. Rows V1 to V9 come from a review of
+the ORDER_CTRL change and its change plan, made from the requirements and the
+two documents alone.
 
 The table gives each failing case, its severity, the fix or the reason for
 none, and the testbench run or flow record that covers it.
@@ -267,3 +270,130 @@ none, and the testbench run or flow record that covers it.
        and its byte enable are both 1, which the RTL and the reference model
        do.
      - range_underflow
+   * - V1
+     - ORDER_CTRL is 0. In one commit cycle lane 0 executes a CfgWr0 to
+       register 10 with data 0x1 and byte 0 enabled, and lane 1 carries a
+       memory write with RO set, or a CfgRd0 of register 10. Lane 1 takes the
+       merged write data, so the write enters as an RO-clear flag and the read
+       returns 1, even with both ORDER_CTRL registers held at 0, where release
+       1.1 keeps RO and returns 0. The proof of the change plan therefore fails
+       on a correct change and passes one that lacks the lane 1 bypass. It
+       cannot see the clock, reset or write of the registers it holds, and the
+       chain hops of step 3 differ unless scan_en is held at 0.
+     - serious
+     - The bypass is kept, since it gives the exact point. The proof against
+       release 1.1 holds both registers at 0 with scan_en and test_mode at 0,
+       and must find the four lane 1 transfer registers unequal through a
+       register 10 write on lane 0 and nothing else. A second proof also holds
+       lane 0's first byte enable at 0, which turns the bypass off, and must
+       prove every point equal. The sign-off equivalence and RTL checks prove
+       the changed netlist against the changed RTL without constraints.
+     - make equiv-order, sign-off equiv and rtl checks
+   * - V2
+     - The lane 1 AND terms take ORDER_CTRL from the register instead of the
+       merged write data. A write of 0x1 to register 10 on lane 0 and an RO
+       write W of group 2 on lane 1 commit together while an earlier write E
+       of group 2 is unacknowledged. W leaves before E's acknowledge, though
+       under the new value it is a flag. No run of the verification plan
+       writes register 10, the reference model does not know it, and the proof
+       of V1 passes such a design.
+     - serious
+     - Add register 10 and the exact point to the reference model. Add a
+       directed run for the cases of this review, both lanes and every class,
+       which also checks the 12-edge bound of unblocked headers after a write
+       that clears a bit, because a header ordered too strictly shows only as
+       latency.
+     - directed run order_ctrl on the RTL and the changed netlist, reference
+       model self-test
+   * - V3
+     - Step 3 clocks each new flip-flop from the nearest leaf net of ck_core.
+       That net can be the output of a window entry gate, which opens only on
+       an insert into that entry. ORDER_CTRL then misses a write executed in a
+       cycle without such an insert. After a write of 0x3 a rst_n leaves it at
+       3 against a reset value of 0, because no insert opens the gate during
+       reset and every flop resets synchronously.
+       The net can also be one of the gates' own tree, which clocks the flop
+       early by the gate and the tree below it. Spare flip-flops are joined to
+       the nearest ck_core clock buffer by the same rule.
+     - serious
+     - Each new flip-flop takes the nearest leaf whose tree reaches the
+       ck_core root through buffers and inverters alone, which the change
+       stage checks by tracing it. Spare flip-flops have their clock tied low,
+       and a metal-only change joins them to such a leaf.
+     - clock tree script on the changed layout, four-state reset simulation,
+       order_ctrl with rst_n while both bits are set
+   * - V4
+     - Step 3 picks the nearest leaf and chain flop of each new flip-flop
+       before step 4 places it. A cell added to the database sits unplaced at
+       the origin, so the nearest leaf is at the south-west corner of the
+       ingress region. Step 4 then places the flop at the centre of pins that
+       span that leaf and the configuration unit, and its clock wire and scan
+       hops cross the block.
+     - minor
+     - Fixed: the new cells are placed at the mean of their pins first, and
+       the leaf and the chain hop are chosen from that place.
+     - run record of the change stage (location, leaf and chain of each new
+       flip-flop)
+   * - V5
+     - The change plan keeps the changed RTL in rtl/ and rebuilds release 1.1
+       by taking the change back out of a copy. A make from a clean checkout
+       then builds the frozen database from the changed RTL unless every
+       target takes that reverse step, and CI times and proves a layout of
+       release 1.2 built from scratch, which is never shipped. The
+       requirements keep the frozen RTL and scripts as they are, with the
+       change as a patch in eco/ that make applies to a copy.
+     - serious
+     - Not taken. rtl/ holds the design as released in 1.2, which the
+       testbench, the sign-off RTL check and the parent read. The change
+       stands as a patch in eco/, and the flow takes it back out of a copy to
+       build the release 1.1 layout, whose RTL it compares file by file with
+       the release commit. The flow scripts of release 1.1 are unchanged, and
+       the rebuilt layout equals r10 byte for byte. CI places that layout,
+       which is the base of the shipped one.
+     - make from a clean checkout (r10 rebuilt byte for byte), sign-off
+       configuration of the change
+   * - V6
+     - ORDER_CTRL is 1 and a write E of group 2 is released and not yet
+       acknowledged. In one commit cycle lane 0 executes a CfgWr0 to register
+       10 without the inline bit, whose header dword 3 holds 0, and lane 1
+       carries a write W with RO set. The lane table gives lane 1 the merged
+       data of any ORDER_CTRL write on lane 0, so W is ordered with STRICT_RO
+       clear and leaves before E's acknowledge, although the UR write wrote
+       nothing. A CfgRd0 of register 10 on lane 1 returns 0 against the exact
+       value 1.
+     - serious
+     - The RTL already takes lane 0's value only from a claimed CfgWr0 with
+       its inline bit set, so a UR write changes nothing. The lane table of
+       the specification now says so.
+     - order_ctrl (UR write to register 10 on lane 0, RO write and register 10
+       read on lane 1)
+   * - V7
+     - Read as the whole transitive fan-in, the rule of step 1 names every
+       window entry, the tracker and the egress as changed registers, because
+       the transfer stage that ORDER_CTRL feeds loads them. Step 2 then copies
+       the window and step 4 places it again with every other cell locked,
+       where the pick loop had 27.0 ps to spare.
+     - minor
+     - Fixed as proposed: combinational fan-in, and the stage stops unless
+       the set equals the expected ten registers.
+     - run record of the change stage (changed registers and cone size)
+   * - V8
+     - Step 6 routes the changed nets and then repairs setup, hold and slew.
+       A hold buffer that the repair adds on the lane 1 bypass net is not
+       routed after it, and the extraction that judged the repair does not
+       contain it, so DRC and LVS report an open.
+     - minor
+     - Fixed: every repair is routed in the same session, and each round
+       starts with a new sign-off extraction. The stage ends at the first
+       round that finds nothing under the margins.
+     - sign-off configuration of the change (DRC, LVS, timing on the final
+       extraction)
+   * - V9
+     - Section 13.1 of the specification cites its section 3.4 for the rule
+       that two claimed writes never execute in one cycle, which the drain
+       section does not state (section 6 does, as the lane 1 re-read). Section
+       13.2 cites integration notes section 4 for the arrival figures, which is
+       Resets. The figures are in Modes and constraints.
+     - minor
+     - Fixed as proposed.
+     - document review

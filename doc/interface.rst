@@ -382,6 +382,19 @@ posted request. Any order that these rules do not forbid is free. The
 attributes of the newer header alone decide, and the NS bit has no effect.
 The completion of a GROUP_MAP write is the one exception (section 8.5).
 
+ORDER_CTRL (section 9.2) makes the rules stricter. With STRICT_RO set, every
+header is ordered as if its RO bit were clear, and with STRICT_IDO set, as if
+its IDO bit were clear. Only the ordering and the tracker (section 8.2) read
+these effective bits. A released header keeps its own attribute bits.
+
+Each header is ordered under the ORDER_CTRL value set by the last write to it
+before the header in sequence order, or the reset value 0 when there is none.
+The completion of an ORDER_CTRL write is ordered under the value before the
+write. A header already in the window when a write executes keeps the class,
+scope and passing that it entered with, so a flag that is already waiting
+keeps its scope. The point is exact, and there is no window of headers that
+are ordered under either value.
+
 A header that waits for another leaves in a later release transfer than it,
 at the earliest in the next cycle. A chain of completions with one
 transaction ID therefore leaves at one header per cycle.
@@ -418,6 +431,9 @@ pass. Flags are:
 * every non-posted request, whatever its RO bit.
 
 The scope of a flag is all 16 groups, or its own group alone when IDO is set.
+RO and IDO here are the effective bits of section 7, so with STRICT_RO set
+every header is a flag, and with STRICT_IDO set every flag's scope is all 16
+groups.
 A flag whose older dependencies (section 7) have left is held until every
 count in its scope is zero, and is then said to wait. While any flag waits,
 every counted write whose group lies in the scope of a waiting flag is held,
@@ -478,7 +494,7 @@ before every younger one. Its completion takes its place in the window and is
 ordered and tracked like any completion.
 
 The register number n is dword 2 bits 11:2. Registers 0 to 9 are listed in
-section 9.2. Registers 10 and above read 0 and ignore writes. Length is not
+section 9.2. Registers 11 and above read 0 and ignore writes. Length is not
 checked and every access is one dword.
 
 A CfgWr0 must carry its data in header dword 3 with the inline bit set.
@@ -494,23 +510,26 @@ nothing and completes with status UR.
 
 The registers are listed below. Bits not named read 0 and ignore writes.
 
-=  ===========  ======  ==========  ====  ================================================
-n  Name         Access  Reset       Bits  Meaning
-=  ===========  ======  ==========  ====  ================================================
-0  ID           RO      0x4F520001  31:0  identification
-1  WINDOW_LIM   RW      DEPTH       5:0   window limit, the merged 32-bit value clamped to
-                                          2 to DEPTH
-2  GROUP_MAP    RW      8           3:0   group shift (section 8.1)
-3  STATUS       RW1C    0           1:0   [0] seq_dropped, a header was dropped as behind,
-                                          [1] ack_underflow, an acknowledge was dropped
-4  DROPPED      RO      0           15:0  headers dropped as behind, saturating
-5  HIGH_WATER   RW      0           5:0   most live window entries seen, any write clears
-6  RELEASED     RO      0           31:0  headers picked for release, wrapping
-7  FLAG_WAITS   RO      0           31:0  cycles in which a flag waited, saturating
-8  UNDERFLOWS   RO      0           15:0  acknowledges dropped, saturating
-9  AHEAD_HOLDS  RO      0           31:0  cycles in which a port held an ahead header,
-                                          saturating
-=  ===========  ======  ==========  ====  ================================================
+==  ===========  ======  ==========  ====  ================================================
+n   Name         Access  Reset       Bits  Meaning
+==  ===========  ======  ==========  ====  ================================================
+0   ID           RO      0x4F520001  31:0  identification
+1   WINDOW_LIM   RW      DEPTH       5:0   window limit, the merged 32-bit value clamped to
+                                           2 to DEPTH
+2   GROUP_MAP    RW      8           3:0   group shift (section 8.1)
+3   STATUS       RW1C    0           1:0   [0] seq_dropped, a header was dropped as behind,
+                                           [1] ack_underflow, an acknowledge was dropped
+4   DROPPED      RO      0           15:0  headers dropped as behind, saturating
+5   HIGH_WATER   RW      0           5:0   most live window entries seen, any write clears
+6   RELEASED     RO      0           31:0  headers picked for release, wrapping
+7   FLAG_WAITS   RO      0           31:0  cycles in which a flag waited, saturating
+8   UNDERFLOWS   RO      0           15:0  acknowledges dropped, saturating
+9   AHEAD_HOLDS  RO      0           31:0  cycles in which a port held an ahead header,
+                                           saturating
+10  ORDER_CTRL   RW      0           1:0   [0] STRICT_RO, order every header as if RO were
+                                           clear, [1] STRICT_IDO, as if IDO were clear
+                                           (section 7)
+==  ===========  ======  ==========  ====  ================================================
 
 The window limit is the most headers the window holds, and it bounds how much
 blocked traffic can be passed before the ingress ports stall. Writing it below
@@ -557,8 +576,8 @@ acknowledges.
 =====================================  =========================================================
 Registers                              Value read
 =====================================  =========================================================
-ID, WINDOW_LIM, GROUP_MAP              exact: the reset value as changed by every earlier write
-                                       in sequence order
+ID, WINDOW_LIM, GROUP_MAP,             exact: the reset value as changed by every earlier write
+ORDER_CTRL                             in sequence order
 DROPPED, UNDERFLOWS, RELEASED          at least the number of events before the read was taken,
                                        at most the number before its completion was transferred
 STATUS                                 bit k reads 1 when its event happened after the transfer
@@ -622,6 +641,13 @@ one acknowledge dropped for underflow           the other acknowledge of the cyc
 configuration write and a waiting flag          the write takes effect when the buffer releases it. Its
                                                 completion is then ordered like any completion.
 GROUP_MAP write and flags or writes             section 8.5
+ORDER_CTRL write and headers in the window      they keep the ordering they entered with, a waiting flag
+                                                keeps its scope (section 7)
+ORDER_CTRL write on lane 1, header on lane 0    the header is older and is ordered under the old value
+ORDER_CTRL write on lane 0, header on lane 1    the header is younger and is ordered under the new value
+ORDER_CTRL and GROUP_MAP writes together        never executed in one cycle. Each acts at its own point
+                                                in sequence order, and the map-commit completion is
+                                                ordered as in section 8.5 under any ORDER_CTRL value.
 STATUS write of 1 and a new event for that bit  the bit stays set
 HIGH_WATER write and a new maximum              cleared, tracking resumes in the next cycle
 counter read and counter increment              either value may be returned

@@ -1018,3 +1018,99 @@ clock tree at SS                           insertion 313.6 ps, skew 44.5 ps, lar
 hold buffers                               1,630, limit 4,000
 setup and hold, SS and FF, every mode      met, +19.4 ps setup and +5.2 ps hold at worst
 =========================================  ====================================================
+
+13 Ordering control change
+==========================
+
+13.1 Function
+-------------
+
+Release 1.2 adds ORDER_CTRL, configuration register 10 (Emuwren-ORD
+interface, sections 7 and 9.2). Its two bits clear the RO and IDO bits that
+the window orders by. With both set, every header is ordered as the
+map-commit completion is in release 1.1.
+
+The register sits in the configuration unit beside WINDOW_LIM and takes the
+same merged write. The unit also gives the reorder buffer one value for each
+drain lane, in the cycle in which the buffer commits the lane's word.
+
+=====  ==========================================================================
+Lane   Value applied to the word committed on the lane
+=====  ==========================================================================
+0      ORDER_CTRL before this cycle's write
+1      the merged write data when lane 0 writes ORDER_CTRL in this cycle,
+       otherwise ORDER_CTRL before the write
+=====  ==========================================================================
+
+A write here is a claimed CfgWr0 with the inline bit set. One without it
+writes nothing and completes with status UR, so it changes neither lane's
+value.
+
+The buffer clears ``ro`` and ``ido`` of the decoded attributes with these
+values before they are registered for the window. The word itself is not
+changed, so the released header keeps its own bits. The window stores the
+class and scope of each entry at insert, as in release 1.1, so every entry
+keeps the ordering it entered with. Claimed writes never execute two in one
+cycle (section 6), so at most one ORDER_CTRL or GROUP_MAP write meets the
+table above, and the value changes at exactly one point in sequence order.
+A read of register 10 on lane 1 returns the lane 1 value of the table, which
+makes it see a write on lane 0 of the same cycle, as WINDOW_LIM does.
+
+The decode and the commit of a word fall in one cycle, the last before the
+transfer register, so the value applied is the one in force at the word's
+place in sequence order. The change adds two registers, the read mux input
+of register 10 and two AND terms on each lane. It touches the configuration
+unit and the drain's transfer stage. The window, the tracker, the egress and
+the ports are not changed.
+
+13.2 Engineering change plan
+----------------------------
+
+The change is made on the routed layout of release 1.1 (run r10), after its
+hold stage, so that the parent keeps the floorplan, the pins, the clock tree
+and the arrival figures of Emuwren-ORD integration notes, section 3. The RTL of release
+1.1 is rebuilt by taking the change back out of a copy of ``rtl/``, and the
+flow of release 1.1 rebuilds its layout from it, byte for byte. The change
+stage then runs as a script on that database.
+
+1. Synthesize the changed RTL with the release script. The registers whose
+   combinational fan-in reaches a register that the release 1.1 netlist
+   lacks, and those new registers, are the changed registers. The stage
+   stops unless they are exactly the expected ones: the two ORDER_CTRL
+   registers, ``ro`` and ``ido`` of both transfer attributes, and bits 0 and
+   1 of header dword 3 of both transfer words.
+2. Copy the fan-in cone of each changed register from the new netlist into the
+   database, up to register outputs and ports. Cone inputs are joined to the
+   nets of the same registers in the layout, since register names match and
+   gate and net names do not. The old drivers of the changed D pins are cut,
+   and gates left without a load are removed.
+3. Place the new cells at the centre of their pins.
+4. Swap the new flip-flops to scan flip-flops. Clock each from the nearest
+   leaf net of the ungated ``ck_core`` tree, the clock that the netlist gives
+   them, never from a clock gate's output. Insert each into the chain of that
+   leaf next to the nearest flop, with the scan enable of that flop.
+5. Place spare cells on free sites (section 13.3), and legalize the new cells
+   and the spares with every other cell locked.
+6. Route the changed nets incrementally.
+7. Extract the layout with the sign-off command's parasitics check, repair
+   setup, hold and slew on that extraction, and route what the repair changed
+   before the final views are written.
+
+The sign-off configuration of the changed layout compares it with the release
+1.1 layout in a frozen table (ports, pins, pin order, outline, clock tree and
+placement), with each exception named. The team's equivalence tool proves
+the changed netlist equal to the release 1.1 netlist with both ORDER_CTRL
+registers held at 0.
+
+13.3 Spare cells
+----------------
+
+Spare cells for a later metal-only change take about 1% of the layout's cells
+on free sites, spread over the window region, the band under the macro row,
+the configuration unit and the ingress region. The mix holds inverters,
+buffers, NAND2, NOR2, AOI21, OAI21, a 2-input multiplexer and scan
+flip-flops. Inputs are tied low, outputs are left open, and the cells are
+marked so that no repair step resizes or removes them. A spare flip-flop has
+its clock tied low and is in no scan chain. A metal-only change cuts that tie
+and joins the clock pin to the nearest leaf net of the ungated ``ck_core``
+tree, which lies within about 20 um of any spare in the regions above.
