@@ -9,8 +9,16 @@ BUILD_DIR    ?= build
 FLOW_BUILD   ?= $(abspath $(BUILD_DIR))/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 DESIGN_TOP   ?= emuwren_ord
-RTL_FILES    ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/design.json"))["files"]))'))
+RTL_SOURCES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/design.json"))["files"]))')
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/emuwren_ord.sdc
+
+# The layout is built from the RTL of release 1.1, which is rtl/ with the
+# ordering control change taken back out. The change stage synthesizes rtl/
+# itself (flow/order.mk).
+ECO_PATCH    := $(FLOW_ROOT)/eco/order_ctrl.patch
+BASE_COMMIT  ?= cf9bbf8
+BASE_RTL_DIR  = $(FLOW_BUILD)/base_rtl
+RTL_FILES    ?= $(addprefix $(BASE_RTL_DIR)/,$(RTL_SOURCES))
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -38,7 +46,7 @@ PICK_LOOP_CELLS   ?= $(WINDOW_UNIT).g_row*
 # before it, and names the stamp that marks the stage done.
 stage_key = $(shell { cat $(1) 2>/dev/null || echo missing; echo '$(2)'; } | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call stage_key,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(DESIGN_TOP) $(WINDOW_DEPTH) $(RTL_FILES))
+SYNTH_KEY     := $(call stage_key,$(addprefix $(FLOW_ROOT)/,$(RTL_SOURCES)) $(ECO_PATCH) $(FLOW_SDC) $(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(DESIGN_TOP) $(WINDOW_DEPTH) $(RTL_FILES) $(BASE_COMMIT))
 
 SYNTH_DONE     = $(FLOW_BUILD)/synth/done.$(SYNTH_KEY)
 
@@ -52,6 +60,7 @@ synth: $(SYNTH_DONE)
 $(SYNTH_DONE):
 	rm -rf $(FLOW_BUILD)/synth
 	mkdir -p $(FLOW_BUILD)/synth
+	bash $(FLOW_ROOT)/flow/base_rtl.sh $(BASE_RTL_DIR) $(ECO_PATCH) $(BASE_COMMIT)
 	cd $(FLOW_ROOT) && \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(DESIGN_TOP) SYNTH_RTL="$(RTL_FILES)" \
 	  SYNTH_PARAMS="WINDOW_DEPTH=$(WINDOW_DEPTH)" SYNTH_SDC=$(FLOW_SDC) \

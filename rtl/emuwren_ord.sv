@@ -141,6 +141,7 @@ module emuwren_ord
   // ----------------------------------------------------------------------------
   logic [3:0]                      group_shift;
   logic                            map_pending;
+  logic [LANES-1:0][1:0]           order_strict;
   logic [LANES-1:0]                cfg_execute;
   logic [LANES-1:0][WORD_BITS-1:0] cfg_request;
   logic [LANES-1:0]                cfg_map_write;
@@ -163,6 +164,7 @@ module emuwren_ord
     .sweep           (sweep),
     .group_shift     (group_shift),
     .map_pending     (map_pending),
+    .order_strict    (order_strict),
     .cfg_execute     (cfg_execute),
     .cfg_request     (cfg_request),
     .cfg_map_write   (cfg_map_write),
@@ -195,6 +197,7 @@ module emuwren_ord
     .completion_word   (cfg_completion),
     .group_shift       (group_shift),
     .map_pending       (map_pending),
+    .order_strict      (order_strict),
     .limit             (limit),
     .map_commit_pick   (map_commit_pick),
     .occupancy         (occupancy),

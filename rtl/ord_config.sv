@@ -21,6 +21,7 @@ module ord_config
   output logic [LANES-1:0][WORD_BITS-1:0]  completion_word,
   output logic [3:0]                       group_shift,
   output logic                             map_pending,
+  output logic [LANES-1:0][1:0]            order_strict,
 
   // window and visibility
   output logic [5:0]                       limit,
@@ -117,14 +118,17 @@ module ord_config
   logic [31:0] flag_wait_cycles;
   logic [15:0] underflow_count;
   logic [31:0] ahead_cycles;
+  logic [1:0]  order_ctrl;
 
   // merged write data
   logic [31:0] limit_merged;
   logic [31:0] map_merged;
+  logic [1:0]  order_merged;
   logic [5:0]  limit_clamped;
 
   assign limit_merged = ({26'd0, limit} & ~byte_mask) | (write_value & byte_mask);
   assign map_merged   = ({28'd0, group_shift} & ~byte_mask) | (write_value & byte_mask);
+  assign order_merged = (order_ctrl & ~byte_mask[1:0]) | (write_value[1:0] & byte_mask[1:0]);
 
   always_comb begin
     if (limit_merged < 32'd2) begin
@@ -167,10 +171,16 @@ module ord_config
       flag_wait_cycles <= '0;
       underflow_count  <= '0;
       ahead_cycles     <= '0;
+      order_ctrl       <= '0;
     end else begin
       // window limit
       if (write_hit[REG_WINDOW_LIM]) begin
         limit <= limit_clamped;
+      end
+
+      // ordering control
+      if (write_hit[REG_ORDER_CTRL]) begin
+        order_ctrl <= order_merged;
       end
 
       // group map, applied after its completion is picked
@@ -230,6 +240,21 @@ module ord_config
   assign status_seen     = {ack_underflowed, seq_dropped} & ~({2{write_hit[REG_STATUS]}} & byte_mask[1:0] & write_value[1:0]);
   assign high_water_seen = write_hit[REG_HIGH_WATER] ? 6'd0 : high_water;
 
+  // Lane 0 is ordered under the value before a write of this cycle. Lane 1
+  // takes the new value only when the write is on lane 0, since a write's
+  // own completion is ordered under the old one. Lane 1 is never committed
+  // without lane 0, so its value leaves out the execute term and stays off
+  // the commit path.
+  logic       lane0_order_write;
+  logic [1:0] lane0_order_merged;
+
+  assign lane0_order_write  = request_word[0][LOCAL_BIT] & is_write[0] & has_data[0] & register_exists[0]
+                            & (register_number[0][3:0] == REG_ORDER_CTRL);
+  assign lane0_order_merged = request_word[0][32] ? request_word[0][DW3_LSB +: 2] : order_ctrl;
+
+  assign order_strict[0] = order_ctrl;
+  assign order_strict[1] = lane0_order_write ? lane0_order_merged : order_ctrl;
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       read_value[l] = '0;
@@ -245,6 +270,7 @@ module ord_config
           REG_FLAG_WAITS:  read_value[l] = flag_wait_cycles;
           REG_UNDERFLOWS:  read_value[l] = {16'd0, underflow_count};
           REG_AHEAD_HOLDS: read_value[l] = ahead_cycles;
+          REG_ORDER_CTRL:  read_value[l] = {30'd0, (l == 0) ? order_ctrl : order_strict[1]};
           default:         read_value[l] = '0;
         endcase
       end

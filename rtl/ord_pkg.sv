@@ -75,6 +75,7 @@ package ord_pkg;
   localparam logic [3:0] REG_FLAG_WAITS  = 4'd7;
   localparam logic [3:0] REG_UNDERFLOWS  = 4'd8;
   localparam logic [3:0] REG_AHEAD_HOLDS = 4'd9;
+  localparam logic [3:0] REG_ORDER_CTRL  = 4'd10;
 
   localparam logic [31:0] ID_VALUE = 32'h4F52_0001;
   localparam logic [3:0]  GROUP_SHIFT_RESET = 4'd8;

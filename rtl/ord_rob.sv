@@ -21,6 +21,7 @@ module ord_rob
   // configuration
   input  logic [3:0]                       group_shift,
   input  logic                             map_pending,
+  input  logic [LANES-1:0][1:0]            order_strict,
   output logic [LANES-1:0]                 cfg_execute,
   output logic [LANES-1:0][WORD_BITS-1:0]  cfg_request,
   output logic [LANES-1:0]                 cfg_map_write,
@@ -269,6 +270,8 @@ module ord_rob
   // ----------------------------------------------------------------------------
   // Transfer to the window
   // ----------------------------------------------------------------------------
+  // ORDER_CTRL clears the RO and IDO that the window orders by. The word keeps
+  // its own bits.
   logic [LANES-1:0][WORD_BITS-1:0] out_word;
   attr_t [LANES-1:0]               out_attr;
 
@@ -276,6 +279,8 @@ module ord_rob
     for (int l = 0; l < LANES; l++) begin
       out_word[l]                      = is_local[l] ? cfg_completion[l] : data_word[l];
       out_attr[l]                      = decode(out_word[l]);
+      out_attr[l].ro                   = out_attr[l].ro & ~order_strict[l][0];
+      out_attr[l].ido                  = out_attr[l].ido & ~order_strict[l][1];
       out_word[l][GROUP_MSB:GROUP_LSB] = group_of(out_attr[l].order_id, group_shift);
     end
   end
