@@ -63,10 +63,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ordering_stalls",
+      "+test=ordering_stalls,order_random",
       "+test=flags_messages",
       "+test=ack_withheld",
-      "+test=config_remap",
+      "+test=config_remap,order_ctrl",
       "+test=reorder_wrap",
       "+test=window_full",
       "+test=completion_chain",

@@ -891,16 +891,48 @@ given the ingress, release and acknowledge streams of a run, decides whether
 the release order is legal. Many orders are legal, so it is a checker rather
 than a predictor. It checks register reads within the bounds of the
 interface, so a counter or STATUS read may differ from the value at the
-model's own execution time. Its self-test runs with ``python3 -m pytest model``
-or ``python3 model/test_model.py``.
+model's own execution time.
+
+ORDER_CTRL is held as the interface gives it (reset 0, bits 1:0, merged
+through the byte enables, written only by a CfgWr0 with the inline bit set)
+and is read back exactly. Each header is ordered and classed as a flag under
+the value set by the last ORDER_CTRL write before it in sequence order, and
+the completion of that write under the value before it. The map-commit
+completion is ordered as if both bits were set. The self-test has 25 cases,
+and each new case feeds the model at least one order that it must reject.
+The cases for ORDER_CTRL are listed below.
+
+==================================  ==============================================================
+Case                                Order rejected
+==================================  ==============================================================
+register access                     a read that returns 0 where a write with byte 0 disabled left 3
+reset                               a read after a reset that returns the value written before it
+STRICT_RO, RO write                 an RO write passing an older write, legal with the bit clear
+STRICT_RO, flags                    an RO completion released before an older write is
+                                    acknowledged
+STRICT_IDO, IDO read                an IDO read passing a write of another requester
+STRICT_IDO, scope                   an IDO write released before a write of another group is
+                                    acknowledged
+both bits                           an RO and IDO completion passing an older write, legal with
+                                    either bit alone
+sequence point                      the header after the write ordered under the old value, and
+                                    the write's own completion under the new one
+==================================  ==============================================================
+
+The self-test runs with ``python3 -m pytest model`` or
+``python3 model/test_model.py``.
 
 12.3 Testbench runs
 -------------------
 
 The self-checking testbench is written from Emuwren-ORD interface alone by an
-engineer other than the RTL's author. It has the runs listed below, under 40 s
-together. Every run prints ``FIGURE unblocked_latency_cycles``, and the
-workload run also prints ``FIGURE release_per_cycle``.
+engineer other than the RTL's author. Its checker holds each header to the
+ordering and visibility rules under the ORDER_CTRL value in force at its
+place in sequence order, and fails any unblocked header that takes more than
+12 edges from ingress to the release register. The runs are listed below.
+Together they take under 40 s. Every run prints
+``FIGURE unblocked_latency_cycles``, and the workload run also prints
+``FIGURE release_per_cycle``.
 
 ================  ========================================================================
 Run               Content
@@ -931,7 +963,45 @@ resets            rst_n alone and por_n alone in mid-traffic, both together, eac
 reset_random      resets at minimum length from random states
 range_underflow   headers behind the head, acknowledge underflow, two acknowledges on one
                   group in one cycle, STATUS writes with byte 0 disabled
+order_ctrl        ORDER_CTRL reset value, bits above 1, byte 0 disabled, writes without
+                  the inline bit, registers 11 and above and the numbers one bit away
+                  from 10, reads behind a write on both drain lanes. For STRICT_RO,
+                  STRICT_IDO and both, a case that passes with the bit clear and waits
+                  with it set. The point in sequence order with the write on either
+                  lane, and writes that change nothing. Waiting flags keep their scope
+                  and class. Writes under traffic with acknowledges withheld, writes
+                  next to a GROUP_MAP write, and rst_n with both bits set.
+order_random      ORDER_CTRL writes with random data, byte enables, inline bit and
+                  attributes, reads of ORDER_CTRL and GROUP_MAP writes at random points
+                  in the ordering mix, with stalls and slow acknowledges
 ================  ========================================================================
+
+The sign-off command accepts twelve runs, so the two runs above share a
+simulation with an earlier one. A list given as ``+test=config_remap,order_ctrl``
+runs config_remap and then order_ctrl, and ordering_stalls is followed by
+order_random in the same way. The first run alone seeds the stimulus and
+selects ``cfg_self_id``, so config_remap and ordering_stalls keep their
+stimulus. The check that follows every reset in the resets, reset_random and
+mode_switch runs also reads ORDER_CTRL as 0.
+
+The processor times of the runs on the RTL are listed below, 0.96 s in all.
+
+=================================  ==========  ==============
+Run                                Time (s)    Simulated (us)
+=================================  ==========  ==============
+workload                           0.08        4
+ordering_stalls, order_random      0.24        15
+flags_messages                     0.05        5
+ack_withheld                       0.03        2
+config_remap, order_ctrl           0.16        16
+reorder_wrap                       0.16        12
+window_full                        0.05        4
+completion_chain                   0.02        1
+mode_switch                        0.04        3
+resets                             0.09        8
+reset_random                       0.03        2
+range_underflow                    0.03        2
+=================================  ==========  ==============
 
 Each counterexample of the protocol models is a testbench case, as listed
 below.

@@ -43,6 +43,10 @@ REG_RELEASED = 6
 REG_FLAG_WAITS = 7
 REG_UNDERFLOWS = 8
 REG_AHEAD_HOLDS = 9
+REG_ORDER_CTRL = 10
+
+STRICT_RO = 0b01
+STRICT_IDO = 0b10
 
 
 def bits(value, lsb, width):
@@ -130,6 +134,12 @@ def is_flag(header):
     return header.kind == NONPOSTED or not header.ro
 
 
+def ordered_as(header, order_ctrl):
+    return replace(header,
+                   ro=header.ro and not order_ctrl & STRICT_RO,
+                   ido=header.ido and not order_ctrl & STRICT_IDO)
+
+
 # ----------------------------------------------------------------------------
 # Completions made by the block
 # ----------------------------------------------------------------------------
@@ -185,6 +195,7 @@ class OrderingModel:
         self.window_limit = self.depth
         self.shift = 8
         self.next_shift = 8
+        self.order_ctrl = 0
         self.dropped = 0
         self.underflows = 0
         self.released = 0
@@ -266,15 +277,19 @@ class OrderingModel:
     def _accept(self, word):
         header = decode(word)
         entry = Entry(self.position, word, header, False, "exact", read_cycle=self.cycle)
+        order_ctrl = self.order_ctrl
         target = bits(dword(word, 2), 16, 16)
         if (header.cfg_read or header.cfg_write) and target == self.self_id:
             self._configure(entry)
             header = decode(entry.word)
 
-        # the commit completion keeps the old map, later headers take the new one
+        # The commit completion keeps the old map and an ORDER_CTRL completion
+        # the old value. Later headers take the new ones.
         entry.word = with_group(entry.word, group_of(header.order_id, self.shift))
         self.shift = self.next_shift
-        entry.header = replace(header, ro=False, ido=False) if entry.map_commit else header
+        if entry.map_commit:
+            order_ctrl = STRICT_RO | STRICT_IDO
+        entry.header = ordered_as(header, order_ctrl)
 
         self.position += 1
         self.unreleased[entry.position] = entry
@@ -304,6 +319,7 @@ class OrderingModel:
             REG_ID: ID_VALUE,
             REG_WINDOW_LIM: self.window_limit,
             REG_GROUP_MAP: self.shift,
+            REG_ORDER_CTRL: self.order_ctrl,
         }
         ranged = {
             REG_DROPPED: self.dropped,
@@ -339,6 +355,8 @@ class OrderingModel:
             self.window_limit = min(max(merged(self.window_limit), 2), self.depth)
         elif register == REG_GROUP_MAP:
             self.next_shift = merged(self.shift) & 0xF
+        elif register == REG_ORDER_CTRL:
+            self.order_ctrl = merged(self.order_ctrl) & (STRICT_RO | STRICT_IDO)
         elif register == REG_STATUS:
             return [bit for bit in self.status_events if (data & mask) >> bit & 1]
         return []

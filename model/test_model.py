@@ -46,9 +46,9 @@ def cfg_read(seq, register):
     return request(0b000, 0b00100, seq, CONSUMER, tag=seq, dw2=(SELF_ID << 16) | (register << 2))
 
 
-def cfg_write(seq, register, data, inline=True):
+def cfg_write(seq, register, data, inline=True, be=0xF, ro=False, ido=False):
     return request(0b010, 0b00100, seq, CONSUMER, tag=seq, dw2=(SELF_ID << 16) | (register << 2),
-                   dw3=data, inline=inline)
+                   dw3=data, inline=inline, be=be, ro=ro, ido=ido)
 
 
 def released(word, shift=8):
@@ -266,6 +266,126 @@ def test_group_map_commit():
     passing = [(20, 0, released(older)), (30, 0, released(newer, shift=0)), (31, 0, commit)]
     errors = run(arrivals, passing, [(25, 0, ack(old_group, 1))])
     assert any("map commit" in error for error in errors)
+
+
+# ----------------------------------------------------------------------------
+# ORDER_CTRL
+# ----------------------------------------------------------------------------
+def test_order_ctrl_register():
+    requests = [cfg_read(0, 10), cfg_write(1, 10, 0xFFFFFFFF), cfg_read(2, 10),
+                cfg_write(3, 10, 0x0, be=0xE), cfg_read(4, 10),
+                cfg_write(5, 10, 0x1, inline=False), cfg_read(6, 10),
+                cfg_write(7, 10, 0x2, be=0x1), cfg_read(8, 10),
+                cfg_write(9, 11, 0x3), cfg_read(10, 11)]
+    values = [0, None, 3, None, 3, None, 3, None, 2, None, 0]
+    expected = []
+    for word, value in zip(requests, values):
+        unsupported = word == requests[5]
+        expected.append(released(completion_word(word, SELF_ID, int(unsupported), value)))
+    arrivals = [(seq, 0, word) for seq, word in enumerate(requests)]
+    assert run(arrivals, in_order(expected)) == []
+
+    wrong = list(expected)
+    wrong[4] = released(completion_word(requests[4], SELF_ID, 0, 0))
+    assert run(arrivals, in_order(wrong)) != []
+
+
+def test_order_ctrl_cleared_by_reset():
+    for value, legal in ((0, True), (3, False)):
+        model = OrderingModel(SELF_ID)
+        setting = cfg_write(0, 10, 3)
+        model.ingress(0, 0, setting)
+        model.release(20, 0, released(completion_word(setting, SELF_ID, 0, None)))
+        model.reset()
+        probe = cfg_read(0, 10)
+        model.ingress(40, 0, probe)
+        model.release(60, 0, released(completion_word(probe, SELF_ID, 0, value)))
+        assert (model.finish() == []) == legal, value
+
+
+def strict_case(order_ctrl, older, newer, swapped, acks=()):
+    setting = cfg_write(0, 10, order_ctrl)
+    first = older(1)
+    second = newer(2)
+    arrivals = [(0, 0, setting), (1, 0, first), (1, 1, second)]
+    words = [released(first), released(second)]
+    if swapped:
+        words.reverse()
+    releases = [(20, 0, released(completion_word(setting, SELF_ID, 0, None))),
+                (30, 0, words[0]), (40, 0, words[1])]
+    return run(arrivals, releases, acks)
+
+
+def test_strict_ro_write_may_not_pass_write():
+    older = lambda seq: write(seq)
+    newer = lambda seq: write(seq, requester=CONSUMER, ro=True)
+    group = group_of(PRODUCER, 8)
+    acks = [(35, 0, ack(group, 1))]
+    assert strict_case(0, older, newer, True, acks) == []
+    assert strict_case(2, older, newer, True, acks) == []
+    errors = strict_case(1, older, newer, True, acks)
+    assert any("passed seq 1" in error for error in errors), errors
+    assert strict_case(1, older, newer, False, acks) == []
+
+
+def test_strict_ro_makes_every_header_a_flag():
+    older = lambda seq: write(seq, ro=True)
+    newer = lambda seq: completion(seq, 0x0900, CONSUMER, 3, ro=True)
+    group = group_of(PRODUCER, 8)
+    assert strict_case(0, older, newer, False, [(40, 0, ack(group, 1))]) == []
+    errors = strict_case(1, older, newer, False, [(40, 0, ack(group, 1))])
+    assert any("was visible" in error for error in errors), errors
+    assert strict_case(1, older, newer, False, [(35, 0, ack(group, 1))]) == []
+
+
+def test_strict_ido_read_may_not_pass_other_requester():
+    older = lambda seq: write(seq)
+    newer = lambda seq: read(seq, ido=True)
+    acks = [(25, 0, ack(group_of(PRODUCER, 8), 1))]
+    assert strict_case(0, older, newer, True, acks) == []
+    assert strict_case(1, older, newer, True, acks) == []
+    errors = strict_case(2, older, newer, True, acks)
+    assert any("passed seq 1" in error for error in errors), errors
+
+
+def test_strict_ido_widens_flag_scope():
+    older = lambda seq: write(seq, ro=True)
+    newer = lambda seq: write(seq, requester=CONSUMER, ido=True)
+    group = group_of(PRODUCER, 8)
+    assert strict_case(0, older, newer, False, [(40, 0, ack(group, 1))]) == []
+    assert strict_case(1, older, newer, False, [(40, 0, ack(group, 1))]) == []
+    errors = strict_case(2, older, newer, False, [(40, 0, ack(group, 1))])
+    assert any("was visible" in error for error in errors), errors
+
+
+def test_both_bits_order_as_map_commit():
+    older = lambda seq: write(seq)
+    newer = lambda seq: completion(seq, 0x0900, CONSUMER, 3, ro=True, ido=True)
+    acks = [(35, 0, ack(group_of(PRODUCER, 8), 1))]
+    for order_ctrl, legal in ((0, True), (1, True), (2, True), (3, False)):
+        errors = strict_case(order_ctrl, older, newer, True, acks)
+        assert (errors == []) == legal, (order_ctrl, errors)
+
+
+# The completion of the write is ordered under the value before it, and the
+# header right after the write under the new value.
+def test_order_ctrl_sequence_point():
+    group = group_of(PRODUCER, 8)
+    for order_ctrl, new_value in ((0, 3), (3, 0)):
+        setting = cfg_write(0, 10, order_ctrl)
+        data_write = write(1, ro=True)
+        change = cfg_write(2, 10, new_value, ro=True, ido=True)
+        after = completion(3, 0x0900, CONSUMER, 3, ro=True, ido=True)
+        arrivals = [(0, 0, setting), (1, 0, data_write), (2, 0, change), (2, 1, after)]
+        change_done = released(completion_word(change, SELF_ID, 0, None))
+        head = [(20, 0, released(completion_word(setting, SELF_ID, 0, None))),
+                (21, 0, released(data_write))]
+        for early in (change_done, released(after)):
+            late = released(after) if early == change_done else change_done
+            errors = run(arrivals, head + [(22, 0, early), (40, 0, late)],
+                         [(30, 0, ack(group, 1))])
+            strict_early = (early == change_done) == (order_ctrl == 3)
+            assert (errors == []) != strict_early, (order_ctrl, errors)
 
 
 if __name__ == "__main__":

@@ -91,6 +91,8 @@ module emuwren_ord_tb;
   localparam int PORTS_RANDOM = 1;
 
   string        run;
+  string        run_list;
+  string        more_runs [$];
   int           seed;
   int           watchdog_us;
   ord_random    rng;
@@ -702,6 +704,7 @@ module emuwren_ord_tb;
     cfg_check(REG_UNDERFLOWS, 32'd1);
     cfg_check(REG_STATUS, 32'd2);
     cfg_check(REG_GROUP_MAP, 32'd8);
+    cfg_check(REG_ORDER_CTRL, 32'd0);
     cfg_check(REG_WINDOW_LIM, board.depth);
     cfg_check(REG_DROPPED, 32'd0);
     cfg_check(REG_FLAG_WAITS, 32'd0);
@@ -757,7 +760,7 @@ module emuwren_ord_tb;
     if (board.unblocked == 0)
       board.fail("no unblocked header was measured");
     $display("SUMMARY run %s seed %0d: %0d resets, %0d headers released (%0d flags), %0d unblocked measured, %0d errors, %0.1f ns",
-             run, seed, resets_done, board.total_released, board.total_flags, board.unblocked,
+             run_list, seed, resets_done, board.total_released, board.total_flags, board.unblocked,
              board.errors, $realtime / 1ns);
     ending = 1'b1;
     print_figures();
@@ -773,13 +776,29 @@ module emuwren_ord_tb;
   // ==========================================================================
   `include "emuwren_ord_tb_runs.svh"
   `include "ord_review_runs.svh"
+  `include "ord_order_runs.svh"
 
   // ==========================================================================
   // Start
   // ==========================================================================
+  // A list of runs separated by commas is run in turn in one simulation. The
+  // first name alone seeds the stimulus and picks the block's ID.
+  function automatic void split_runs();
+    int start;
+    start = 0;
+    more_runs.delete();
+    for (int k = 0; k <= run_list.len(); k++)
+      if (k == run_list.len() || run_list[k] == ",") begin
+        more_runs.push_back(run_list.substr(start, k - 1));
+        start = k + 1;
+      end
+    run = more_runs.pop_front();
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", run))
-      run = "workload";
+    if (!$value$plusargs("test=%s", run_list))
+      run_list = "workload";
+    split_runs();
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))

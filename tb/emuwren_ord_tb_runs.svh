@@ -1528,7 +1528,24 @@
     settle();
     offer_limit = 4;
 
-    case (run)
+    // one call of dispatch, so that the runs are compiled once
+    more_runs.push_front(run);
+    foreach (more_runs[k]) begin
+      if (k > 0) begin
+        settle();
+        offer_limit      = 4;
+        port_policy      = PORTS_ROUND;
+        reserved_percent = 0;
+        span_limit       = 3000;
+        board.run_name   = more_runs[k];
+      end
+      dispatch(more_runs[k]);
+    end
+    finish_run();
+  endtask
+
+  task automatic dispatch(string name);
+    case (name)
       "workload":         run_workload();
       "ordering_stalls":  run_ordering_stalls();
       "flags_messages":   run_flags_messages();
@@ -1541,7 +1558,8 @@
       "resets":           run_resets();
       "reset_random":     run_reset_random();
       "range_underflow":  run_range_underflow();
-      default:            board.fail($sformatf("no run named %s", run));
+      "order_ctrl":       run_order_ctrl();
+      "order_random":     run_order_random();
+      default:            board.fail($sformatf("no run named %s", name));
     endcase
-    finish_run();
   endtask

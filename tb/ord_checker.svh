@@ -58,6 +58,7 @@ class ord_checker;
 
   // register model, in sequence order
   logic [3:0]  shift;
+  logic [1:0]  order_ctrl;
   int          limit;
   logic [1:0]  status;
   int          dropped;
@@ -100,7 +101,6 @@ class ord_checker;
   int          total_released;
   int          total_flags;
   int          unblocked;
-  int          slow_notes;
 
   function new(string run_name, logic [15:0] self_id);
     this.run_name     = run_name;
@@ -115,7 +115,6 @@ class ord_checker;
     total_released    = 0;
     total_flags       = 0;
     unblocked         = 0;
-    slow_notes        = 0;
     cycles_stall      = 0;
     cycles_over       = 0;
     cycles_full       = 0;
@@ -142,17 +141,16 @@ class ord_checker;
       $display("BENCH ERROR run %s, edge %0d, %0.3f ns: %s", run_name, now_edge, now_ns, message);
   endfunction
 
-  function void note(string message);
-    $display("NOTE run %s, edge %0d, %0.3f ns: %s", run_name, now_edge, now_ns, message);
-  endfunction
-
   function string describe(int index);
     entry_t e;
     string  text;
     e = entries[index % SLOTS];
-    text = $sformatf("seq 0x%03h (%s req/cpl 0x%04h tag 0x%02h%s%s", index % SEQ_SPAN,
-                     class_name(e.sent[127:0]), e.sent[63:48], e.sent[47:40],
-                     e.sent[13] ? " RO" : "", e.sent[18] ? " IDO" : "");
+    text = $sformatf("seq 0x%03h (%s req/cpl 0x%04h tag 0x%02h", index % SEQ_SPAN,
+                     class_name(e.sent[127:0]), e.sent[63:48], e.sent[47:40]);
+    if (e.sent[13])
+      text = {text, e.ro ? " RO" : " RO(strict)"};
+    if (e.sent[18])
+      text = {text, e.ido ? " IDO" : " IDO(strict)"};
     if (e.kind == COMPLETION && !e.claimed)
       text = {text, $sformatf(" for 0x%04h/0x%02h", e.sent[95:80], e.sent[79:72])};
     if (e.claimed)
@@ -173,6 +171,7 @@ class ord_checker;
     oldest_live     = 0;
     next_uncaptured = 0;
     shift           = 4'd8;
+    order_ctrl      = 2'b00;
     limit           = depth;
     status          = 2'b00;
     dropped         = 0;
@@ -237,8 +236,10 @@ class ord_checker;
     e.read_low     = '0;
     e.read_high    = '0;
     e.result       = '0;
-    e.ro           = header[13];
-    e.ido          = header[18];
+    // Taken before a claimed write acts, because the completion of an
+    // ORDER_CTRL write is ordered under the value before the write.
+    e.ro           = header[13] && !order_ctrl[STRICT_RO];
+    e.ido          = header[18] && !order_ctrl[STRICT_IDO];
 
     if (e.claimed) begin
       logic [9:0]  register;
@@ -285,6 +286,8 @@ class ord_checker;
           end
           REG_GROUP_MAP: if (enables[0])
             shift = data[3:0];
+          REG_ORDER_CTRL: if (enables[0])
+            order_ctrl = data[1:0];
           // A disabled byte is not written, so it clears nothing.
           REG_STATUS: if (enables[0])
             status = status & ~data[1:0];
@@ -299,6 +302,7 @@ class ord_checker;
           REG_ID:          e.read_value = ID_VALUE;
           REG_WINDOW_LIM:  e.read_value = limit;
           REG_GROUP_MAP:   e.read_value = shift;
+          REG_ORDER_CTRL:  e.read_value = order_ctrl;
           REG_STATUS:      e.read_value = status;
           REG_DROPPED:     e.read_value = dropped;
           REG_UNDERFLOWS:  e.read_value = underflows;
@@ -510,11 +514,9 @@ class ord_checker;
       unblocked++;
       if (latency > worst_latency)
         worst_latency = latency;
-      if (latency > 12 && slow_notes < 10) begin
-        slow_notes++;
-        note($sformatf("unblocked %s took %0d edges from ingress to the release register",
+      if (latency > 12)
+        fail($sformatf("unblocked %s took %0d edges from ingress to the release register, more than 12",
                        describe(index), latency));
-      end
     end
   endfunction
 

@@ -47,6 +47,11 @@ package ord_tb_pkg;
   localparam int REG_FLAG_WAITS  = 7;
   localparam int REG_UNDERFLOWS  = 8;
   localparam int REG_AHEAD_HOLDS = 9;
+  localparam int REG_ORDER_CTRL  = 10;
+
+  // ORDER_CTRL bits
+  localparam int STRICT_RO  = 0;
+  localparam int STRICT_IDO = 1;
 
   // Fmt and Type
   localparam logic [2:0] FMT_3DW      = 3'b000;
