@@ -285,8 +285,8 @@ none, and the testbench run or flow record that covers it.
        release 1.1 holds both registers at 0 with scan_en and test_mode at 0,
        and must find the four lane 1 transfer registers unequal through a
        register 10 write on lane 0 and nothing else. A second proof also holds
-       lane 0's first byte enable at 0, which turns the bypass off, and must
-       prove every point equal. The sign-off equivalence and RTL checks prove
+       bit 3 of lane 0's register number at 0, which keeps lane 0 off
+       register 10, and must prove every point equal. The sign-off equivalence and RTL checks prove
        the changed netlist against the changed RTL without constraints.
      - make equiv-order, sign-off equiv and rtl checks
    * - V2

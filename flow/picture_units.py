@@ -34,9 +34,13 @@ GROUPS = [
     ("io",         "port buffers (input, output)",    0x8C564B),
     ("other",      "top level, core reset, scan",     0x505050),
     ("tap",        "tap and end cells",               0xE4E4E4),
+    ("change",     "ORDER_CTRL change (release 1.2)", 0xFF0000),
+    ("spare",      "spare cells",                     0xFF00FF),
 ]
 
 UNIT_RULES = [
+    (r"^spare_", "spare"),
+    (r"^(order\.|eco\d+$|u_config\.order_ctrl)", "change"),
     (r"^g_port\[(\d+)\]\.", lambda match: "port" + match.group(1)),
     (r"^u_arbiter\.", "arbiter"),
     (r"^u_config\.", "config"),

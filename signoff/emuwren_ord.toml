@@ -9,13 +9,36 @@ patience = 3
 # ----------------------------------------------------------------------------
 # Layout files
 # ----------------------------------------------------------------------------
+# The layout is release 1.1's after the ordering control change (Emuwren-ORD
+# specification, section 13). The change stage passes its own routed layout
+# as layout, to have it extracted before repair.
 [vars]
-build = "build"
+build  = "build"
+layout = "build/orfs/results/asap7/emuwren_ord/order/6_final"
 
 [files]
-synth = "$build/flow/synth/synth.v"
-def   = "$build/orfs/results/asap7/emuwren_ord/eco/6_final.def"
-gds   = "$build/orfs/results/asap7/emuwren_ord/eco/6_final.gds"
+synth = "$build/flow/order_synth/synth.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen against release 1.1
+# ----------------------------------------------------------------------------
+# The change keeps the ports, pins, outline, clock tree and placement of the
+# release 1.1 layout (Emuwren-ORD specification, section 13.2).
+# The exceptions, by name:
+#   u_config.order_ctrl*       the two ORDER_CTRL flops, new sinks of the tree
+#   spare_*                    spare cells, whose flops count as sinks
+#   u_rob._4832_, _6968_,      gates of the old read and attribute cones that
+#   _6977_                     the netlist update removed
+#   hold21349, hold21406,      resized by the timing repair of the change and
+#   u_rob.data_word[31]        legalized again
+[frozen]
+start  = "$build/orfs/results/asap7/emuwren_ord/eco/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_config.order_ctrl*", "spare_*", "u_rob._4832_", "u_rob._6968_", "u_rob._6977_",
+          "hold21349", "hold21406", "u_rob.data_word*31*_DFF_P_"]
+reason = "the ORDER_CTRL change adds two flops and spare cells, removes three gates of the old cones, and its timing repair resized and moved three cells"
 
 # ----------------------------------------------------------------------------
 # Power
@@ -99,3 +122,40 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what   = "unread_input"
 names  = ["rp0_data[141]", "rp1_data[141]", "rp2_data[141]", "rp3_data[141]"]
 reason = "word bit 141 is reserved at every port, and ingress replaces it with its own local-request mark"
+
+# ----------------------------------------------------------------------------
+# Faults of the ORDER_CTRL change
+# ----------------------------------------------------------------------------
+# Each is a one-bit mutant of the changed logic that the bench must catch.
+[[fault]]
+patch = "tests/faults/order_byte_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_lane0_new.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_lane1_old.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_read_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_register_number.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_reset_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_ro_on_ido.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_strict_ro_ignored.patch"
+fails = "bench"
+
