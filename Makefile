@@ -58,7 +58,7 @@ signoff: order-eco
 	rm -rf $(SIGNOFF_OUT)
 	signoff run $(CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(RELEASE_FLAG) || status=1; \
 	$(MAKE) --no-print-directory -k project-checks check-clock-tree-signoff views check-package-sdc \
-	  check-package-sdc-bad equiv-order equiv-order-bad || status=1; \
+	  check-package-sdc-bad equiv-order equiv-order-bad check-views-frozen || status=1; \
 	exit $${status:-0}
 
 # ----------------------------------------------------------------------------
@@ -185,6 +185,8 @@ pictures: order-eco
 	  $(PICTURE) $(FLOW_ROOT)/flow/picture.tcl > $(PICTURES_DIR)/picture.log 2>&1
 	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) \
 	  --out $(PICTURES_DIR)/final_placement.png > $(PICTURES_DIR)/picture_units.log 2>&1
+	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight change spare \
+	  --out $(PICTURES_DIR)/final_change.png > $(PICTURES_DIR)/picture_change.log 2>&1
 	ls -l $(PICTURES_DIR)
 
 # ----------------------------------------------------------------------------

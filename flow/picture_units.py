@@ -79,6 +79,7 @@ PIN_LABEL = [
 PIN_LABEL = [(re.compile(pattern), label) for pattern, label in PIN_LABEL]
 
 MACRO_FILL = 0xFBF1C8
+DIMMED = 0xDCDCDC
 MACRO_FRAME = 0x6B5500
 BLOCKAGE = 0xBDBDBD
 INK = 0x000000
@@ -96,6 +97,7 @@ MACRO_TEXT_HEIGHT = 2.4
 LEGEND_COLUMNS = 4
 LEGEND_PITCH = 5.0
 GAP = 2.2
+HIGHLIGHT_MARGIN = 0.8
 
 
 def classify(rules, name, default=None):
@@ -341,7 +343,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=2000)
+    parser.add_argument("--highlight", nargs="*", default=[],
+                        help="groups drawn framed, with every other cell grey")
     args = parser.parse_args()
+    unknown = set(args.highlight) - {key for key, _, _ in GROUPS}
+    if unknown:
+        fail(f"no group {sorted(unknown)}")
 
     sizes, sites, blocks = read_lefs(args.lef)
     design = read_def(args.def_file)
@@ -365,7 +372,9 @@ def main():
     if len(row_site) != 1 or row_site & sites.keys() != row_site:
         fail(f"rows of one known site expected, found {sorted(row_site)}")
     site = sites[row_site.pop()]
-    cell_map = CellMap(design["die"], site, [colour for _, _, colour in GROUPS])
+    colours = [colour if not args.highlight or key in args.highlight else DIMMED for key, _, colour in GROUPS]
+    cell_map = CellMap(design["die"], site, colours)
+    framed = []
     unmatched = {}
     macros = []
     for name, master, x, y, orient in design["components"]:
@@ -389,12 +398,19 @@ def main():
                 unmatched[prefix] = unmatched.get(prefix, 0) + 1
         counts[group] += 1
         cell_map.add(order.index(group), x, y, x + width, y + height)
+        if group in args.highlight:
+            framed.append((group, x, y, x + width, y + height))
     if not macros:
         fail("no macros in the DEF")
     picture.images.append(cell_map.image())
 
     for left, bottom, right, top in design["blockages"]:
         picture.box(blockage_layer, left, bottom, right, top)
+
+    # highlighted cells get a frame that stays visible at the picture's scale
+    for group, left, bottom, right, top in framed:
+        picture.frame(pin_layers[group], left - HIGHLIGHT_MARGIN, bottom - HIGHLIGHT_MARGIN,
+                      right + HIGHLIGHT_MARGIN, top + HIGHLIGHT_MARGIN, 0.25)
 
     for name, master, x, y, width, height in macros:
         picture.box(macro_layer, x, y, x + width, y + height)
@@ -459,7 +475,8 @@ def main():
                 picture.text(ink_layer, label.upper(), centre, y, LABEL_HEIGHT, align="centre")
 
     # title
-    title = (f"{design['name']} placement by unit, routing and fill hidden   "
+    what = "change and spare cells framed" if args.highlight else "placement by unit"
+    title = (f"{design['name']} {what}, routing and fill hidden   "
              f"die {die_right - die_left:.2f} x {die_top - die_bottom:.2f} um   "
              f"{'/'.join(Path(args.def_file).resolve().parts[-2:])}")
     picture.text(ink_layer, title.upper(), die_left, die_top + PIN_LENGTH + 2 * GAP + LABEL_HEIGHT + TITLE_HEIGHT,
