@@ -148,3 +148,23 @@ base-hashes: orfs-eco
 	{ echo '# Release 1.1 layout (run r10), from the release run of commit $(BASE_COMMIT).'; \
 	  echo '# Written by make base-hashes on that layout; make check-base compares.'; \
 	  cd $(ECO_RESULTS) && sha256sum $(BASE_FILES); } > $(BASE_HASHES)
+
+# ----------------------------------------------------------------------------
+# LEF and pin table against release 1.1
+# ----------------------------------------------------------------------------
+# The parent keeps its floorplan, so the abstract and the pin table of the
+# changed layout must equal those written from the release 1.1 layout.
+BASE_VIEWS_DIR = $(CHECKS_DIR)/views_release_1.1
+
+.PHONY: check-views-frozen
+
+check-views-frozen: views
+	rm -rf $(BASE_VIEWS_DIR)
+	mkdir -p $(BASE_VIEWS_DIR)
+	python3 scripts/pin_table.py --def $(ECO_RESULTS)/6_final.def --out $(BASE_VIEWS_DIR)/$(DESIGN_TOP)_pins.csv
+	PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  FLOW_SDC=$(FLOW_SDC) DESIGN_TOP=$(DESIGN_TOP) VIEW=lef VIEW_FILE=$(BASE_VIEWS_DIR)/$(DESIGN_TOP).lef \
+	  $(ROUTER) $(FLOW_ROOT)/flow/views.tcl > $(BASE_VIEWS_DIR)/lef.log 2>&1
+	diff $(BASE_VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	diff $(BASE_VIEWS_DIR)/$(DESIGN_TOP)_pins.csv $(VIEWS_DIR)/$(DESIGN_TOP)_pins.csv
+	@echo "check-views-frozen: LEF and pin table equal to release 1.1's"

@@ -9,7 +9,6 @@ import sys
 from pathlib import Path
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
-INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\(\s*$")
 CONNECTION = re.compile(r"\.(\w+)\((\\\S+ |[^()]*)\)")
 
 
