@@ -84,13 +84,17 @@ with the slow Liberty and the final parasitics loaded, so at TT and FF the
 budgets still count from that register, whose arrival may then differ from the
 mean. The reference register is given below.
 
-In run r10 the reference register is ``u_window.g_entry[30].word[22]`` in
-mode_a and mode_b, and ``u_window.g_entry[28].word[18]`` in shift.
+In run r11 the reference register is ``u_arbiter.lane_word[132]`` in mode_a
+and mode_b, and ``u_window.g_entry[19].attr[5]`` in shift. Run r10 had
+``u_window.g_entry[30].word[22]`` and ``u_window.g_entry[28].word[18]``. The
+choice moved because the registers nearest the mean lie within a fraction of
+a picosecond of each other, and the mean itself moved by less than 0.1 ps.
 
 The parent balances its own clock tree to the block's mean ``ck_core``
-arrival, listed below from the sign-off command's clocks check of run r10
+arrival, listed below from the sign-off command's clocks check of run r11
 (from the source pin, sign-off extraction). The latest register is 314.8 ps
 from ``pclk_g6`` at SS, and every register lies within 44 ps of the others.
+Each figure equals run r10's to 0.1 ps.
 
 =======  ==========  ==========  ==========
 Mode     SS          TT          FF
@@ -101,8 +105,9 @@ shift    245.2 ps    191.0 ps    162.8 ps
 =======  ==========  ==========  ==========
 
 The clock-to-output of the block at its release, acknowledge and root-port
-output pins, from the timing models of run r10 at the tables' sharpest clock
-transition and a 10 fF load, is given below.
+output pins, from the timing models of run r11 at the tables' sharpest clock
+transition and a 10 fF load (``scripts/clock_to_output.py``), is given below.
+It equals run r10's.
 
 =======  ======  ===================================================  ===================================================
 Mode     Corner  Longest clock-to-output                              Shortest clock-to-output
@@ -122,7 +127,7 @@ plain timer session with only the package netlist and the kit's slow Liberty.
 It fails on any error, on any warning while the netlist, the link or the SDC
 is read, on a file that the SDC sources or reads, and on a missing clock, case
 value or path of ``ck_core``. Such a session finds no unconstrained endpoint
-in any of the three modes of run r10, the registers behind the 38 clock gates
+in any of the three modes of run r11, the registers behind the 38 clock gates
 in shift included.
 
 4 Resets
@@ -206,8 +211,8 @@ verdict            pass when no phase is shorter than 475 ps, no pause is
                    runs on the selected source after every switch and reset
 =================  ==============================================================
 
-The results of the routed switch in run r10 (four seeds a corner) are given
-below, against the limits of Emuwren-ORD interface, section 5.1.
+The results of the routed switch in run r11 (four seeds a corner, the same as
+in run r10) are given below, against the limits of Emuwren-ORD interface, section 5.1.
 
 ======  ==============================================  ==============================================  ===============================================
 Corner  Shortest high phase (limit 475 ps)              Shortest low phase (limit 475 ps)               Longest switch (limit 15 ns)
@@ -230,11 +235,11 @@ Quantity                    Value
 ==========================  ======================================================
 M8 strap pitch              50 um
 M8 strap positions          y = 20, 70 and 120 um, across the whole width
-worst static drop per rail  11.6 mV on VDD and 11.5 mV on VSS (1.7%), estimate, run r10
+worst static drop per rail  11.6 mV on VDD and 11.5 mV on VSS (1.7%), estimate, run r11
 ==========================  ======================================================
 
-The block draws 109.9 mW at TT on the workload (run r10), an estimate
-because 79.9 mW of it is the SRAMs' typical view, and its budget is 114 mW,
+The block draws 110.0 mW at TT on the workload (run r11, 109.9 mW in r10),
+an estimate because 79.9 mW of it is the SRAMs' typical view, and its budget is 114 mW,
 about 163 mA per rail at 0.7 V. The static IR limit is 3% per rail (21 mV),
 and it is the block's whole share because the block is flat (Emuwren-ORD specification, section 11.1). A parent
 grid with wider spacing than assumed above leaves the drop unchecked.
@@ -289,6 +294,13 @@ UR. The completion of a read carries its data inline in the same way, with a
 payload handle of 0. ``cfg_self_id`` may change only in reset or while no
 configuration request is in flight.
 
+ORDER_CTRL (register 10, Emuwren-ORD interface, section 9.2) lets software
+order every header as if its RO bit, its IDO bit or both were clear. It
+resets to 0, which keeps the ordering of release 1.1. A write acts at its own
+place in sequence order, so software needs no fence around it. Setting a bit
+trades release rate for stricter order, and the release rate and latency
+figures of the interface hold with both bits clear.
+
 10 Test
 =======
 
@@ -299,8 +311,8 @@ specification, sections 7.1, 8 and 9.2).
 Item              Value
 ================  ================================================================
 chains            32, one for each slice of the block in x
-flops on chains   12,877, every flop of ``ck_core``
-chain length      402 or 403 flops
+flops on chains   12,879, every flop of ``ck_core``
+chain length      402 to 404 flops (chain 11 holds the two ORDER_CTRL flops)
 shift clock       ``scan_clk``, 100 MHz, also the capture clock
 ``test_mode``     1 through every shift and capture
 ``scan_en``       1 to shift, 0 to capture
@@ -327,3 +339,31 @@ by 253.8 ps (Emuwren-ORD specification, section 8). Scan therefore
 does not observe the switch, which is covered by the clock-switch simulation
 of section 5 instead. After any use of scan the block must be reset with
 ``por_n`` (Emuwren-ORD interface, section 2).
+
+11 Release 1.2
+==============
+
+Release 1.2 adds ORDER_CTRL (section 9) as an engineering change on the
+routed layout of release 1.1 (run r10), which becomes run r11. The items
+below are what it changes for the parent.
+
+==========================  =============================================================
+Item                        Release 1.2 against release 1.1
+==========================  =============================================================
+outline, pins, LEF          unchanged, the LEF and the pin table equal release 1.1's
+pin table                   unchanged
+port budgets and modes      unchanged
+clock tree                  no tree cell moved or changed, two flops added to two leaves
+clock arrival               the mean at every mode and corner equal to release 1.1's
+                            to 0.1 ps (section 3)
+reference register          new, section 3
+function                    register 10 (ORDER_CTRL), reset 0, release 1.1 behaviour at 0
+scan                        chain 11 holds 404 flops, with the two ORDER_CTRL flops
+spare cells                 600 in 60 clusters of ten with a tie cell each, for a
+                            metal-only change (Emuwren-ORD specification, section 13.3)
+views                       netlist, SPEF, GDS, timing models and SDC are new
+==========================  =============================================================
+
+A metal-only change later on uses the spare cells. A spare flop's clock
+pin is tied low, and such a change joins it to the nearest ungated
+``ck_core`` leaf net instead.

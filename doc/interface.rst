@@ -619,6 +619,9 @@ With unblocked headers offered at two per cycle and both release readys high,
 two headers leave per cycle. A sustained run must measure at least 1.95
 headers per cycle at the release ports.
 
+The rate holds with ORDER_CTRL at 0. With a bit set, more headers are flags
+or wait for older headers (section 7), so fewer meet the conditions above.
+
 11 Concurrent events
 ====================
 

@@ -510,10 +510,11 @@ grant                         ``pclk_g6`` side                   ``pclk_g5`` sid
 8 Scan
 ======
 
-The design has 12,896 flip-flops. The 12,877 of ``ck_core`` are placed on 32
-chains of 402 or 403, one chain for each slice of the block in x, with its
+The design has 12,898 flip-flops with the two of ORDER_CTRL. The 12,879 of
+``ck_core`` are placed on 32 chains of 402 to 404, one chain for each slice of the block in x, with its
 ``scan_in`` and ``scan_out`` pins on the south edge below the slice. The
-chains shift at 100 MHz from ``scan_clk``, so one load takes 4.03 us. The 38
+chains shift at 100 MHz from ``scan_clk``, so one load takes 4.04 us. The 60
+spare flip-flops of section 13.3 are in no chain. The 38
 clock gates of the core are ICGs with their test enable tied to ``scan_en``.
 No chain ends on the first flop of a synchroniser.
 
@@ -723,24 +724,24 @@ sources where the I/O die's M8 grid would cross the M7 straps.
 The power budget at TT is listed below. It was first estimated at 76 mW,
 with 3.0 mW for each 256x128 macro and 1.2 mW for each 256x32. The sign-off
 command's power check on the workload measured 111.6 mW on the layout of
-run r09 and 109.9 mW on that of run r10 (mode_a, TT, activity of every pin
-from the workload simulation). The difference from the estimate lies in the
+run r09, 109.9 mW on that of run r10 and 110.0 mW on that of run r11
+(mode_a, TT, activity of every pin from the workload simulation). The difference from the estimate lies in the
 macros, whose typical Liberty gives 79.9 mW at the workload's access rates
 against the 33.6 mW estimated. The logic and the clock tree take 30.1 mW,
 against the 42 mW estimated. The budget below takes the measured figures of
 r09 with 2% for glitch power, which the check leaves out. The macro figures
 rest on a typical-only view and are estimates.
 
-====================  ======================================  ========  ========
-Part                  Basis                                   r09       r10
-====================  ======================================  ========  ========
-SRAM macros           16 macros, typical Liberty, workload    79.6 mW   79.9 mW
-sequential cells      12,896 flops, workload                  12.5 mW   12.5 mW
-combinational cells   workload                                14.1 mW   12.6 mW
-clock tree            buffers and gates of ck_core            5.5 mW    5.0 mW
-total                 measured                                111.6 mW  109.9 mW
+====================  ======================================  ========  ========  ========
+Part                  Basis                                   r09       r10       r11
+====================  ======================================  ========  ========  ========
+SRAM macros           16 macros, typical Liberty, workload    79.6 mW   79.9 mW   79.9 mW
+sequential cells      12,896 flops (12,898 in r11), workload  12.5 mW   12.5 mW   12.5 mW
+combinational cells   workload                                14.1 mW   12.6 mW   12.7 mW
+clock tree            buffers and gates of ck_core            5.5 mW    5.0 mW    5.0 mW
+total                 measured                                111.6 mW  109.9 mW  110.0 mW
 budget                r09 measured plus 2%                    114 mW
-====================  ======================================  ========  ========
+====================  ======================================  ========  ========  ========
 
 The combinational cells of r10 draw 1.5 mW less, most of it in the hold
 buffers that r10 no longer has (1,630 against 12,021), and the tree 0.5 mW
@@ -805,7 +806,7 @@ entry of the kit's width tables.
 SLVT cells stay under 25% of cells by synthesising with RVT and LVT and
 admitting SLVT only in setup repair and in the clock tree. The placed design
 has none. The layout of run r10 has 7.0% (4,781 of 67,872 cells), 626 of them
-tree buffers and core clock gates.
+tree buffers and core clock gates, and that of run r11 7.0% (4,790 of 68,801).
 
 11.4 Hold
 ---------
@@ -1064,29 +1065,40 @@ command does not measure:
 * a four-state reset simulation in which no control output is unknown after
   reset,
 * utilisation, and a CI check that holds the placed design to this floorplan
-  (outline, keep-outs, pin sides, macro orientation, chains, routing layers).
+  (outline, keep-outs, pin sides, macro orientation, chains, routing layers),
+* for the change of section 13: the rebuilt release 1.1 layout against the
+  release run's hashes (``make check-base``), the changed registers against
+  the expected set, the LEF and pin table against release 1.1's
+  (``make check-views-frozen``), and the team's equivalence proofs of the
+  changed netlist against release 1.1's (``make equiv-order``).
 
 12.5 Status
 -----------
 
-The state of each check on the layout of run r10 is listed below. Run
+The state of each check on the layout of run r11 is listed below. Run
 records are kept in ``runs/``, and the README gives the sign-off verdict.
 
 =========================================  ====================================================
 Check                                      State
 =========================================  ====================================================
-protocol models                            both pass, not rerun with r09 or r10
-reference model self-test                  passes
+protocol models                            both pass, not rerun with r09 to r11, and they
+                                           do not hold ORDER_CTRL
+reference model self-test                  25 cases pass
 testbench, twelve runs on the RTL          all pass, 2.00 headers per cycle, unblocked
-                                           latency 10 edges at most
+                                           latency 10 edges at most with ORDER_CTRL
+                                           clear, 11 in the run that sets it
 mutants of the sign-off command            30 of 30, and 19 of 20 in control logic
+faults of the ORDER_CTRL logic             8 of 8 caught by the testbench
 clock-switch simulation                    pass on the RTL and on the routed switch at SS
                                            and FF, shortest phase 498 ps
 clock tree at SS                           insertion 313.6 ps, skew 44.5 ps, largest
                                            transition 65.9 ps (314.8, 44.0 and 66.8 ps
                                            on the sign-off extraction)
-hold buffers                               1,630, limit 4,000
-setup and hold, SS and FF, every mode      met, +19.4 ps setup and +5.2 ps hold at worst
+hold buffers                               1,847, limit 4,000
+setup and hold, SS and FF, every mode      met, +11.4 ps setup and +5.2 ps hold at worst
+frozen against release 1.1                 ports, pins, pin order, outline, clock tree
+                                           and placement kept, 62 and 6 named
+                                           exceptions
 =========================================  ====================================================
 
 13 Ordering control change
@@ -1150,8 +1162,8 @@ stage then runs as a script on that database.
    registers, ``ro`` and ``ido`` of both transfer attributes, and bits 0 and
    1 of header dword 3 of both transfer words.
 2. Copy the fan-in cone of each changed register from the new netlist into the
-   database, up to register outputs and ports. Cone inputs are joined to the
-   nets of the same registers in the layout, since register names match and
+   release 1.1 netlist, up to register outputs and ports. Cone inputs are
+   joined to the nets of the same registers, since register names match and
    gate and net names do not. The old drivers of the changed D pins are cut,
    and gates left without a load are removed.
 3. Place the new cells at the centre of their pins.
@@ -1159,18 +1171,25 @@ stage then runs as a script on that database.
    leaf net of the ungated ``ck_core`` tree, the clock that the netlist gives
    them, never from a clock gate's output. Insert each into the chain of that
    leaf next to the nearest flop, with the scan enable of that flop.
-5. Place spare cells on free sites (section 13.3), and legalize the new cells
+5. Bring the resulting netlist into the routed database. Registers pair by
+   name, and every gate of release 1.1 whose net is proved equal to a net of
+   the copy stays, so only the gates that the change needs come in.
+6. Place spare cells on free sites (section 13.3), and legalize the new cells
    and the spares with every other cell locked.
-6. Route the changed nets incrementally.
-7. Extract the layout with the sign-off command's parasitics check, repair
-   setup, hold and slew on that extraction, and route what the repair changed
-   before the final views are written.
+7. Route the changed nets incrementally, with the corners and the mode's
+   constraints loaded.
+8. Extract the layout with the sign-off command's parasitics check, repair
+   setup and hold to 5 ps and 2 ps and slew on that extraction, sizing cells
+   of the base in place, and route what the repair changed. A new round
+   follows until one finds nothing under the margins, at most three.
 
 The sign-off configuration of the changed layout compares it with the release
 1.1 layout in a frozen table (ports, pins, pin order, outline, clock tree and
-placement), with each exception named. The team's equivalence tool proves
-the changed netlist equal to the release 1.1 netlist with both ORDER_CTRL
-registers held at 0.
+placement), with each exception named. The team's equivalence tool compares
+the changed netlist with the release 1.1 netlist with both ORDER_CTRL
+registers held at 0. Lane 1's bypass makes four transfer registers differ in
+the cycle of a register 10 write on lane 0, which release 1.1 ignored, and
+every other register must be proved equal.
 
 13.3 Spare cells
 ----------------
@@ -1184,3 +1203,15 @@ marked so that no repair step resizes or removes them. A spare flip-flop has
 its clock tied low and is in no scan chain. A metal-only change cuts that tie
 and joins the clock pin to the nearest leaf net of the ungated ``ck_core``
 tree, which lies within about 20 um of any spare in the regions above.
+
+13.4 Result
+-----------
+
+The change of run r11 added 48 cells and removed 3 on the routed layout of
+release 1.1, and its repair on the sign-off extraction added 217 hold
+buffers and 7 slew buffers and resized 129 cells, 111 of them input port
+buffers made delay cells. With the 600 spare cells and
+their 60 tie cells, the layout has 68,801 cells against 67,872, and the
+worst setup slack is 11.4 ps at SS, on a lane 1 read bit of the transfer
+register (19.4 ps in release 1.1). Run record r11 gives the steps, what
+failed and the figures.
