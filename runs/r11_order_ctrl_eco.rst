@@ -408,4 +408,36 @@ the input buffer ``input218`` made a delay cell) and the east edge (column
 10 Release run
 ==============
 
-@@RELEASERUN@@
+``make signoff SIGNOFF_RELEASE=1`` ran once, uninterrupted, on a clean clone
+of commit 288b606 with an empty build folder and the locked limits beside
+it, on eight cores. It rebuilt the release 1.1 base (``make check-base``:
+database, DEF, netlist and SPEF equal to the release 1.1 run's), ran the
+change stage and the whole sign-off command with the release bars, then the
+project checks, the hand-off package, the proofs against release 1.1 and the
+LEF and pin table check. It took 5,735 s (96 minutes) and exited 0. Its
+changed layout equals the r11 layout of the record run byte for byte (DEF and
+netlist).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2     PASS  size         2 of 2     PASS  structure    7 of 7
+   PASS  placement    4 of 4     PASS  grid         7 of 7     PASS  design      14 of 14
+   PASS  crossings    9 of 9     PASS  frozen       7 of 7     PASS  equiv        6 of 6
+   PASS  lvs          7 of 7     PASS  coverage     3 of 3     PASS  rtl          6 of 6
+   PASS  bench       17 of 17    PASS  parasitics   3 of 3     PASS  electrical  19 of 19
+   PASS  corners     14 of 14    PASS  slack       54 of 54    PASS  routing      5 of 5
+   PASS  power        5 of 5     PASS  macros      11 of 11    PASS  ir           2 of 2
+   PASS  gatesim     24 of 24    PASS  drc          3 of 3     PASS  mutants      2 of 2
+   PASS  exceptions   3 of 3     PASS  clocks      15 of 15    PASS  constrained 26 of 26
+   PASS  sdc         31 of 31    PASS  goals        3 of 3     PASS  faults       8 of 8
+   PASS  record      17 of 17
+   N/A   rebuilt, antenna, levels
+   SIGNOFF PASS emuwren_ord: 31 passed; not applicable: antenna, rebuilt, levels
+
+After it: SLVT 7.0% (4,790 of 68,801), utilisation 55.7%, hold buffers
+1,847, scan shift of 32 chains and 12,879 flops, the reset and clock-switch
+simulations, the pin order, the IR source points, the clock tree on both
+extractions (insertion 314.8 ps, transition 66.8 ps and 67.1 ps in shift on
+the sign-off extraction), the package constraints in all three modes and
+their two failing copies, ``equiv-order`` (four proofs as expected),
+``equiv-order-bad`` and ``check-views-frozen`` all passed.

@@ -30,8 +30,12 @@ change (run r11, [runs/r11_order_ctrl_eco.rst](runs/r11_order_ctrl_eco.rst)).
 The whole sign-off run that recorded `runs/signoff.csv` on the r11 layout
 ended in SIGNOFF PASS (30 checks passed, 4 had nothing to judge), and the
 project checks, the proofs against release 1.1 and the package checks that
-`make signoff` runs after it passed. The release run of commit 288b606 is
-recorded in run record r11, section 10.
+`make signoff` runs after it passed. The design is signed off at commit
+288b606: `make signoff SIGNOFF_RELEASE=1` on a clean clone with an empty build
+folder and the locked limits beside it ran once, uninterrupted, in 96 minutes
+on eight cores and ended in SIGNOFF PASS with the release bars (31 checks
+passed, 3 had nothing to judge), and every check that it runs afterwards
+passed (run record r11, section 10).
 
 Release 1.1 is commit cf9bbf8 (run r10,
 [runs/r10_hold_and_clock_margins.rst](runs/r10_hold_and_clock_margins.rst)),
