@@ -332,7 +332,7 @@ source points, the hold buffers and the package constraints in all three
 modes. ``make check-views-frozen`` found the LEF and the pin table equal to
 those written from r10.
 
-``make equiv-order`` compared the r11 netlist with r10's in eqcheck, with
+``make equiv-order`` compared the r11 netlist with r10's in the team's equivalence tool, with
 both ORDER_CTRL flops replaced by ties (Q at 0) and ``scan_en`` and
 ``test_mode`` at 0. Of 53,450 compare points, exactly the four lane 1
 registers ``u_rob.xfer_attr[89]``, ``[90]`` and ``u_rob.xfer_word[256]``,
