@@ -23,7 +23,9 @@ window limit held in every case worked. The fixes of rows R to U are part of
 Emuwren-ORD specification and Emuwren-ORD interface, and each V row gives
 what was done with it. Rows V1 to V9 come from a review of
 the ORDER_CTRL change and its change plan, made from the requirements and the
-two documents alone.
+two documents alone. Rows W1 to W14 come from a review of the lock and metal
+revision change of release 1.3 and its metal-change plan, made from the two
+documents and the change list alone, without the RTL or the netlist.
 
 The table gives each failing case, its severity, the fix or the reason for
 none, and the testbench run or flow record that covers it.
@@ -396,4 +398,129 @@ none, and the testbench run or flow record that covers it.
        Resets. The figures are in Modes and constraints.
      - minor
      - Fixed as proposed.
+     - document review
+   * - W1
+     - The list was read as moving one of three loads of lane 0's local bit,
+       while the text said all three loads of the register 10 write move. Two
+       loads would then keep the unlocked select: with LOCK set, a locked
+       write on lane 0 still reorders an RO header on lane 1, and a lane 1
+       read of register 10 returns the written bits.
+     - serious
+     - The text was wrong, the list right. LOCK is ORed into one input of the
+       OR5 that forms lane 0's active-low register 10 write, so every load of
+       that write sees it. The specification (section 14.3) now says so.
+     - sign-off equiv and rtl checks, make equiv-metal (rtl proof), order_ctrl
+       (locked writes beside lane 1 headers and reads)
+   * - W2
+     - The proof against release 1.2 holds LOCK at 0, so it never compares
+       LOCK's set and reset, the LOCK side of the two gating spares or lane 0
+       bit 31, and the three registers named as different escape it.
+     - serious
+     - A second proof compares the changed netlist with the synthesis of
+       ``rtl/``, with the spare flop named as the LOCK register, and must
+       prove every point equal. A planted error in LOCK's next-state spare
+       must fail it, and one in the lane 1 bypass spare must fail the proof
+       against release 1.2.
+     - make equiv-metal (rtl), make equiv-metal-bad, sign-off equiv and rtl
+       checks
+   * - W3
+     - Tap nets chosen by random vectors can match a rare condition (a
+       claimed register 10 write) by chance, for example an access to
+       register 10 rather than a claimed inline write.
+     - serious
+     - The random states were biased towards claimed writes and reads of
+       registers 0 and 10 on both lanes, with commit conditions held true, so
+       that every changed register differed hundreds of times. The choice
+       rests on the proofs, not on the simulation.
+     - make equiv-metal (rtl), sign-off equiv and rtl checks
+   * - W4
+     - If the write-hit net shared every claimed write, an all-ones write to
+       another register would set LOCK. If the byte terms came from another
+       pipeline stage, a neighbouring header's bits would decide it.
+     - serious
+     - Proved against the synthesis of ``rtl/``. The testbench writes all
+       ones to every RW register and checks that LOCK stays clear.
+     - make equiv-metal (rtl), order_ctrl
+   * - W5
+     - If a read select on bits 104, 264, 127 or 287 did not check for a
+       claimed CfgRd0 on its lane, released memory writes would carry bit 8
+       or bit 31 set, and a locked write's completion would carry bit 31.
+     - serious
+     - Proved against the synthesis of ``rtl/`` with every point equal, and
+       the checker compares every released word with the reference model.
+     - make equiv-metal (rtl), order_ctrl, order_random
+   * - W6
+     - Six cells differed between the list and the specification's table, so
+       the counts by region disagreed.
+     - minor
+     - The table is now written from the list: 12 spares in the band and 8 in
+       the configuration unit.
+     - document review
+   * - W7
+     - The list named only D and QN of the spare flop. Applied as written,
+       its clock, scan enable and scan input stay tied low.
+     - minor
+     - The list now names CLK, SE, SI and the cut scan link, and the stage
+       stops unless they are the ones its nearest-leaf search finds.
+     - change stage (fails on a list with another leaf)
+   * - W8
+     - The spare's QN drives the next flop's SI, so the chain inverts once
+       more after the spare and grows by one flop. The QN to SI hop is a hold
+       path in shift.
+     - minor
+     - The chain listing grows by the spare, and the shift simulation follows
+       the netlist's inversions. Hold of the hop is timed in shift mode.
+     - check-scan-shift, shift mode timing on the sign-off extraction
+   * - W9
+     - A leaf behind an odd number of inverters would clock LOCK on the
+       falling edge, and a gated leaf would stop LOCK's reset.
+     - minor
+     - The spare takes the leaf of its nearest scan flop, a rising-edge flop
+       on a leaf traced to the ck_core root without a gate, so both share the
+       edge. The stage reports the spare's clock arrival against the leaf's.
+     - change stage timing report, check-clock-tree
+   * - W10
+     - LOCK clears only through its D logic, so the tapped reset must be the
+       active-high synchronous core reset, a locking write in a reset cycle
+       must leave LOCK clear, and STRICT_RO and STRICT_IDO must still clear in
+       the reset cycle.
+     - serious
+     - The reset net was proved equal to the core reset register's output,
+       and the gating spare sits on the input of the write enable that
+       excludes reset, so reset acts in the same cycle. The reset simulation
+       runs on the final netlist.
+     - make equiv-metal (rtl), check-reset, resets (LOCK set before rst_n)
+   * - W11
+     - The gating spare on lane 0's register 10 write sat on the select of
+       the lane 1 bypass, next to the worst setup path, and repair may not
+       size cells.
+     - serious
+     - A trial showed -28 ps with the spare on the OR5 output. It was moved
+       to the OR5 input with 347 ps of slack, and the ORDER_CTRL write gate to
+       the AO21 input with 237 ps. Every mode is timed on the sign-off
+       extraction before the stage ends.
+     - change stage timing, sign-off slack check
+   * - W12
+     - New short paths (LOCK's QN to its own D, QN to the next SI) may miss
+       hold, and a repair cell needs a rewire that the list lacks.
+     - minor
+     - Timed at FF in every mode on the sign-off extraction. No repair was
+       needed.
+     - change stage timing, sign-off slack check
+   * - W13
+     - Layers named untouched after the run only record what the run did,
+       and routing from scratch can touch more layers than the new wires
+       need.
+     - minor
+     - The layer comparison fails on any change outside the metal and via
+       layers, the frozen table names the untouched ones, and the sign-off
+       command proves them unchanged.
+     - make check-layers, sign-off frozen check
+   * - W14
+     - Software written for release 1.2 that writes all ones to ORDER_CTRL
+       now locks it until a core reset, and software that compares ID exactly
+       rejects release 1.3.
+     - minor
+     - The integration notes tell software to write bit 31 as 0 unless a lock
+       is meant, and to mask ID bits 11:8.
      - document review

@@ -395,6 +395,11 @@ scope and passing that it entered with, so a flag that is already waiting
 keeps its scope. The point is exact, and there is no window of headers that
 are ordered under either value.
 
+LOCK (section 9.2) leaves this point where it is. The write that sets LOCK
+acts on bits 1:0 like any other write. A write made while LOCK is set changes
+no bit of ORDER_CTRL, so it changes the ordering of no header, and the
+headers after it are ordered under the same value as those before it.
+
 A header that waits for another leaves in a later release transfer than it,
 at the earliest in the next cycle. A chain of completions with one
 transaction ID therefore leaves at one header per cycle.
@@ -493,7 +498,7 @@ executed when the reorder buffer releases it, after every older header and
 before every younger one. Its completion takes its place in the window and is
 ordered and tracked like any completion.
 
-The register number n is dword 2 bits 11:2. Registers 0 to 9 are listed in
+The register number n is dword 2 bits 11:2. Registers 0 to 10 are listed in
 section 9.2. Registers 11 and above read 0 and ignore writes. Length is not
 checked and every access is one dword.
 
@@ -510,26 +515,32 @@ nothing and completes with status UR.
 
 The registers are listed below. Bits not named read 0 and ignore writes.
 
-==  ===========  ======  ==========  ====  ================================================
-n   Name         Access  Reset       Bits  Meaning
-==  ===========  ======  ==========  ====  ================================================
-0   ID           RO      0x4F520001  31:0  identification
-1   WINDOW_LIM   RW      DEPTH       5:0   window limit, the merged 32-bit value clamped to
-                                           2 to DEPTH
-2   GROUP_MAP    RW      8           3:0   group shift (section 8.1)
-3   STATUS       RW1C    0           1:0   [0] seq_dropped, a header was dropped as behind,
-                                           [1] ack_underflow, an acknowledge was dropped
-4   DROPPED      RO      0           15:0  headers dropped as behind, saturating
-5   HIGH_WATER   RW      0           5:0   most live window entries seen, any write clears
-6   RELEASED     RO      0           31:0  headers picked for release, wrapping
-7   FLAG_WAITS   RO      0           31:0  cycles in which a flag waited, saturating
-8   UNDERFLOWS   RO      0           15:0  acknowledges dropped, saturating
-9   AHEAD_HOLDS  RO      0           31:0  cycles in which a port held an ahead header,
-                                           saturating
-10  ORDER_CTRL   RW      0           1:0   [0] STRICT_RO, order every header as if RO were
-                                           clear, [1] STRICT_IDO, as if IDO were clear
-                                           (section 7)
-==  ===========  ======  ==========  ====  ================================================
+==  ===========  ======  ==========  =======  ================================================
+n   Name         Access  Reset       Bits     Meaning
+==  ===========  ======  ==========  =======  ================================================
+0   ID           RO      0x4F520101  31:0     [31:16] block code 0x4F52, [15:12] reserved,
+                                              [11:8] METAL_REV, metal revision, [7:0] base
+                                              revision 0x01
+1   WINDOW_LIM   RW      DEPTH       5:0      window limit, the merged 32-bit value clamped to
+                                              2 to DEPTH
+2   GROUP_MAP    RW      8           3:0      group shift (section 8.1)
+3   STATUS       RW1C    0           1:0      [0] seq_dropped, a header was dropped as behind,
+                                              [1] ack_underflow, an acknowledge was dropped
+4   DROPPED      RO      0           15:0     headers dropped as behind, saturating
+5   HIGH_WATER   RW      0           5:0      most live window entries seen, any write clears
+6   RELEASED     RO      0           31:0     headers picked for release, wrapping
+7   FLAG_WAITS   RO      0           31:0     cycles in which a flag waited, saturating
+8   UNDERFLOWS   RO      0           15:0     acknowledges dropped, saturating
+9   AHEAD_HOLDS  RO      0           31:0     cycles in which a port held an ahead header,
+                                              saturating
+10  ORDER_CTRL   RW      0           31, 1:0  [0] STRICT_RO, order every header as if RO were
+                                              clear, [1] STRICT_IDO, as if IDO were clear
+                                              (section 7), [31] LOCK, set by writing 1 with
+                                              byte enable 3, cleared only by reset
+==  ===========  ======  ==========  =======  ================================================
+
+The reset value of ID is that of release 1.3. Releases 1.0 to 1.2 read
+0x4F520001 (METAL_REV 0).
 
 The window limit is the most headers the window holds, and it bounds how much
 blocked traffic can be passed before the ingress ports stall. Writing it below
@@ -541,6 +552,22 @@ below the new limit. HIGH_WATER is cleared by any CfgWr0 to it with the inline
 bit set, whatever the data and byte enables. RELEASED counts every header
 picked, the block's own completions included. DROPPED can grow by up to four
 and UNDERFLOWS by up to two in one cycle.
+
+LOCK holds ORDER_CTRL at its value until the next core reset, which alone
+clears it. A CfgWr0 to register 10 with the inline bit set sets LOCK when its
+first byte enable bit 3 and its data bit 31 (word bit 127) are both 1. Data
+bit 31 at 0 does not set LOCK, and neither does a write with byte enable 3
+clear, whatever bit 31 is. The write that sets LOCK, the locking write, also
+writes bits 1:0 under byte enable 0, as every write does while LOCK is clear.
+A write to ORDER_CTRL while LOCK is set, a locked write, changes nothing.
+STRICT_RO, STRICT_IDO and LOCK keep their values, and the write completes like
+any other (section 9.3).
+
+Bit 31 reads LOCK on both lanes, with the same-cycle rule as bits 1:0. A read
+on lane 1 in the cycle of a write on lane 0 returns the value after that
+write, so it reads bit 31 as 1 beside the locking write and the unchanged
+value beside a locked write. A read on lane 0 beside a write on lane 1 returns
+the value before the write. Bits 30:2 read 0.
 
 9.3 Completions
 ---------------
@@ -566,6 +593,9 @@ group              group of ``cfg_self_id`` under the map in force
 handle             0
 =================  ==========================================================
 
+A locked write to ORDER_CTRL (section 9.2) completes like any other write,
+with a Cpl of status SC. Its data is ignored.
+
 A read returns the register value in the cycle in which the reorder buffer
 releases the read, at least five edges after the read is taken at its port.
 The values that verification can rely on are listed below. The events of
@@ -576,8 +606,9 @@ acknowledges.
 =====================================  =========================================================
 Registers                              Value read
 =====================================  =========================================================
-ID, WINDOW_LIM, GROUP_MAP,             exact: the reset value as changed by every earlier write
-ORDER_CTRL                             in sequence order
+ID                                     exact: the reset value
+WINDOW_LIM, GROUP_MAP, ORDER_CTRL      exact: the reset value as changed by every earlier write
+                                       in sequence order, a locked write changing nothing
 DROPPED, UNDERFLOWS, RELEASED          at least the number of events before the read was taken,
                                        at most the number before its completion was transferred
 STATUS                                 bit k reads 1 when its event happened after the transfer
@@ -628,40 +659,51 @@ or wait for older headers (section 7), so fewer meet the conditions above.
 The outcome when two requests meet on one entry, bank, group or lane is given
 in the table below.
 
-==============================================  ========================================================
-Events in one cycle                             Outcome
-==============================================  ========================================================
-two ports, headers for one bank                 the older is written first, the other three or more cycles later, nothing lost
-two ports, one sequence number                  one header survives, which one is free (section 6)
-buffer write and drain read on one bank         a read of a head known to be stored goes first, then the
-                                                write, then a read of a head not yet seen. Only delay.
-pick of an entry and an arrival                 the arrival sets no dependency on the picked entry
-two arrivals                                    lane 1 is younger and is compared with lane 0
-two acknowledges for one group                  ack0 first, ack1 checked against what ack0 leaves
-acknowledge and pick of one group               the acknowledge is checked against the writes picked
-                                                before its edge, later picks are added after it
-one acknowledge dropped for underflow           the other acknowledge of the cycle applies normally
-configuration write and a waiting flag          the write takes effect when the buffer releases it. Its
-                                                completion is then ordered like any completion.
-GROUP_MAP write and flags or writes             section 8.5
-ORDER_CTRL write and headers in the window      they keep the ordering they entered with, a waiting flag
-                                                keeps its scope (section 7)
-ORDER_CTRL write on lane 1, header on lane 0    the header is older and is ordered under the old value
-ORDER_CTRL write on lane 0, header on lane 1    the header is younger and is ordered under the new value
-ORDER_CTRL and GROUP_MAP writes together        never executed in one cycle. Each acts at its own point
-                                                in sequence order, and the map-commit completion is
-                                                ordered as in section 8.5 under any ORDER_CTRL value.
-STATUS write of 1 and a new event for that bit  the bit stays set
-HIGH_WATER write and a new maximum              cleared, tracking resumes in the next cycle
-counter read and counter increment              either value may be returned
-WINDOW_LIM written below the occupancy          nothing removed, up to seven more headers enter, then
-                                                no insert until below the limit (section 9.2)
-WINDOW_LIM written below 2 or above DEPTH       reads and acts as 2 or DEPTH
-near-full hold and a waiting flag               each holds the writes independently
-ahead header and head advance                   re-judged every cycle, enters once within range
-release readys differ                           no transfer
-clk_sel change and rst_n                        the switch completes, the core resets
-clk_sel change and por_n                        the selection returns to pclk_g6
-clk_sel changed back within 20 ns, por_n high   not allowed. No short phase, but ck_core may stop for
-                                                about 10 ns.
-==============================================  ========================================================
+====================================================  ========================================================
+Events in one cycle                                   Outcome
+====================================================  ========================================================
+two ports, headers for one bank                       the older is written first, the other three or more cycles later, nothing lost
+two ports, one sequence number                        one header survives, which one is free (section 6)
+buffer write and drain read on one bank               a read of a head known to be stored goes first, then the
+                                                      write, then a read of a head not yet seen. Only delay.
+pick of an entry and an arrival                       the arrival sets no dependency on the picked entry
+two arrivals                                          lane 1 is younger and is compared with lane 0
+two acknowledges for one group                        ack0 first, ack1 checked against what ack0 leaves
+acknowledge and pick of one group                     the acknowledge is checked against the writes picked
+                                                      before its edge, later picks are added after it
+one acknowledge dropped for underflow                 the other acknowledge of the cycle applies normally
+configuration write and a waiting flag                the write takes effect when the buffer releases it. Its
+                                                      completion is then ordered like any completion.
+GROUP_MAP write and flags or writes                   section 8.5
+ORDER_CTRL write and headers in the window            they keep the ordering they entered with, a waiting flag
+                                                      keeps its scope (section 7)
+ORDER_CTRL write on lane 1, header on lane 0          the header is older and is ordered under the old value
+ORDER_CTRL write on lane 0, header on lane 1          the header is younger and is ordered under the new value
+ORDER_CTRL and GROUP_MAP writes together              never executed in one cycle. Each acts at its own point
+                                                      in sequence order, and the map-commit completion is
+                                                      ordered as in section 8.5 under any ORDER_CTRL value.
+locking write on lane 0, ORDER_CTRL read on lane 1    the read returns the new bits 1:0 with bit 31 set
+locking write on lane 0, ORDER_CTRL write on lane 1   never executed in one cycle. The lane 1 write is younger,
+                                                      acts as a locked write and changes nothing.
+locking write on lane 0, header on lane 1             the header is younger and is ordered under the new value
+locked write on lane 0, header on lane 1              the header is ordered under the unchanged value
+locked write and GROUP_MAP write                      never executed in one cycle. The locked write changes
+                                                      nothing, and the map commit acts as in section 8.5.
+locked write while a map commit is pending            held with the younger headers until the map-commit
+                                                      completion is picked (section 8.5), then changes nothing
+core reset while LOCK is set                          LOCK and bits 1:0 clear with every register. A write
+                                                      after the sweep can set LOCK again.
+STATUS write of 1 and a new event for that bit        the bit stays set
+HIGH_WATER write and a new maximum                    cleared, tracking resumes in the next cycle
+counter read and counter increment                    either value may be returned
+WINDOW_LIM written below the occupancy                nothing removed, up to seven more headers enter, then
+                                                      no insert until below the limit (section 9.2)
+WINDOW_LIM written below 2 or above DEPTH             reads and acts as 2 or DEPTH
+near-full hold and a waiting flag                     each holds the writes independently
+ahead header and head advance                         re-judged every cycle, enters once within range
+release readys differ                                 no transfer
+clk_sel change and rst_n                              the switch completes, the core resets
+clk_sel change and por_n                              the selection returns to pclk_g6
+clk_sel changed back within 20 ns, por_n high         not allowed. No short phase, but ck_core may stop for
+                                                      about 10 ns.
+====================================================  ========================================================

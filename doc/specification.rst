@@ -27,6 +27,11 @@ IR budget without relieving any path. Ports, word formats, rules and registers
 are specified in Emuwren-ORD interface, which is the reference for
 verification. This document describes how the block meets them.
 
+Release 1.2 added the ORDER_CTRL register as an engineering change on the
+routed layout of release 1.1 (section 13). Release 1.3 adds a lock bit to
+ORDER_CTRL and a metal revision field to ID, made in metal alone on the spare
+cells of release 1.2 (section 14).
+
 All SRAM figures in this document (size, power and timing) come from
 typical-only abstract models and are estimates.
 
@@ -1070,13 +1075,19 @@ command does not measure:
   release run's hashes (``make check-base``), the changed registers against
   the expected set, the LEF and pin table against release 1.1's
   (``make check-views-frozen``), and the team's equivalence proofs of the
-  changed netlist against release 1.1's (``make equiv-order``).
+  changed netlist against release 1.1's (``make equiv-order``),
+* for the change of section 14: the rebuilt release 1.2 layout against its
+  release run's hashes (``make check-order-base``), the layers of the changed
+  layout against release 1.2's (``make check-layers``), and the equivalence
+  proofs against the release 1.2 netlist (``make equiv-metal``), which must
+  fail on a copy with a planted error (``make equiv-metal-bad``).
 
 12.5 Status
 -----------
 
 The state of each check on the layout of run r11 is listed below. Run
 records are kept in ``runs/``, and the README gives the sign-off verdict.
+Run record r12 covers the metal-only change of release 1.3 (section 14).
 
 =========================================  ====================================================
 Check                                      State
@@ -1197,12 +1208,13 @@ every other register must be proved equal.
 Spare cells for a later metal-only change take about 1% of the layout's cells
 on free sites, spread over the window region, the band under the macro row,
 the configuration unit and the ingress region. The mix holds inverters,
-buffers, NAND2, NOR2, AOI21, OAI21, a 2-input multiplexer and scan
-flip-flops. Inputs are tied low, outputs are left open, and the cells are
-marked so that no repair step resizes or removes them. A spare flip-flop has
-its clock tied low and is in no scan chain. A metal-only change cuts that tie
-and joins the clock pin to the nearest leaf net of the ungated ``ck_core``
-tree, which lies within about 20 um of any spare in the regions above.
+buffers, NAND2, NOR2, AOI21, OAI21, AO22 and scan flip-flops. ASAP7 has no
+2-input multiplexer cell, so an AO22 with an inverter serves as one. Inputs
+are tied low, outputs are left open, and the cells are marked so that no
+repair step resizes or removes them. A spare flip-flop has its clock tied low
+and is in no scan chain. A metal-only change cuts that tie and joins the clock
+pin to the nearest leaf net of the ungated ``ck_core`` tree, which lies within
+about 20 um of any spare in the regions above.
 
 13.4 Result
 -----------
@@ -1215,3 +1227,182 @@ their 60 tie cells, the layout has 68,801 cells against 67,872, and the
 worst setup slack is 11.4 ps at SS, on a lane 1 read bit of the transfer
 register (19.4 ps in release 1.1). Run record r11 gives the steps, what
 failed and the figures.
+
+14 Lock and metal revision change
+=================================
+
+14.1 Function
+-------------
+
+Release 1.3 adds LOCK, bit 31 of ORDER_CTRL, and the metal revision field
+METAL_REV, bits 11:8 of ID (Emuwren-ORD interface, sections 7 and 9.2). Once
+LOCK is set, ORDER_CTRL keeps its value until the next core reset. ID reads
+0x4F520101 in release 1.3 and 0x4F520001 in releases 1.0 to 1.2.
+
+LOCK is one register in the configuration unit beside the two ORDER_CTRL
+registers, and the core reset clears it with them. It is set when a write to
+register 10 executes with first byte enable bit 3 and data bit 31 both 1. The
+ORDER_CTRL registers take the merged write only while LOCK is clear, so the
+locking write still writes bits 1:0 and later writes leave them alone.
+The lane values of section 13.1 become those below.
+
+=====  ==========================================================================
+Lane   Value applied to the word committed on the lane
+=====  ==========================================================================
+0      ORDER_CTRL before this cycle's write
+1      the merged write data when lane 0 writes ORDER_CTRL in this cycle and
+       LOCK is clear, otherwise ORDER_CTRL before the write
+=====  ==========================================================================
+
+A read of register 10 returns LOCK in bit 31 on lane 0. On lane 1 the bit is
+also set when lane 0 holds a write to register 10 in the same cycle with byte
+enable 3 and data bit 31 at 1, so a lane 1 read sees the locking write as it
+sees bits 1:0. A read of register 0 returns bit 8 set on both lanes.
+
+METAL_REV is placed in bits 11:8 rather than raising the base revision in
+bits 7:0, because read data bits 0 and 1 of lane 1 carry the block's worst
+setup path (+11.4 ps at SS in run r11). Bit 8 had 258 ps of setup slack on
+lane 0 and 165 ps on lane 1 at SS in the same run. The change touches the
+configuration unit and the drain's transfer stage. The window, the tracker,
+the egress and the ports are not changed.
+
+14.2 Metal-change plan
+----------------------
+
+The change is made in metal alone on the routed layout of release 1.2 (run
+r11, commit 288b606), with the spare cells of section 13.3. No cell is added,
+removed, moved, resized or swapped, and the fill stays, so only the metal and
+via layers that the new wires touch are cut again. The RTL of release 1.2 is
+rebuilt by taking the release 1.3 change back out of a copy of ``rtl/``, and
+is compared file by file with commit 288b606. Taking the ordering control
+change out as well gives the RTL of release 1.1, compared with commit
+cf9bbf8. The stage then runs as follows.
+
+1. Rebuild the release 1.2 layout from committed files, with the flow of
+   release 1.1 followed by the ordering control stage of section 13.2. Check
+   the database, DEF, netlist and SPEF byte for byte against the hashes of
+   the release 1.2 release run. The GDS carries its write date and is left
+   out.
+2. Apply the change list (``eco/metal_change.tsv``): 20 spare cells in 8
+   clusters, 7 rewires of existing load pins and 20 new nets. The loads that
+   a rewire moves go to the nets that the spares drive, and every spare pin
+   that the list does not name stays tied low. The stage stops on a name
+   that the layout lacks, a master that differs from the list, a spare input
+   that is not on its tie net, or an output that is already connected.
+3. Join the spare flop to the nearest scan flop on an ungated ``ck_core``
+   leaf, one whose tree reaches the ``ck_core`` root through buffers and
+   inverters only. The spare takes that neighbour's clock leaf and scan
+   enable, and enters its chain ahead of it by cutting one link. The
+   neighbour's SI is then driven by the spare's QN, and the spare's SI takes
+   the old link. The chain listing grows by one flop, and no lock-up latch is
+   needed because both flops share a leaf. The list names the clock, scan
+   enable and scan input of the spare and the cut link, and the stage stops
+   unless they are the ones that this search finds.
+4. Route the nets whose pin set changed. A net that lost a pin is routed from
+   scratch, and the others keep their wires. The changed nets go first and
+   keep to guides on M2 and M3, and the detailed route keeps M2 to M7.
+5. Extract the layout with the sign-off command's parasitics check alone,
+   into an output folder of its own, and time every mode at SS and FF on
+   that extraction. The stage ends only on an extraction that finds nothing
+   under 5 ps of setup slack or 2 ps of hold slack. Repair may only route
+   again or use further spares (a BUFx2 or a pair of INVx2), and never sizes
+   a cell.
+
+The nets that the spares tap were chosen by a random-vector simulation of the
+release 1.2 netlist against a synthesis of ``rtl/``, with registers paired by
+name, and by the timing of the nets they join. The spares were chosen by
+distance, and each lies within 10 um of its pins.
+
+The sign-off configuration compares the changed layout with release 1.2's in
+a frozen table (base layers, placement, ports, pins, pin order, outline and
+clock tree). The one exception is ``spare_25_10``, the LOCK flop, which joins
+a clock leaf. The table also names the layers that the change leaves
+untouched, as found by the layer comparison.
+
+The equivalence tool compares the changed netlist with release 1.2's with
+LOCK held at 0. Three registers are named in advance as different:
+``u_rob.xfer_word[104]`` and ``u_rob.xfer_word[264]``, read data bit 8 of
+lanes 0 and 1, which carry the ID revision, and ``u_rob.xfer_word[287]``,
+lane 1's read data bit 31, which is set beside a locking write on lane 0 in
+the same cycle with no stored LOCK. The proof fails on any other point that
+differs and leaves none undecided. Holding LOCK hides its own logic, so a
+second proof compares the changed netlist with the synthesis of ``rtl/``,
+with the spare flop named as the LOCK register, and must prove every point
+equal. Two planted errors must each fail one of them: the lane 1 bypass
+spare (``spare_27_9``) made to follow LOCK alone, and the next-state spare
+of LOCK (``spare_25_7``) with its set and reset inputs swapped.
+
+14.3 Spares used and left
+-------------------------
+
+Cell names are ``spare_C_K``, for position K of cluster C. The SDFHx1 has no
+reset pin and only a QN output, so LOCK is reset through the flop's D logic
+from the block's synchronous core reset, and QN serves as LOCK inverted. Two
+NOR2 form byte enable 3 AND data bit 31 of each lane from the QN outputs of
+the ``data_word`` flops. An AO22 picks lane 0's term when lane 0 holds the
+claimed inline CfgWr0 to register 10, and lane 1's otherwise. The pick is
+valid whenever a write to register 10 executes, because two claimed writes
+never execute together. A NAND2 joins it with the existing write-hit and
+reset net of ORDER_CTRL, and an AOI21 gives the next LOCK, not reset and
+(LOCK or set).
+
+The other AO22 serve as OR2 with each input pair tied together, except
+``strict_write``. That one is an AND2 with its B inputs left tied low. It
+gates one input of the AO21 that forms the write enable of the two
+ORDER_CTRL registers with LOCK inverted, the input with the most slack
+(237 ps at SS against 107 ps for the other).
+Reset still clears STRICT_RO and STRICT_IDO in the same cycle.
+``lane0_write`` ORs LOCK into lane 0's inverted local-request bit at one input
+of the OR5 that forms lane 0's active-low register 10 write. Every load of
+that write then sees it cleared while LOCK is set, so lane 1 takes lane 0's
+merged value only while LOCK is clear. The input was chosen because it
+arrives 347 ps before the required time at SS, where the OR5's output net
+itself lies on a path with 99 ps of slack. The 20 spares of the change list are listed
+below.
+
+=============  ===========  =======  =======  =============  =====================================
+Function       Cell         Type     Cluster  Region         Part
+=============  ===========  =======  =======  =============  =====================================
+lock_flop      spare_25_10  SDFHx1   25       band           LOCK register
+lock_value     spare_26_1   INVx2    26       band           LOCK from the flop's QN
+lock_bytes_1   spare_25_6   NOR2x1   25       band           LOCK set, lane 1 data
+lock_bytes_0   spare_24_6   NOR2x1   24       band           LOCK set, lane 0 data
+lock_lane      spare_26_9   AO22x1   26       band           LOCK set, lane pick
+lock_set       spare_26_4   NAND2x1  26       band           LOCK set, write hit
+lock_next      spare_25_7   AOI21x1  25       band           LOCK set, next value
+strict_write   spare_25_9   AO22x1   25       band           ORDER_CTRL write enable
+lane0_write    spare_27_9   AO22x1   27       band           lane 1 value
+id_lane0       spare_41_9   AO22x1   41       configuration  ID bit 8, lane 0 (xfer_word[104])
+id_select1     spare_41_1   INVx2    41       configuration  ID bit 8, lane 1
+id_lane1       spare_40_9   AO22x1   40       configuration  ID bit 8, lane 1 (xfer_word[264])
+read0_lock_n   spare_25_4   NAND2x1  25       band           bit 31, lane 0
+read0_lock     spare_44_6   NOR2x1   44       configuration  bit 31, lane 0
+read0_bit31    spare_38_9   AO22x1   38       configuration  bit 31, lane 0 (xfer_word[127])
+read1_write_n  spare_26_5   NAND2x1  26       band           bit 31, lane 1, locking write
+read1_seen     spare_25_5   NAND2x1  25       band           bit 31, lane 1, locking write or LOCK
+read1_lock_n   spare_44_4   NAND2x1  44       configuration  bit 31, lane 1
+read1_lock     spare_41_6   NOR2x1   41       configuration  bit 31, lane 1
+read1_bit31    spare_44_9   AO22x1   44       configuration  bit 31, lane 1 (xfer_word[287])
+=============  ===========  =======  =======  =============  =====================================
+
+They are 7 AO22x1, 5 NAND2x1, 4 NOR2x1, 2 INVx2, an AOI21x1 and the SDFHx1.
+Every cluster holds 10 spares (two INVx2, a BUFx2, two NAND2x1, a NOR2x1, an
+AOI21x1, an OAI21x1, an AO22x1 and an SDFHx1) with a TIELO of its own, and
+each region holds 15 clusters. The 600 spares of release 1.2 therefore leave
+580 after the change list, as below. Spares that timing repair takes are not
+counted here.
+
+=============  ========  ===============================  ====  ====
+Region         Clusters  Spares used by cluster           Used  Left
+=============  ========  ===============================  ====  ====
+window         0 to 14   \-                               0     150
+band           15 to 29  24 (1), 25 (6), 26 (4), 27 (1)   12    138
+configuration  30 to 44  38 (1), 40 (1), 41 (3), 44 (3)   8     142
+ingress        45 to 59  \-                               0     150
+all            60        8 clusters                       20    580
+=============  ========  ===============================  ====  ====
+
+14.4 Result
+-----------
+
+Run record r12 gives the figures.
