@@ -1,21 +1,24 @@
 #!/bin/bash
 # ============================================================================
-# base_rtl.sh : release 1.1 RTL rebuilt from rtl/ and the change patch
+# base_rtl.sh : an earlier release's RTL rebuilt from rtl/ and change patches
 # ============================================================================
-# base_rtl.sh OUT_DIR PATCH RELEASE_COMMIT
+# base_rtl.sh OUT_DIR RELEASE_COMMIT PATCH...
 set -euo pipefail
 
 out=$1
-patch_file=$2
-release=$3
+release=$2
+shift 2
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 rm -rf "$out"
 mkdir -p "$out/rtl"
 cp "$root"/rtl/*.sv "$out/rtl/"
 
-# The patch is written against release 1.1, so it is taken back out here.
-patch -R -p1 -s -d "$out" --no-backup-if-mismatch < "$patch_file"
+# Each patch is written against the release before it, so they are taken
+# back out newest first.
+for patch_file in "$@"; do
+  patch -R -p1 -s -d "$out" --no-backup-if-mismatch < "$patch_file"
+done
 
 # Each file is compared with the release commit where the history holds it.
 # A clone without that commit can only trust the patch.

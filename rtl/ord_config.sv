@@ -119,6 +119,7 @@ module ord_config
   logic [15:0] underflow_count;
   logic [31:0] ahead_cycles;
   logic [1:0]  order_ctrl;
+  logic        order_lock;
 
   // merged write data
   logic [31:0] limit_merged;
@@ -172,15 +173,19 @@ module ord_config
       underflow_count  <= '0;
       ahead_cycles     <= '0;
       order_ctrl       <= '0;
+      order_lock       <= 1'b0;
     end else begin
       // window limit
       if (write_hit[REG_WINDOW_LIM]) begin
         limit <= limit_clamped;
       end
 
-      // ordering control
-      if (write_hit[REG_ORDER_CTRL]) begin
+      // ordering control, frozen once locked
+      if (write_hit[REG_ORDER_CTRL] && !order_lock) begin
         order_ctrl <= order_merged;
+      end
+      if (write_hit[REG_ORDER_CTRL] && byte_mask[ORDER_LOCK_BIT] && write_value[ORDER_LOCK_BIT]) begin
+        order_lock <= 1'b1;
       end
 
       // group map, applied after its completion is picked
@@ -247,13 +252,16 @@ module ord_config
   // the commit path.
   logic       lane0_order_write;
   logic [1:0] lane0_order_merged;
+  logic       lane1_lock_seen;
 
   assign lane0_order_write  = request_word[0][LOCAL_BIT] & is_write[0] & has_data[0] & register_exists[0]
                             & (register_number[0][3:0] == REG_ORDER_CTRL);
   assign lane0_order_merged = request_word[0][32] ? request_word[0][DW3_LSB +: 2] : order_ctrl;
+  assign lane1_lock_seen    = order_lock | (lane0_order_write & request_word[0][35]
+                                            & request_word[0][DW3_LSB + ORDER_LOCK_BIT]);
 
   assign order_strict[0] = order_ctrl;
-  assign order_strict[1] = lane0_order_write ? lane0_order_merged : order_ctrl;
+  assign order_strict[1] = (lane0_order_write && !order_lock) ? lane0_order_merged : order_ctrl;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -270,7 +278,8 @@ module ord_config
           REG_FLAG_WAITS:  read_value[l] = flag_wait_cycles;
           REG_UNDERFLOWS:  read_value[l] = {16'd0, underflow_count};
           REG_AHEAD_HOLDS: read_value[l] = ahead_cycles;
-          REG_ORDER_CTRL:  read_value[l] = {30'd0, (l == 0) ? order_ctrl : order_strict[1]};
+          REG_ORDER_CTRL:  read_value[l] = {(l == 0) ? order_lock : lane1_lock_seen, 29'd0,
+                                            (l == 0) ? order_ctrl : order_strict[1]};
           default:         read_value[l] = '0;
         endcase
       end

@@ -76,8 +76,10 @@ package ord_pkg;
   localparam logic [3:0] REG_UNDERFLOWS  = 4'd8;
   localparam logic [3:0] REG_AHEAD_HOLDS = 4'd9;
   localparam logic [3:0] REG_ORDER_CTRL  = 4'd10;
+  localparam int         ORDER_LOCK_BIT  = 31;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F52_0001;
+  // ID: block code, metal revision in bits 11:8, base revision
+  localparam logic [31:0] ID_VALUE = 32'h4F52_0101;
   localparam logic [3:0]  GROUP_SHIFT_RESET = 4'd8;
 
   // ----------------------------------------------------------------------------
