@@ -14,7 +14,8 @@ RTL is trusted. The message model (``model/murphi/ord_messages.m``) follows
 headers from two links through the reorder buffer, a small window and the
 visibility tracker to a bridge that acknowledges memory writes out of order.
 It checks the ordering table, producer-consumer visibility, the data of every
-header and freedom from deadlock. The window pipeline model
+header and freedom from deadlock, under GROUP_MAP changes and under ORDER_CTRL
+writes with the STRICT_RO, STRICT_IDO and LOCK bits. The window pipeline model
 (``model/murphi/ord_window_pipeline.m``) steps the window one clock edge at a
 time with its dependency matrix, age matrix, free list, pick of two and
 visibility counts, and checks that these tables stay consistent and release
@@ -38,12 +39,14 @@ Four headers with sequence numbers 0 to 3 travel on two links. Link 0 carries
 the even sequence numbers and link 1 the odd ones, each in order, and the two
 links race each other into the reorder buffer. The drain moves the head of the
 buffer into the window in sequence order when the window has room and no map
-write stalls it. The attributes of a header are chosen when its link delivers
-it. A window entry gets its dependency row from the ordering table against
-every older entry in the window and its group from the map in force at the
-transfer. Any one ready entry, or any two with the older on lane 0, may leave
-in one step. This includes the release of the oldest two and every other
-choice.
+write stalls it. It transfers one header, or two on lanes 0 and 1 when the
+window has room for both. Nothing is transferred beside a GROUP_MAP write on
+lane 0, and two claimed configuration writes are never transferred together.
+The attributes of a header are chosen when its link delivers it. A window
+entry gets its dependency row from the ordering table against every older
+entry in the window and its group from the map in force at the transfer. Any
+one ready entry, or any two with the older on lane 0, may leave in one step.
+This includes the release of the oldest two and every other choice.
 
 The bridge acknowledges released memory writes one or two at a time, in any
 order and by the group written in the release word. The acknowledge travels on
@@ -52,29 +55,61 @@ larger than its group's count is dropped and flagged, as in the block.
 
 The header kinds and the attributes that the model varies are listed below.
 
-===============  =============================  ======================================
-Kind             Attributes varied              Meaning in the model
-===============  =============================  ======================================
-memory write     RO, IDO, requester 0 or 1      posted, counted
-message          RO, requester 0 or 1           posted, never counted or acknowledged
-read             IDO, requester 0 or 1          non-posted, always a flag
-completion       RO, IDO, completer 0 or 1      completions of one completer belong to
-                                                one transaction
-GROUP_MAP write  RO, IDO, at most one per run   executed at the drain and replaced by
-                                                its completion from the block's own ID
-===============  =============================  ======================================
+================  =============================  ======================================
+Kind              Attributes varied              Meaning in the model
+================  =============================  ======================================
+memory write      RO, IDO, requester 0 or 1      posted, counted
+message           RO, requester 0 or 1           posted, never counted or acknowledged
+read              IDO, requester 0 or 1          non-posted, always a flag
+completion        RO, IDO, completer 0 or 1      completions of one completer belong to
+                                                 one transaction
+GROUP_MAP write   RO, IDO, at most one per run   executed at the drain and replaced by
+                                                 its completion from the block's own ID
+ORDER_CTRL write  RO, IDO, data and byte         executed at the drain and replaced by
+                  enables, at most two per run   its completion from the block's own ID
+================  =============================  ======================================
 
 Requester r is in group r until the remap, which moves requester 0 into group
 1 beside requester 1. The model therefore has a requester that changes group
 and two requesters that share one. The block's own ID is in group 0 under both
 maps.
 
+The model holds ORDER_CTRL as the three bits STRICT_RO, STRICT_IDO and LOCK,
+all 0 at the start. An ORDER_CTRL write acts when the drain transfers it. While
+LOCK is clear, byte enable 0 writes bits 1:0, and the write sets LOCK when byte
+enable 3 and data bit 31 are both 1. While LOCK is set, the write changes
+nothing. Every header entering the window is given the RO and IDO under which
+it is ordered, which are its own bits with RO cleared under STRICT_RO and IDO
+cleared under STRICT_IDO. The dependency rows, flags and scopes use these
+bits, and the released header keeps its own. A header on lane 0 and the
+write's own completion take the value before the write. A header on lane 1
+beside a write on lane 0 takes the bits 1:0 that the write merges when LOCK was
+clear before the cycle, and the unchanged value otherwise.
+
+The data and byte enables of a write are chosen when the drain executes it.
+This is equivalent to a choice at the link, because nothing reads them
+earlier, and it keeps the buffer from holding every combination. The choices
+are listed below. Byte enables 1 and 2 cover bits that read 0 and are not
+varied.
+
+======  ========================================  =================================
+Byte    Choices                                   Purpose
+======  ========================================  =================================
+0       enabled with bits 1:0 = 00, 01, 10 or 11  every strict setting
+0       disabled with bits 1:0 = 11               a masked write changes nothing
+3       disabled with bit 31 = 1                  a masked bit 31 does not set LOCK
+3       enabled with bit 31 = 0                   an enabled 0 does not set LOCK
+3       enabled with bit 31 = 1                   the locking write
+======  ========================================  =================================
+
 2.2 Sizes
 ---------
 
 The sizes are the smallest at which every pair of rules meets. Three headers
 are needed to show a remap hazard (a write, the map write and a later flag), and
-the fourth fills the window while the drain waits.
+the fourth fills the window while the drain waits. Two ORDER_CTRL writes are
+the fewest that show a write while LOCK is set, and the header count stays at
+four.
 
 ===================  =====  ===========================================
 Quantity             Value  Note
@@ -87,14 +122,27 @@ requesters           2      and the block's own ID
 near-full level      3      count at which a group's writes are held
 acknowledge size     1, 2   one channel
 map writes           0, 1
+ORDER_CTRL writes    0..2
+write data choices   15     five for byte 0 times three for byte 3
+drain lanes          1, 2
 ===================  =====  ===========================================
+
+The write data was first carried in the buffer from the link. That run
+passed 11.6 million states in 230 s with the queue still growing and was
+stopped, and the choice was moved to the drain. With ORDER_CTRL writes
+excluded, the model reaches the 4,564,876 states of the release 1.2 model, so
+the second drain lane adds transitions and no states.
 
 2.3 Checks
 ----------
 
 The checks are made on every release, as the bridge receives it, against the
-headers as the root ports sent them. For a GROUP_MAP write the expected header
-is its completion.
+headers as the root ports sent them. For a GROUP_MAP or ORDER_CTRL write the
+expected header is its completion. The ORDER_CTRL checks use a reference kept
+beside the model's registers: the register value by sequence order, updated
+at each write as Emuwren-ORD interface, section 9.2 states it, and the RO and
+IDO that each window entry is due under it. The order and visibility checks
+take the RO and IDO of the new header from this reference.
 
 ===========  ==================================================================
 Check        Fails when
@@ -108,23 +156,67 @@ acknowledge  an acknowledge would take a count below zero, or a count differs
              from its released, unacknowledged writes
 tables       a dependency bit joins two entries that are not both in the window,
              or points from an older entry to a younger one
+register     ORDER_CTRL differs from the value that the writes before the
+             drain head give in sequence order
+lock         a write changes STRICT_RO, STRICT_IDO or LOCK while LOCK is set
+ordering     a header in the window is ordered under other RO or IDO than the
+             last ORDER_CTRL write before it gives, more strictly included
+completion   the completion of an ORDER_CTRL write is ordered under other RO
+             or IDO than the value before the write gives
 deadlock     no rule can fire and some header is not released and acknowledged
 ===========  ==================================================================
 
 Every rule other than the final one moves a header forward or consumes an
 acknowledge, so the state graph has no cycle, and the checker's test for a
-state with no successor is a complete deadlock check. Cover points confirm
-that a remap commits, that a flag waits with its row clear, that a group
-reaches near-full and that the window fills.
+state with no successor is a complete deadlock check.
+
+The cover points are listed below. A cover point that is never reached is
+reported as an error, so the run fails.
+
+====================================================  ===================================
+Cover point                                           Reached when
+====================================================  ===================================
+the group map is committed                            a map-commit completion leaves
+a flag waits with its row clear                       any flag waits for its counts
+a group reaches near-full                             a count reaches 3
+the window is full                                    three entries are live
+LOCK is set by a write                                a write sets LOCK
+a write while LOCK is set                             the write would change bits 1:0
+                                                      were LOCK clear
+a write changes the ordering of its own completion    its completion is due other RO or
+                                                      IDO under the new value
+lane 1 takes the strict bits written on lane 0        a lane 1 header beside a write
+                                                      that changes bits 1:0
+lane 1 beside the write that sets LOCK                a lane 1 header beside a write
+                                                      that sets LOCK
+lane 1 beside a locked write                          the write would change bits 1:0
+                                                      were LOCK clear
+STRICT_RO clears the RO of a header                   an entry with RO set is ordered
+                                                      as RO clear
+STRICT_IDO clears the IDO of a header                 the same for IDO
+a flag waits under a strict bit                       a waiting flag has a bit cleared
+                                                      by ORDER_CTRL
+====================================================  ===================================
 
 2.4 Left out
 ------------
 
 The model leaves out the sequence number wrap and the ahead and behind ranges
 of the reorder buffer, its banks, the window limit register, every
-configuration register other than GROUP_MAP, resets, TC and NS, IDO on
+configuration register other than GROUP_MAP and ORDER_CTRL, TC and NS, IDO on
 messages and RO on reads. Two acknowledges in one cycle and the timing of the
 pick are left to the window pipeline model.
+
+The model has no reset. Every run starts from the reset value, and LOCK once
+set stays set to the end of the run, so the clearing of LOCK by the block's
+reset is not checked. ORDER_CTRL is never read, so the read-back of bit 31 and
+of bits 1:0 on either lane is left to the testbench. Byte 3 disabled with bit
+31 clear is not tried, because it acts as byte 3 enabled with bit 31 clear,
+and byte 0 disabled is tried with bits 1:0 = 11 only. Writes come from
+requester 0 alone and at most two per run, so no run has a second write while
+LOCK is set. The window pipeline model has no ORDER_CTRL, because the strict bits
+only change the class and scope that an entry is inserted with, and that model
+already inserts every class and scope.
 
 3 Window pipeline model
 =======================
@@ -251,15 +343,25 @@ count rests on the arithmetic in section 3.2.
 4 Results
 =========
 
-The runs below were made with ``model/murphi/run.sh`` on four threads. On the
-loaded machine the times of repeated runs lie between 54 and 81 s.
+The runs below were made with the commands of ``model/murphi/run.sh`` on four
+threads. The machine carried other runs (a load of 15 to 19 on 15 cores), so
+the times of repeated runs vary, and repeated release 1.2 runs took between 54
+and 81 s. The release 1.3 run stays within the ten minutes set for a full run.
 
-====================  ==========  ===========  ========  ======
-Model                 States      Rules fired  Time      Result
-====================  ==========  ===========  ========  ======
-ord_messages          4,564,876   17,732,098   61 s      pass
-ord_window_pipeline   896,411     9,524,884    60 s      pass
-====================  ==========  ===========  ========  ======
+==================================  ==========  ===========  =====  ===============
+Model                               States      Rules fired  Time   Result
+==================================  ==========  ===========  =====  ===============
+ord_messages, release 1.2           4,564,876   17,732,098   61 s   pass
+ord_messages, release 1.3           21,557,468  122,210,786  468 s  pass
+ord_messages, 1.3 with no writes    4,564,876   19,365,922   83 s   nine ORDER_CTRL
+                                                                    covers missed
+ord_window_pipeline                 896,411     9,524,884    59 s   pass
+==================================  ==========  ===========  =====  ===============
+
+Every cover point of both models is reached in the passing runs. The third
+row is the release 1.3 model with its limit of ORDER_CTRL writes set to 0. It
+reaches the states of release 1.2, and it fails as it must, because the
+ORDER_CTRL cover points are missed.
 
 5 Findings
 ==========
@@ -311,6 +413,16 @@ row taken as waiting whatever its counts, two flag writes of different
 requesters in one group, neither of which depends on the other, would hold
 each other for ever.
 
+5.3 ORDER_CTRL and LOCK
+-----------------------
+
+The model passes with ORDER_CTRL and LOCK as the release 1.3 rules give them,
+and no fault was found. Two of its rules are needed for the exact ordering
+point. A header on lane 1 beside a write on lane 0 must take the unchanged
+value when LOCK was set before the cycle, and the tracker must read the RO and
+IDO that ORDER_CTRL leaves, not the header's own. Broken, each fails a check
+(section 7).
+
 6 Decisions
 ===========
 
@@ -337,6 +449,10 @@ RTL or is a limit of the models.
 8   The message model lets any ready entries leave, and the pipeline model lets
     the egress deny room in any cycle, so both cover more behaviour than the
     block has.
+9   An ORDER_CTRL write acts when the drain transfers it. A header on lane 1
+    beside it takes the merged bits 1:0 only when LOCK was clear before the
+    cycle, and the write's own completion takes the value before it.
+10  Two claimed configuration writes are never transferred in one cycle.
 ==  ==============================================================================
 
 7 Counterexamples
@@ -344,37 +460,65 @@ RTL or is a limit of the models.
 
 Each model was run once on a copy with one rule broken, to show that its
 checks fail. The runs were made on one thread, which gives the shortest trace.
+The ORDER_CTRL rows were run on the release 1.3 model, and the missed cover
+points on three threads, because that run has to search every state.
 
-=========================================  ========  ============================================
-Broken rule                                Model     Failing check and trace
-=========================================  ========  ============================================
-map-commit completion ordered by the       messages  visibility, section 5.1
-table alone
-a posted flag skips the count check        messages  visibility: two RO-clear writes of one
-                                                     requester, the second leaves before the
-                                                     first is acknowledged
-IDO passes without the requester ID        messages  order: an IDO write leaves ahead of an
-compare                                              older write of its own requester
-messages counted                           messages  deadlock: an RO-clear message is counted and
-                                                     never acknowledged, and the map completion
-                                                     behind it waits for ever
-no drain stall behind a GROUP_MAP write    messages  visibility: a write right behind the map
-                                                     write is grouped by the old map and leaves
-                                                     with the completion, then an IDO write of
-                                                     its requester passes it under the new map
-a flag waits whatever its counts           messages  deadlock: after a remap, a flag write of
-                                                     requester 0 and an IDO flag write of
-                                                     requester 1 in the same group hold each
-                                                     other
-near-full level 6 of 7                     pipeline  count wraps after writes of one group in
-                                                     consecutive cycles without acknowledges
-lane 1 not compared against lane 0         pipeline  dependency table: a write and a flag write
-                                                     of its group arrive together
-arrival compares against picked entries    pipeline  same-edge arrival: a flag arrives as the
-                                                     write before it is picked
-drain credit without the transfer          pipeline  drain credit: two headers in the transfer
-register                                             register and two more started
-lane 1 takes any ready entry               pipeline  pick order
-count raised one edge after the pick       pipeline  visibility: the flag that arrived at the
-                                                     write's pick leaves in the next cycle
-=========================================  ========  ============================================
+=================================================  ========  ============================================
+Broken rule                                        Model     Failing check and trace
+=================================================  ========  ============================================
+map-commit completion ordered by the table alone   messages  visibility, section 5.1
+a posted flag skips the count check                messages  visibility: two RO-clear writes of one
+                                                             requester, the second leaves before the
+                                                             first is acknowledged
+IDO passes without the requester ID compare        messages  order: an IDO write leaves ahead of an
+                                                             older write of its own requester
+messages counted                                   messages  deadlock: an RO-clear message is counted and
+                                                             never acknowledged, and the map completion
+                                                             behind it waits for ever
+no drain stall behind a GROUP_MAP write            messages  visibility: a write right behind the map
+                                                             write is grouped by the old map and leaves
+                                                             with the completion, then an IDO write of
+                                                             its requester passes it under the new map
+a flag waits whatever its counts                   messages  deadlock: after a remap, a flag write of
+                                                             requester 0 and an IDO flag write of
+                                                             requester 1 in the same group hold each
+                                                             other
+near-full level 6 of 7                             pipeline  count wraps after writes of one group in
+                                                             consecutive cycles without acknowledges
+lane 1 not compared against lane 0                 pipeline  dependency table: a write and a flag write
+                                                             of its group arrive together
+arrival compares against picked entries            pipeline  same-edge arrival: a flag arrives as the
+                                                             write before it is picked
+drain credit without the transfer register         pipeline  drain credit: two headers in the transfer
+                                                             register and two more started
+lane 1 takes any ready entry                       pipeline  pick order
+count raised one edge after the pick               pipeline  visibility: the flag that arrived at the
+                                                             write's pick leaves in the next cycle
+a locked write still writes bits 1:0               messages  lock: a write of 00 sets LOCK, and the next
+                                                             write of 01 sets STRICT_RO
+LOCK set by bit 31 without byte enable 3           messages  register: the first write, byte 3 disabled
+                                                             with bit 31 set
+lane 1 takes lane 0's merged bits while locked     messages  ordering: LOCK set, then a write of
+                                                             STRICT_IDO on lane 0 and an IDO write on
+                                                             lane 1, which is ordered as IDO clear
+a write's completion ordered under its new value   messages  completion: a write of STRICT_IDO with IDO
+                                                             set, its completion ordered as IDO clear
+the tracker reads the header's own RO and IDO      messages  visibility: a write W, then a write of
+                                                             STRICT_RO on lane 0 with an RO message on
+                                                             lane 1. The message leaves before W is
+                                                             acknowledged.
+no write sets LOCK                                 messages  cover: three LOCK cover points missed
+=================================================  ========  ============================================
+
+The figures of the ORDER_CTRL rows are listed below.
+
+=================================================  ==========  ======  =======
+Broken rule                                        States      Time    Trace
+=================================================  ==========  ======  =======
+a locked write still writes bits 1:0               1,113,224   18 s    4 steps
+LOCK set by bit 31 without byte enable 3           1,917       0 s     2 steps
+lane 1 takes lane 0's merged bits while locked     4,149,390   136 s   5 steps
+a write's completion ordered under its new value   1,993       0 s     2 steps
+the tracker reads the header's own RO and IDO      11,449,317  675 s   7 steps
+no write sets LOCK                                 13,739,248  403 s   none
+=================================================  ==========  ======  =======

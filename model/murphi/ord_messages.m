@@ -1,15 +1,16 @@
 -- =============================================================================
--- ord_messages.m : message model of ordering, visibility and remap
+-- ord_messages.m : message model of ordering, visibility and configuration
 -- =============================================================================
 
 -- -----------------------------------------------------------------------------
 -- Sizes
 -- -----------------------------------------------------------------------------
 const
-  HEADERS   : 4;
-  WINDOW    : 3;
-  NEAR_FULL : 3;
-  SELF      : 2;
+  HEADERS      : 4;
+  WINDOW       : 3;
+  NEAR_FULL    : 3;
+  SELF         : 2;
+  ORDER_WRITES : 2;
 
   -- The map-commit completion waits for every older posted entry, whatever
   -- its RO and IDO. Set false, it follows the ordering table like any other
@@ -23,7 +24,7 @@ type
   Group   : 0..1;
   AckSize : 0..2;
 
-  Kind  : enum { MEM_WRITE, MESSAGE, READ, COMPLETION, MAP_WRITE };
+  Kind  : enum { MEM_WRITE, MESSAGE, READ, COMPLETION, MAP_WRITE, ORDER_WRITE };
   Requester : 0..1;
   Id        : 0..2;
   Stage : enum { UNSENT, IN_BUFFER, IN_WINDOW, UNACKED, DONE };
@@ -36,10 +37,33 @@ type
     id   : Id;
   end;
 
+  -- ORDER_CTRL, bits 1:0 and 31
+  Control : record
+    strict_ro  : boolean;
+    strict_ido : boolean;
+    lock       : boolean;
+  end;
+
+  -- data and first byte enables of an ORDER_CTRL write
+  Payload : record
+    low_enable  : boolean;
+    strict_ro   : boolean;
+    strict_ido  : boolean;
+    lock_enable : boolean;
+    lock        : boolean;
+  end;
+
+  LowChoice  : 0..4;
+  HighChoice : 0..2;
+
+  -- ordered is the header with the RO and IDO that the window and the tracker
+  -- use.
   Entry : record
-    header     : Header;
-    group      : Group;
-    map_commit : boolean;
+    header      : Header;
+    ordered     : Header;
+    group       : Group;
+    map_commit  : boolean;
+    order_write : boolean;
   end;
 
   Ack : record
@@ -62,6 +86,13 @@ var
   count       : array [Group] of Count;
   ack         : Ack;
   underflow   : boolean;
+  order_ctrl  : Control;
+  order_sent  : 0..ORDER_WRITES;
+
+  -- ORDER_CTRL by sequence order and the ordering that each window entry is
+  -- due, kept for the checks only
+  sequence_ctrl : Control;
+  reference     : array [Seq] of Header;
 
 -- -----------------------------------------------------------------------------
 -- Classes and the ordering table
@@ -73,7 +104,7 @@ end;
 
 function NonPosted(h : Header) : boolean;
 begin
-  return h.kind = READ | h.kind = MAP_WRITE;
+  return h.kind = READ | h.kind = MAP_WRITE | h.kind = ORDER_WRITE;
 end;
 
 function IsCompletion(h : Header) : boolean;
@@ -127,6 +158,69 @@ begin
 end;
 
 -- -----------------------------------------------------------------------------
+-- ORDER_CTRL
+-- -----------------------------------------------------------------------------
+-- Low choices 0 to 3 write bits 1:0 with that value, and choice 4 leaves byte 0
+-- disabled with both data bits set. The high choices are byte 3 disabled with
+-- bit 31 set, byte 3 enabled with bit 31 clear, and the locking write.
+function PayloadOf(low : LowChoice; high : HighChoice) : Payload;
+var
+  p : Payload;
+begin
+  p.low_enable  := low != 4;
+  p.strict_ro   := low = 1 | low = 3 | low = 4;
+  p.strict_ido  := low = 2 | low = 3 | low = 4;
+  p.lock_enable := high != 0;
+  p.lock        := high != 1;
+  return p;
+end;
+
+function Effective(h : Header; c : Control) : Header;
+var
+  e : Header;
+begin
+  e := h;
+  if c.strict_ro then
+    e.ro := false;
+  end;
+  if c.strict_ido then
+    e.ido := false;
+  end;
+  return e;
+end;
+
+-- Register value after a write, as the interface states it.
+function AfterWrite(c : Control; p : Payload) : Control;
+var
+  n : Control;
+begin
+  if c.lock then
+    return c;
+  end;
+  n := c;
+  if p.low_enable then
+    n.strict_ro  := p.strict_ro;
+    n.strict_ido := p.strict_ido;
+  end;
+  n.lock := p.lock_enable & p.lock;
+  return n;
+end;
+
+-- Bits 1:0 merged under byte enable 0, which lane 1 takes in the cycle of a
+-- write on lane 0.
+function LowMerged(c : Control; p : Payload) : Control;
+var
+  m : Control;
+begin
+  m := c;
+  if p.low_enable then
+    m.strict_ro  := p.strict_ro;
+    m.strict_ido := p.strict_ido;
+  end;
+  return m;
+end;
+
+-- -----------------------------------------------------------------------------
 -- Window and visibility tracker
 -- -----------------------------------------------------------------------------
 function Occupancy() : Count;
@@ -150,13 +244,13 @@ end;
 function IsFlag(e : Entry) : boolean;
 begin
   return e.map_commit
-       | NonPosted(e.header)
-       | ((Posted(e.header) | IsCompletion(e.header)) & !e.header.ro);
+       | NonPosted(e.ordered)
+       | ((Posted(e.ordered) | IsCompletion(e.ordered)) & !e.ordered.ro);
 end;
 
 function InScope(e : Entry; g : Group) : boolean;
 begin
-  return e.map_commit | !e.header.ido | e.group = g;
+  return e.map_commit | !e.ordered.ido | e.group = g;
 end;
 
 function ScopeBusy(e : Entry) : boolean;
@@ -196,7 +290,7 @@ begin
   -- order
   for o : Seq do
     if o < s & stage[o] != UNACKED & stage[o] != DONE then
-      if MustWait(expected[s], expected[o]) then
+      if MustWait(reference[s], expected[o]) then
         error "order: a release passes an older header it may not pass";
       end;
     end;
@@ -205,7 +299,7 @@ begin
   -- visibility
   for o : Seq do
     if o < s & stage[o] = UNACKED then
-      if MustWait(expected[s], expected[o]) then
+      if MustWait(reference[s], expected[o]) then
         error "visibility: a release passes a write that is not yet visible";
       end;
     end;
@@ -222,6 +316,8 @@ begin
   for n : Seq do
     dep[n][s] := false;
   end;
+  undefine reference[s];
+  undefine word[s].ordered;
 
   if word[s].map_commit then
     remapped    := !remapped;
@@ -274,6 +370,12 @@ begin
   ack.size := 0;
   undefine ack.group;
   underflow := false;
+
+  order_ctrl.strict_ro  := false;
+  order_ctrl.strict_ido := false;
+  order_ctrl.lock       := false;
+  order_sent    := 0;
+  sequence_ctrl := order_ctrl;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -281,7 +383,8 @@ end;
 -- -----------------------------------------------------------------------------
 -- Link l carries the sequence numbers with s % 2 = l, in order, and the two
 -- links race each other. Reads carry no RO because it has no effect on a
--- non-posted request, and messages carry no IDO.
+-- non-posted request, and messages carry no IDO. Configuration writes come
+-- from requester 0 only, because their completions carry the block's own ID.
 ruleset s : Seq; kind : Kind; ro : boolean; ido : boolean; id : Requester do
   rule "link delivers a header to the reorder buffer"
     stage[s] = UNSENT
@@ -289,6 +392,7 @@ ruleset s : Seq; kind : Kind; ro : boolean; ido : boolean; id : Requester do
     & (kind != READ | !ro)
     & (kind != MESSAGE | !ido)
     & (kind != MAP_WRITE | (!map_sent & id = 0))
+    & (kind != ORDER_WRITE | (order_sent < ORDER_WRITES & id = 0))
   ==>
   var
     h : Header;
@@ -301,6 +405,9 @@ ruleset s : Seq; kind : Kind; ro : boolean; ido : boolean; id : Requester do
     if kind = MAP_WRITE then
       expected[s] := CompletionOf(h);
       map_sent := true;
+    elsif kind = ORDER_WRITE then
+      expected[s] := CompletionOf(h);
+      order_sent := order_sent + 1;
     else
       expected[s] := h;
     end;
@@ -313,29 +420,140 @@ end;
 -- -----------------------------------------------------------------------------
 -- Drain into the window
 -- -----------------------------------------------------------------------------
-rule "drain transfers the head to the window"
-  head < HEADERS & !drain_stall & Occupancy() < WINDOW
-  & stage[head] = IN_BUFFER
-==>
+-- The buffer executes a configuration write as it transfers it, and p is the
+-- data of an ORDER_CTRL write. The header is ordered under the control value c
+-- of its lane.
+procedure Transfer(s : Seq; c : Control; p : Payload);
 begin
-  alias s : head do
-    word[s].map_commit := word[s].header.kind = MAP_WRITE;
-    if word[s].map_commit then
-      word[s].header := CompletionOf(word[s].header);
+  alias e : word[s] do
+    reference[s] := Effective(expected[s], sequence_ctrl);
+    e.order_write := e.header.kind = ORDER_WRITE;
+    if e.order_write then
+      sequence_ctrl := AfterWrite(sequence_ctrl, p);
+    end;
+
+    e.map_commit := e.header.kind = MAP_WRITE;
+    if e.map_commit then
       drain_stall := true;
     end;
-    word[s].group := GroupOf(word[s].header.id, remapped);
+    if e.map_commit | e.order_write then
+      e.header := CompletionOf(e.header);
+    end;
+    e.ordered := Effective(e.header, c);
+    e.group   := GroupOf(e.header.id, remapped);
 
     for o : Seq do
       if stage[o] = IN_WINDOW then
-        dep[s][o] := MustWait(word[s].header, word[o].header)
-                   | (MAP_COMMIT_WAITS_FOR_POSTED & word[s].map_commit & Posted(word[o].header));
+        dep[s][o] := MustWait(e.ordered, word[o].header)
+                   | (MAP_COMMIT_WAITS_FOR_POSTED & e.map_commit & Posted(word[o].header));
       end;
     end;
 
     stage[s] := IN_WINDOW;
   end;
-  head := head + 1;
+end;
+
+procedure ExecuteOrderWrite(p : Payload);
+var
+  before : Control;
+begin
+  before := order_ctrl;
+
+  cover "LOCK is set by a write"
+    !before.lock & p.lock_enable & p.lock;
+  cover "a write while LOCK is set would change the strict bits if unlocked"
+    before.lock & LowMerged(before, p) != before;
+
+  if !order_ctrl.lock then
+    order_ctrl := LowMerged(order_ctrl, p);
+  end;
+  if p.lock_enable & p.lock then
+    order_ctrl.lock := true;
+  end;
+
+  if before.lock & order_ctrl != before then
+    error "lock: a write changes ORDER_CTRL while LOCK is set";
+  end;
+end;
+
+-- What a write changes for its own completion shows whether the completion is
+-- ordered under the value before it.
+procedure CoverOwnCompletion(s : Seq; before : Control);
+begin
+  cover "a write changes the ordering of its own completion"
+    Effective(expected[s], before) != Effective(expected[s], order_ctrl);
+end;
+
+-- The data and byte enables of an ORDER_CTRL write are chosen when the buffer
+-- executes it, because nothing reads them earlier. Other headers take choice 0.
+ruleset low : LowChoice; high : HighChoice do
+  rule "drain transfers the head to the window"
+    head < HEADERS & !drain_stall & Occupancy() < WINDOW
+    & stage[head] = IN_BUFFER
+    & (word[head].header.kind = ORDER_WRITE | (low = 0 & high = 0))
+  ==>
+  var
+    p      : Payload;
+    before : Control;
+  begin
+    alias s : head do
+      p      := PayloadOf(low, high);
+      before := order_ctrl;
+      Transfer(s, order_ctrl, p);
+      if word[s].order_write then
+        ExecuteOrderWrite(p);
+        CoverOwnCompletion(s, before);
+      end;
+    end;
+    head := head + 1;
+  end;
+end;
+
+-- Two claimed configuration writes never execute in one cycle, and nothing
+-- leaves the buffer beside a GROUP_MAP write.
+ruleset low : LowChoice; high : HighChoice do
+  rule "drain transfers two headers"
+    head + 1 < HEADERS & !drain_stall & Occupancy() + 2 <= WINDOW
+    & stage[head] = IN_BUFFER & stage[head + 1] = IN_BUFFER
+    & word[head].header.kind != MAP_WRITE
+    & !(word[head].header.kind = ORDER_WRITE
+        & (word[head + 1].header.kind = ORDER_WRITE | word[head + 1].header.kind = MAP_WRITE))
+    & (word[head].header.kind = ORDER_WRITE | word[head + 1].header.kind = ORDER_WRITE
+       | (low = 0 & high = 0))
+  ==>
+  var
+    p      : Payload;
+    before : Control;
+    lane1  : Control;
+  begin
+    alias s : head; t : head + 1 do
+      p      := PayloadOf(low, high);
+      before := order_ctrl;
+      lane1  := order_ctrl;
+      if word[s].header.kind = ORDER_WRITE & !order_ctrl.lock then
+        lane1 := LowMerged(order_ctrl, p);
+      end;
+
+      Transfer(s, order_ctrl, p);
+      Transfer(t, lane1, p);
+
+      if word[s].order_write then
+        cover "lane 1 takes the strict bits written on lane 0"
+          lane1 != before;
+        cover "lane 1 beside the write that sets LOCK"
+          !before.lock & p.lock_enable & p.lock;
+        cover "lane 1 beside a locked write"
+          before.lock & LowMerged(before, p) != before;
+        ExecuteOrderWrite(p);
+        CoverOwnCompletion(s, before);
+      end;
+      if word[t].order_write then
+        ExecuteOrderWrite(p);
+        CoverOwnCompletion(t, lane1);
+      end;
+    end;
+    head := head + 2;
+  end;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -444,6 +662,19 @@ invariant "dependency bits only between live window entries, new on old"
     dep[s][o] -> (stage[s] = IN_WINDOW & stage[o] = IN_WINDOW & o < s)
   end end;
 
+invariant "ORDER_CTRL holds the value of the writes before the drain head"
+  order_ctrl = sequence_ctrl;
+
+invariant "every header is ordered under the last ORDER_CTRL write before it"
+  forall s : Seq do
+    (stage[s] = IN_WINDOW & !word[s].order_write) -> word[s].ordered = reference[s]
+  end;
+
+invariant "an ORDER_CTRL write's completion is ordered under the value before it"
+  forall s : Seq do
+    (stage[s] = IN_WINDOW & word[s].order_write) -> word[s].ordered = reference[s]
+  end;
+
 -- -----------------------------------------------------------------------------
 -- Coverage
 -- -----------------------------------------------------------------------------
@@ -458,3 +689,19 @@ cover "a group reaches near-full"
 
 cover "the window is full"
   Occupancy() = WINDOW;
+
+cover "STRICT_RO clears the RO of a header in the window"
+  exists s : Seq do
+    stage[s] = IN_WINDOW & word[s].header.ro & !word[s].ordered.ro
+  end;
+
+cover "STRICT_IDO clears the IDO of a header in the window"
+  exists s : Seq do
+    stage[s] = IN_WINDOW & word[s].header.ido & !word[s].ordered.ido
+  end;
+
+cover "a flag waits under a strict bit"
+  exists s : Seq do
+    Waiting(s) & (word[s].header.ro != word[s].ordered.ro
+                  | word[s].header.ido != word[s].ordered.ido)
+  end;
