@@ -5,13 +5,14 @@
 """Copies a flat ASAP7 netlist with named flip-flops held or cut, since
 eqcheck holds only ports at a constant.
 
-usage: hold_registers.py SOURCE TARGET INSTANCE=0|1|free...
+usage: hold_registers.py SOURCE TARGET INSTANCE=0|1|free|unused...
 
 0 or 1 replaces the flip-flop by a tie cell on its output net, with the
 value given for Q (so a QN output takes the complement). free keeps the
 flip-flop and drives its D pin from a new input port instead, so that the
 register's next state is the same free value in both designs of a proof.
-Ports are numbered in the order given."""
+unused removes a flip-flop whose outputs drive nothing, such as a spare, and
+fails on one that drives a net. Ports are numbered in the order given."""
 
 import re
 import sys
@@ -59,8 +60,8 @@ def main():
     free_ports = 0
     for hold in holds:
         name, _, value = hold.rpartition("=")
-        if not name or value not in ("0", "1", "free"):
-            sys.exit(f"hold_registers: {hold} is not INSTANCE=0, INSTANCE=1 or INSTANCE=free")
+        if not name or value not in ("0", "1", "free", "unused"):
+            sys.exit(f"hold_registers: {hold} is not INSTANCE=0, INSTANCE=1, INSTANCE=free or INSTANCE=unused")
         pattern = instance_pattern(name)
         found = pattern.findall(text)
         if len(found) != 1:
@@ -71,6 +72,11 @@ def main():
         if value == "free":
             text = cut(text, name, f"free_register_{free_ports}", pattern)
             free_ports += 1
+        elif value == "unused":
+            if re.search(r"\.QN?\s*\(\s*\S", pins):
+                sys.exit(f"hold_registers: {name} drives a net, so it is not unused")
+            text = pattern.sub("", text, count=1)
+            print(f"hold_registers: {name} removed, it drives nothing")
         else:
             text = tie(text, name, int(value), pattern, master, pins)
 
