@@ -17,7 +17,9 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/orfs.mk
 include flow/order.mk
+include flow/metal.mk
 include tools/order_equivalence.mk
+include tools/metal_equivalence.mk
 
 .PHONY: all ci check-rtl early-orfs model signoff clean
 
@@ -37,15 +39,16 @@ model:
 # ----------------------------------------------------------------------------
 ci: check-rtl orfs-check-floorplan equiv-place early-orfs
 
-early-orfs: orfs-place order-synth
+early-orfs: orfs-place metal-synth
 	signoff run $(CONFIG) --early $(ORFS_RESULTS)/3_place.def -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The command judges the routed layout of the ORDER_CTRL change; the project's
-# own checks, the hand-off views and the proofs against release 1.1 follow,
-# and each one that fails fails the target, after all have run.
+# The command judges the routed layout of the metal change; the project's
+# own checks, the hand-off views, the layer comparison and the proofs against
+# releases 1.1 and 1.2 follow, and each one that fails fails the target,
+# after all have run.
 # SIGNOFF_RELEASE=1 applies the release bars, and SIGNOFF_RECORD=1 writes the
 # run's figures to runs/signoff.csv. The output folder is removed first, since
 # the command stops on files that an earlier run left there.
@@ -54,21 +57,22 @@ SIGNOFF_RELEASE ?= 0
 SIGNOFF_RECORD  ?= 0
 RELEASE_FLAG    = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 
-signoff: order-eco
+signoff: metal-eco
 	rm -rf $(SIGNOFF_OUT)
 	signoff run $(CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(RELEASE_FLAG) || status=1; \
 	$(MAKE) --no-print-directory -k project-checks check-clock-tree-signoff views check-package-sdc \
-	  check-package-sdc-bad equiv-order equiv-order-bad check-views-frozen || status=1; \
+	  check-package-sdc-bad equiv-order equiv-order-bad equiv-metal equiv-metal-bad check-views-frozen \
+	  check-layers || status=1; \
 	exit $${status:-0}
 
 # ----------------------------------------------------------------------------
 # Project checks on the final layout
 # ----------------------------------------------------------------------------
-FINAL_RESULTS = $(ORDER_RESULTS)
+FINAL_RESULTS = $(METAL_RESULTS)
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FINAL_SPEF    = $(FINAL_RESULTS)/6_final.spef
 FINAL_DEF     = $(FINAL_RESULTS)/6_final.def
-FINAL_CHAINS  = $(ORDER_WORK)/scan_chains.tsv
+FINAL_CHAINS  = $(METAL_WORK)/scan_chains.tsv
 CHECKS_DIR    = $(abspath $(BUILD_DIR))/checks
 
 # targets of the specification
@@ -96,14 +100,14 @@ project-checks: check-clock-tree check-cell-mix check-hold-buffers check-scan-sh
 # swapped.
 PIN_ORDER = python3 scripts/check_pin_order.py --def $(FINAL_DEF) --interface doc/interface.rst
 
-check-pin-order: order-eco
+check-pin-order: metal-eco
 	$(PIN_ORDER)
 	$(PIN_ORDER) --swap 'rp0_data[3]' 'rp0_data[4]' --work $(CHECKS_DIR)/pin_order
 	$(PIN_ORDER) --swap 'rel0_valid' 'ack0_valid' --work $(CHECKS_DIR)/pin_order
 
 # The IR sources of the sign-off configuration must lie on the final layout's
 # M7 straps.
-check-power-sources: order-eco
+check-power-sources: metal-eco
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/power_sources.py $(FINAL_DEF) > $(CHECKS_DIR)/power_sources.toml
 	grep '^sources\.' $(CONFIG) | diff - $(CHECKS_DIR)/power_sources.toml
@@ -130,27 +134,27 @@ define clock_tree_check
 	  --max-mode-difference $(CLOCK_MAX_MODE_DIFF)
 endef
 
-check-clock-tree: order-eco
+check-clock-tree: metal-eco
 	$(call clock_tree_check,$(CHECKS_DIR)/clock,$(FINAL_SPEF),$(TREE_CORNERS),$(SLEW_CORNERS))
 
-check-clock-tree-signoff: order-eco
+check-clock-tree-signoff: metal-eco
 	test -s $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "check-clock-tree-signoff: no sign-off parasitics at SS"; exit 1; }
 	$(call clock_tree_check,$(CHECKS_DIR)/clock_signoff,$(SIGNOFF_OUT)/parasitics/SS.spef,slow,slow)
 
-check-cell-mix: order-eco
+check-cell-mix: metal-eco
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/cell_mix.py --def $(FINAL_DEF) --lef $(CELL_LEFS) \
 	  --row-height 0.27 --start-utilisation $(CORE_UTILIZATION) --max-growth $(UTILISATION_GROWTH) \
 	  --max-slvt-share $(SLVT_MAX_SHARE) --out $(CHECKS_DIR)/cell_mix.txt
 
-check-hold-buffers: order-eco
+check-hold-buffers: metal-eco
 	mkdir -p $(CHECKS_DIR)
 	LAYOUT_DB=$(FINAL_RESULTS)/6_final.odb HOLD_REPORT=$(CHECKS_DIR)/hold_buffers.txt \
 	  HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(ROUTER) $(FLOW_ROOT)/scripts/hold_buffers.tcl \
 	  > $(CHECKS_DIR)/hold_buffers.log 2>&1 || { cat $(CHECKS_DIR)/hold_buffers.txt; exit 1; }
 	cat $(CHECKS_DIR)/hold_buffers.txt
 
-check-scan-shift: order-eco
+check-scan-shift: metal-eco
 	python3 scripts/scan_shift_sim.py $(FINAL_NETLIST) --chains $(FINAL_CHAINS) --work $(CHECKS_DIR)/scan_shift
 
 check-reset:
@@ -158,7 +162,7 @@ check-reset:
 
 # The switch is simulated as RTL, then cut from the routed netlist with its
 # extracted delays at each tree corner, one corner loaded at a time.
-check-clock-switch: order-eco
+check-clock-switch: metal-eco
 	python3 scripts/clock_switch_sim.py --work $(CHECKS_DIR)/clock_switch/rtl
 	mkdir -p $(CHECKS_DIR)/sdf
 	for corner in $(TREE_CORNERS); do \
@@ -179,7 +183,7 @@ check-clock-switch: order-eco
 PICTURES_DIR = $(abspath $(BUILD_DIR))/pictures
 
 .PHONY: pictures
-pictures: order-eco
+pictures: metal-eco
 	mkdir -p $(PICTURES_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PREFIX=$(PICTURES_DIR)/final \
 	  $(PICTURE) $(FLOW_ROOT)/flow/picture.tcl > $(PICTURES_DIR)/picture.log 2>&1
@@ -202,7 +206,7 @@ VIEW_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DB=$(FINAL_RESULTS)/6_final.odb
               FLOW_SDC=$(FLOW_SDC) DESIGN_TOP=$(DESIGN_TOP)
 
 .PHONY: views
-views: order-eco
+views: metal-eco
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/log
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds

@@ -13,7 +13,9 @@ ORDER_RESULTS    = $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/$(ORDER_VARIANT)
 ORDER_LOGS       = $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/$(ORDER_VARIANT)
 ORDER_BASE       = $(ECO_RESULTS)/6_final.odb
 BASE_CHAINS      = $(ORFS_WORK)/reports/asap7/$(DESIGN_TOP)/$(ORFS_VARIANT)/scan_chains.tsv
-ORDER_RTL        = $(addprefix $(FLOW_ROOT)/,$(RTL_SOURCES))
+ORDER_COMMIT    ?= 288b606
+ORDER_RTL_DIR    = $(FLOW_BUILD)/order_rtl
+ORDER_RTL        = $(addprefix $(ORDER_RTL_DIR)/,$(RTL_SOURCES))
 
 # The registers that the change may touch. The stage stops if synthesis gives
 # any other set.
@@ -26,7 +28,7 @@ ORDER_REGISTERS  = u_config.order_ctrl[0]$$_DFFE_PP_ u_config.order_ctrl[1]$$_DF
 # spare cells as a share of the layout's cells, in percent
 SPARE_SHARE     ?= 1
 
-ORDER_SYNTH_KEY := $(call stage_key,$(ORDER_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(DESIGN_TOP) $(WINDOW_DEPTH))
+ORDER_SYNTH_KEY := $(call stage_key,$(addprefix $(FLOW_ROOT)/,$(RTL_SOURCES)) $(LOCK_PATCH) $(FLOW_SDC) $(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(DESIGN_TOP) $(WINDOW_DEPTH) $(ORDER_COMMIT))
 ORDER_SYNTH_DONE = $(ORDER_SYNTH)/done.$(ORDER_SYNTH_KEY)
 ORDER_SCRIPTS    = $(addprefix $(FLOW_ROOT)/flow/,order_cones.py order_netlist.tcl order_eco.tcl order_spares.tcl) \
                    $(CHANGE_HOOK)
@@ -38,11 +40,12 @@ ORDER_ENV        = $(ECO_ENV) CHANGE_HOOK=$(CHANGE_HOOK) ORDER_CONES=$(ORDER_WOR
 order-synth: $(ORDER_SYNTH_DONE)
 
 # ----------------------------------------------------------------------------
-# Synthesis of the changed RTL
+# Synthesis of the release 1.2 RTL
 # ----------------------------------------------------------------------------
 $(ORDER_SYNTH_DONE):
 	rm -rf $(ORDER_SYNTH)
 	mkdir -p $(ORDER_SYNTH)
+	bash $(FLOW_ROOT)/flow/base_rtl.sh $(ORDER_RTL_DIR) $(ORDER_COMMIT) $(LOCK_PATCH)
 	cd $(FLOW_ROOT) && \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(DESIGN_TOP) SYNTH_RTL="$(ORDER_RTL)" \
 	  SYNTH_PARAMS="WINDOW_DEPTH=$(WINDOW_DEPTH)" SYNTH_SDC=$(FLOW_SDC) \
@@ -150,21 +153,22 @@ base-hashes: orfs-eco
 	  cd $(ECO_RESULTS) && sha256sum $(BASE_FILES); } > $(BASE_HASHES)
 
 # ----------------------------------------------------------------------------
-# LEF and pin table against release 1.1
+# LEF and pin table against release 1.2
 # ----------------------------------------------------------------------------
 # The parent keeps its floorplan, so the abstract and the pin table of the
-# changed layout must equal those written from the release 1.1 layout.
-BASE_VIEWS_DIR = $(CHECKS_DIR)/views_release_1.1
+# final layout must equal those written from the release 1.2 layout, which
+# equal those of release 1.1.
+BASE_VIEWS_DIR = $(CHECKS_DIR)/views_release_1.2
 
 .PHONY: check-views-frozen
 
 check-views-frozen: views
 	rm -rf $(BASE_VIEWS_DIR)
 	mkdir -p $(BASE_VIEWS_DIR)
-	python3 scripts/pin_table.py --def $(ECO_RESULTS)/6_final.def --out $(BASE_VIEWS_DIR)/$(DESIGN_TOP)_pins.csv
-	PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
+	python3 scripts/pin_table.py --def $(ORDER_RESULTS)/6_final.def --out $(BASE_VIEWS_DIR)/$(DESIGN_TOP)_pins.csv
+	PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DB=$(ORDER_RESULTS)/6_final.odb FINAL_SPEF=$(ORDER_RESULTS)/6_final.spef \
 	  FLOW_SDC=$(FLOW_SDC) DESIGN_TOP=$(DESIGN_TOP) VIEW=lef VIEW_FILE=$(BASE_VIEWS_DIR)/$(DESIGN_TOP).lef \
 	  $(ROUTER) $(FLOW_ROOT)/flow/views.tcl > $(BASE_VIEWS_DIR)/lef.log 2>&1
 	diff $(BASE_VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).lef
 	diff $(BASE_VIEWS_DIR)/$(DESIGN_TOP)_pins.csv $(VIEWS_DIR)/$(DESIGN_TOP)_pins.csv
-	@echo "check-views-frozen: LEF and pin table equal to release 1.1's"
+	@echo "check-views-frozen: LEF and pin table equal to release 1.2's"

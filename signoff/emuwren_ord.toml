@@ -9,36 +9,32 @@ patience = 3
 # ----------------------------------------------------------------------------
 # Layout files
 # ----------------------------------------------------------------------------
-# The layout is release 1.1's after the ordering control change (Emuwren-ORD
-# specification, section 13). The change stage passes its own routed layout
-# as layout, to have it extracted before repair.
+# The layout is release 1.2's after the metal-only change of release 1.3
+# (Emuwren-ORD specification, section 14). The change stage passes its own
+# routed layout as layout, to have it extracted.
 [vars]
 build  = "build"
-layout = "build/orfs/results/asap7/emuwren_ord/order/6_final"
+layout = "build/orfs/results/asap7/emuwren_ord/metal/6_final"
 
 [files]
-synth = "$build/flow/order_synth/synth.v"
+synth = "$build/flow/metal_synth/synth.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen against release 1.1
+# Frozen against release 1.2
 # ----------------------------------------------------------------------------
-# The change keeps the ports, pins, outline, clock tree and placement of the
-# release 1.1 layout (Emuwren-ORD specification, section 13.2).
-# The exceptions, by name:
-#   u_config.order_ctrl*       the two ORDER_CTRL flops, new sinks of the tree
-#   spare_*                    spare cells, whose flops count as sinks
-#   u_rob._4832_, _6968_,      gates of the old read and attribute cones that
-#   _6977_                     the netlist update removed
-#   hold21349, hold21406,      resized by the timing repair of the change and
-#   u_rob.data_word[31]        legalized again
+# The change reuses every cell of the release 1.2 layout in its place, fill
+# included, and only rewires spare cells in metal (Emuwren-ORD specification,
+# section 14.2). The one exception, by name:
+#   spare_25_10    the spare flop that holds LOCK, a new sink of a ck_core leaf
+# The layers listed are those that the change's routes leave untouched.
 [frozen]
-start  = "$build/orfs/results/asap7/emuwren_ord/eco/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_config.order_ctrl*", "spare_*", "u_rob._4832_", "u_rob._6968_", "u_rob._6977_",
-          "hold21349", "hold21406", "u_rob.data_word*31*_DFF_P_"]
-reason = "the ORDER_CTRL change adds two flops and spare cells, removes three gates of the old cones, and its timing repair resized and moved three cells"
+start  = "$build/orfs/results/asap7/emuwren_ord/order/6_final.def"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["spare_25_10"]
+reason = "the LOCK flop of release 1.3 is a spare flop that the change joins to a ck_core leaf"
 
 # ----------------------------------------------------------------------------
 # Power
