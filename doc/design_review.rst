@@ -438,9 +438,12 @@ none, and the testbench run or flow record that covers it.
        another register would set LOCK. If the byte terms came from another
        pipeline stage, a neighbouring header's bits would decide it.
      - serious
-     - Proved against the synthesis of ``rtl/``. The testbench writes all
-       ones to every RW register and checks that LOCK stays clear.
-     - make equiv-metal (rtl), order_ctrl
+     - Proved against the synthesis of ``rtl/``, where LOCK's set term takes
+       the register 10 write alone. The testbench writes register 10 under all
+       16 byte-enable patterns with bit 31 set only where byte enable 3 is
+       clear, and with all ones under three byte enables, and checks that LOCK
+       stays clear.
+     - make equiv-metal (rtl), sign-off rtl check, order_ctrl (lock_not_set)
    * - W5
      - If a read select on bits 104, 264, 127 or 287 did not check for a
        claimed CfgRd0 on its lane, released memory writes would carry bit 8
@@ -489,7 +492,8 @@ none, and the testbench run or flow record that covers it.
        and the gating spare sits on the input of the write enable that
        excludes reset, so reset acts in the same cycle. The reset simulation
        runs on the final netlist.
-     - make equiv-metal (rtl), check-reset, resets (LOCK set before rst_n)
+     - make equiv-metal (rtl), check-reset, order_ctrl (LOCK set before a
+       mid-traffic rst_n, then read as 0 and written again)
    * - W11
      - The gating spare on lane 0's register 10 write sat on the select of
        the lane 1 bypass, next to the worst setup path, and repair may not

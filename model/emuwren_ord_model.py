@@ -15,7 +15,7 @@ AHEAD_DISTANCE = 2048
 BEHIND_DISTANCE = 3072
 GROUPS = 16
 COUNT_MAX = 1023
-ID_VALUE = 0x4F520001
+ID_VALUE = 0x4F520101
 DEFAULT_DEPTH = 32
 
 STATUS_SC = 0b000
@@ -47,6 +47,7 @@ REG_ORDER_CTRL = 10
 
 STRICT_RO = 0b01
 STRICT_IDO = 0b10
+ORDER_LOCK_BIT = 31
 
 
 def bits(value, lsb, width):
@@ -196,6 +197,7 @@ class OrderingModel:
         self.shift = 8
         self.next_shift = 8
         self.order_ctrl = 0
+        self.order_lock = False
         self.dropped = 0
         self.underflows = 0
         self.released = 0
@@ -319,7 +321,7 @@ class OrderingModel:
             REG_ID: ID_VALUE,
             REG_WINDOW_LIM: self.window_limit,
             REG_GROUP_MAP: self.shift,
-            REG_ORDER_CTRL: self.order_ctrl,
+            REG_ORDER_CTRL: self.order_ctrl | (int(self.order_lock) << ORDER_LOCK_BIT),
         }
         ranged = {
             REG_DROPPED: self.dropped,
@@ -355,8 +357,9 @@ class OrderingModel:
             self.window_limit = min(max(merged(self.window_limit), 2), self.depth)
         elif register == REG_GROUP_MAP:
             self.next_shift = merged(self.shift) & 0xF
-        elif register == REG_ORDER_CTRL:
+        elif register == REG_ORDER_CTRL and not self.order_lock:
             self.order_ctrl = merged(self.order_ctrl) & (STRICT_RO | STRICT_IDO)
+            self.order_lock = bool(merged(0) >> ORDER_LOCK_BIT & 1)
         elif register == REG_STATUS:
             return [bit for bit in self.status_events if (data & mask) >> bit & 1]
         return []

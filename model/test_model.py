@@ -7,6 +7,7 @@ import sys
 from emuwren_ord_model import (
     DEFAULT_DEPTH,
     ID_VALUE,
+    ORDER_LOCK_BIT,
     OrderingModel,
     completion_word,
     decode,
@@ -175,6 +176,14 @@ def test_identification_read():
     assert run([(0, 0, word)], in_order([wrong])) != []
 
 
+def test_identification_metal_revision():
+    assert ID_VALUE == 0x4F520101
+    word = cfg_read(0, 0)
+    for value, legal in ((0x4F520101, True), (0x4F520001, False), (0x4F520201, False)):
+        expected = released(completion_word(word, SELF_ID, 0, value))
+        assert (run([(0, 0, word)], in_order([expected])) == []) == legal, hex(value)
+
+
 def test_window_limit_clamped_and_unclaimed_write():
     requests = [cfg_write(0, 1, 0), cfg_read(1, 1), cfg_write(2, 1, 64), cfg_read(3, 1),
                 cfg_write(4, 1, 5, inline=False), cfg_read(5, 1)]
@@ -272,7 +281,7 @@ def test_group_map_commit():
 # ORDER_CTRL
 # ----------------------------------------------------------------------------
 def test_order_ctrl_register():
-    requests = [cfg_read(0, 10), cfg_write(1, 10, 0xFFFFFFFF), cfg_read(2, 10),
+    requests = [cfg_read(0, 10), cfg_write(1, 10, 0x7FFFFFFF), cfg_read(2, 10),
                 cfg_write(3, 10, 0x0, be=0xE), cfg_read(4, 10),
                 cfg_write(5, 10, 0x1, inline=False), cfg_read(6, 10),
                 cfg_write(7, 10, 0x2, be=0x1), cfg_read(8, 10),
@@ -386,6 +395,143 @@ def test_order_ctrl_sequence_point():
                          [(30, 0, ack(group, 1))])
             strict_early = (early == change_done) == (order_ctrl == 3)
             assert (errors == []) != strict_early, (order_ctrl, errors)
+
+
+# ----------------------------------------------------------------------------
+# ORDER_CTRL LOCK
+# ----------------------------------------------------------------------------
+LOCK = 1 << ORDER_LOCK_BIT
+
+
+# Accesses to ORDER_CTRL taken one a cycle, each read answered with the value
+# given beside it, and every write completing with SC.
+def register_case(accesses):
+    requests = []
+    expected = []
+    for seq, (register, data, be, value) in enumerate(accesses):
+        if data is None:
+            word = cfg_read(seq, register)
+        else:
+            word = cfg_write(seq, register, data, be=be)
+        requests.append(word)
+        expected.append(released(completion_word(word, SELF_ID, 0, value)))
+    arrivals = [(seq, 0, word) for seq, word in enumerate(requests)]
+    return run(arrivals, in_order(expected))
+
+
+def read_back(value):
+    return (10, None, 0xF, value)
+
+
+def order_write(data, be=0xF):
+    return (10, data, be, None)
+
+
+def test_lock_set_and_read_back():
+    accesses = [order_write(LOCK), read_back(LOCK)]
+    assert register_case(accesses) == []
+    assert register_case([order_write(LOCK), read_back(0)]) != []
+
+    # the locking write also writes bits 1:0 under byte enable 0
+    for data, be, value in ((LOCK | 3, 0xF, LOCK | 3), (LOCK | 2, 0x9, LOCK | 2),
+                            (LOCK | 3, 0x8, LOCK), (0xFFFFFFFF, 0xF, LOCK | 3)):
+        assert register_case([order_write(data, be), read_back(value)]) == [], (hex(data), be)
+    assert register_case([order_write(LOCK | 3, 0x9), read_back(LOCK)]) != []
+    assert register_case([order_write(0xFFFFFFFF), read_back(0xFFFFFFFF)]) != []
+
+
+def test_lock_needs_byte_enable_3_and_bit_31():
+    for data, be in ((LOCK | 1, 0x7), (LOCK | 1, 0x1), (0x7FFFFFFF, 0xF), (0x7FFFFFFF, 0x8)):
+        value = data & 3 if be & 1 else 0
+        accesses = [order_write(data, be), read_back(value), order_write(2), read_back(2)]
+        assert register_case(accesses) == [], (hex(data), be)
+        accesses[1] = read_back(value | LOCK)
+        assert register_case(accesses) != [], (hex(data), be)
+
+
+def test_locked_write_changes_nothing():
+    for first in (0, 1, 2, 3):
+        for data in (0, 1, 2, 3, LOCK, LOCK | 3, 0xFFFFFFFF, 0x7FFFFFFC):
+            for be in range(16):
+                accesses = [order_write(LOCK | first), order_write(data, be), read_back(LOCK | first)]
+                assert register_case(accesses) == [], (first, hex(data), be)
+
+    # a locked write of 0 neither clears LOCK nor the bits
+    assert register_case([order_write(LOCK | 3), order_write(0), read_back(0)]) != []
+    assert register_case([order_write(LOCK | 3), order_write(0), read_back(3)]) != []
+
+
+def test_locked_write_completes_with_sc():
+    setting = cfg_write(0, 10, LOCK)
+    locked = cfg_write(1, 10, 3)
+    arrivals = [(0, 0, setting), (1, 0, locked)]
+    first = released(completion_word(setting, SELF_ID, 0, None))
+    for status, legal in ((0, True), (1, False)):
+        second = released(completion_word(locked, SELF_ID, status, None))
+        assert (run(arrivals, in_order([first, second])) == []) == legal, status
+
+
+def test_lock_cleared_by_reset():
+    for value, legal in ((0, True), (LOCK | 3, False), (3, False), (LOCK, False)):
+        model = OrderingModel(SELF_ID)
+        setting = cfg_write(0, 10, LOCK | 3)
+        model.ingress(0, 0, setting)
+        model.release(20, 0, released(completion_word(setting, SELF_ID, 0, None)))
+        model.reset()
+        probe = cfg_read(0, 10)
+        model.ingress(40, 0, probe)
+        model.release(60, 0, released(completion_word(probe, SELF_ID, 0, value)))
+        assert (model.finish() == []) == legal, value
+
+    # after the reset, ORDER_CTRL takes writes again
+    model = OrderingModel(SELF_ID)
+    model.ingress(0, 0, cfg_write(0, 10, LOCK))
+    model.release(20, 0, released(completion_word(cfg_write(0, 10, LOCK), SELF_ID, 0, None)))
+    model.reset()
+    change = cfg_write(0, 10, 2)
+    probe = cfg_read(1, 10)
+    model.ingress(40, 0, change)
+    model.ingress(40, 1, probe)
+    model.release(60, 0, released(completion_word(change, SELF_ID, 0, None)))
+    model.release(61, 0, released(completion_word(probe, SELF_ID, 0, 2)))
+    assert model.finish() == []
+
+
+# A write made while locked leaves the header behind it ordered under the
+# locked value: an RO write may pass an older write only when STRICT_RO
+# stays clear.
+def test_locked_write_changes_no_ordering():
+    older = lambda seq: write(seq)
+    newer = lambda seq: write(seq, requester=CONSUMER, ro=True)
+    acks = [(35, 0, ack(group_of(PRODUCER, 8), 1))]
+    for locked_value, attempt, passes in ((LOCK, 1, True), (LOCK | 1, 0, False),
+                                          (LOCK | 2, 3, True), (1, 0, True)):
+        lock = cfg_write(0, 10, locked_value)
+        change = cfg_write(1, 10, attempt)
+        first = older(2)
+        second = newer(3)
+        arrivals = [(0, 0, lock), (0, 1, change), (1, 0, first), (1, 1, second)]
+        head = [(20, 0, released(completion_word(lock, SELF_ID, 0, None))),
+                (21, 0, released(completion_word(change, SELF_ID, 0, None)))]
+        swapped = run(arrivals, head + [(30, 0, released(second)), (40, 0, released(first))], acks)
+        kept = run(arrivals, head + [(30, 0, released(first)), (40, 0, released(second))], acks)
+        assert kept == [], (hex(locked_value), kept)
+        assert (swapped == []) == passes, (hex(locked_value), attempt, swapped)
+
+
+# The locking write sets bits 1:0 for the header right behind it, and its own
+# completion is still ordered under the value before it.
+def test_locking_write_sequence_point():
+    group = group_of(PRODUCER, 8)
+    data_write = write(0, ro=True)
+    locking = cfg_write(1, 10, LOCK | 3, ro=True, ido=True)
+    after = completion(2, 0x0900, CONSUMER, 3, ro=True, ido=True)
+    arrivals = [(0, 0, data_write), (1, 0, locking), (1, 1, after)]
+    locking_done = released(completion_word(locking, SELF_ID, 0, None))
+    head = [(20, 0, released(data_write))]
+    acks = [(30, 0, ack(group, 1))]
+    assert run(arrivals, head + [(22, 0, locking_done), (40, 0, released(after))], acks) == []
+    assert run(arrivals, head + [(22, 0, released(after)), (40, 0, locking_done)], acks) != []
 
 
 if __name__ == "__main__":

@@ -32,7 +32,7 @@ gds   = "$layout.gds"
 [frozen]
 start  = "$build/orfs/results/asap7/emuwren_ord/order/6_final.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["V0", "M8", "M9", "V7", "V8"]
 except = ["spare_25_10"]
 reason = "the LOCK flop of release 1.3 is a spare flop that the change joins to a ck_core leaf"
 
@@ -155,3 +155,50 @@ fails = "bench"
 patch = "tests/faults/order_strict_ro_ignored.patch"
 fails = "bench"
 
+
+# ----------------------------------------------------------------------------
+# Faults of LOCK and the metal revision
+# ----------------------------------------------------------------------------
+[[fault]]
+patch = "tests/faults/order_lock_lane1_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_lock_lane1_locking.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_lock_cleared_by_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_lock_byte_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_lock_bits_written.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_lock_lane1_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_lock_lane1_read_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_lock_lane0_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_lock_reset_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_id_revision_old.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_id_revision_next.patch"
+fails = "bench"

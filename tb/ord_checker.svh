@@ -59,6 +59,7 @@ class ord_checker;
   // register model, in sequence order
   logic [3:0]  shift;
   logic [1:0]  order_ctrl;
+  bit          order_lock;
   int          limit;
   logic [1:0]  status;
   int          dropped;
@@ -172,6 +173,7 @@ class ord_checker;
     next_uncaptured = 0;
     shift           = 4'd8;
     order_ctrl      = 2'b00;
+    order_lock      = 1'b0;
     limit           = depth;
     status          = 2'b00;
     dropped         = 0;
@@ -286,8 +288,12 @@ class ord_checker;
           end
           REG_GROUP_MAP: if (enables[0])
             shift = data[3:0];
-          REG_ORDER_CTRL: if (enables[0])
-            order_ctrl = data[1:0];
+          // Once locked, a write changes neither the bits nor LOCK.
+          REG_ORDER_CTRL: if (!order_lock) begin
+            if (enables[0])
+              order_ctrl = data[1:0];
+            order_lock = enables[3] && data[ORDER_LOCK];
+          end
           // A disabled byte is not written, so it clears nothing.
           REG_STATUS: if (enables[0])
             status = status & ~data[1:0];
@@ -302,7 +308,7 @@ class ord_checker;
           REG_ID:          e.read_value = ID_VALUE;
           REG_WINDOW_LIM:  e.read_value = limit;
           REG_GROUP_MAP:   e.read_value = shift;
-          REG_ORDER_CTRL:  e.read_value = order_ctrl;
+          REG_ORDER_CTRL:  e.read_value = {order_lock, 29'h0, order_ctrl};
           REG_STATUS:      e.read_value = status;
           REG_DROPPED:     e.read_value = dropped;
           REG_UNDERFLOWS:  e.read_value = underflows;

@@ -48,10 +48,12 @@
                          inline_data: inline_data, ro: ro, ido: ido, port: port});
   endfunction
 
+  // Bits 30:2 carry noise. LOCK is set only when asked for, because only a
+  // reset clears it.
   function automatic void add_order_ctrl(logic [1:0] value, bit ro = 1'b1, bit ido = 1'b0,
                                          int port = -1, logic [3:0] enables = 4'hF,
-                                         bit inline_data = 1'b1);
-    add_write(REG_ORDER_CTRL, {30'(rng.next()), value}, enables, inline_data, port, ro, ido);
+                                         bit inline_data = 1'b1, bit lock = 1'b0);
+    add_write(REG_ORDER_CTRL, {lock, 29'(rng.next()), value}, enables, inline_data, port, ro, ido);
   endfunction
 
   task automatic send_accesses();
@@ -65,11 +67,17 @@
   endtask
 
   // ORDER_CTRL set from an idle block
-  task automatic set_order_ctrl(logic [1:0] value);
+  task automatic set_order_ctrl(logic [1:0] value, bit lock = 1'b0);
     settle();
-    add_order_ctrl(value);
+    add_order_ctrl(value, 1'b1, 1'b0, -1, 4'hF, 1'b1, lock);
     send_accesses();
     settle();
+  endtask
+
+  // read with its value given by the case
+  task automatic read_expect(int register, int port, logic [31:0] value);
+    cfg_read(register, port);
+    board.expect_read(last_index, READ_EXACT, value, 32'hFFFF_FFFF);
   endtask
 
   function automatic bit probe_ro(int probe);
@@ -145,7 +153,7 @@
 
     // reset value, bits above 1, byte enables and the inline bit
     add_read(REG_ORDER_CTRL);
-    add_write(REG_ORDER_CTRL, 32'hFFFF_FFFF);
+    add_write(REG_ORDER_CTRL, 32'h7FFF_FFFF);
     add_read(REG_ORDER_CTRL);
     add_write(REG_ORDER_CTRL, 32'h0, 4'hE);
     add_read(REG_ORDER_CTRL);
@@ -301,19 +309,25 @@
   // are taken together. Those ahead of the write and its completion are
   // ordered under the old value and the others under the new one. The lead
   // headers shift the write between the drain lanes. A write with byte 0
-  // disabled or without the inline bit leaves the old value in force.
+  // disabled or without the inline bit leaves the old value in force, and so
+  // does any write while LOCK is set. With locked set the caller has locked
+  // old_value in already.
   task automatic sequence_point(logic [1:0] old_value, logic [1:0] new_value, int probe,
-                                int lead, int offer, logic [3:0] enables, bit inline_data);
+                                int lead, int offer, logic [3:0] enables, bit inline_data,
+                                bit lock = 1'b0, bit locked = 1'b0);
     int         heads [$];
     bit         strict [$];
     logic [1:0] after;
     string      what;
 
-    what = $sformatf("%s written over %s, byte enables %b, inline %0b, %0d ahead, %0d offered a cycle",
-                     value_text(new_value), value_text(old_value), enables, inline_data, lead,
-                     offer);
-    after = (enables[0] && inline_data) ? new_value : old_value;
-    set_order_ctrl(old_value);
+    what = $sformatf("%s%s written over %s%s, byte enables %b, inline %0b, %0d ahead, %0d offered a cycle",
+                     value_text(new_value), lock ? " and LOCK" : "", value_text(old_value),
+                     locked ? " locked" : "", enables, inline_data, lead, offer);
+    after = (enables[0] && inline_data && !locked) ? new_value : old_value;
+    if (locked)
+      settle();
+    else
+      set_order_ctrl(old_value);
     hold_write(16'h0210, what);
     for (int p = 0; p < 4; p++)
       ports[p].enabled = 1'b0;
@@ -321,7 +335,8 @@
 
     for (int k = 0; k <= lead + 3; k++) begin
       if (k == lead + 1) begin
-        add_order_ctrl(new_value, probe_ro(probe), probe_ido(probe), k % 4, enables, inline_data);
+        add_order_ctrl(new_value, probe_ro(probe), probe_ido(probe), k % 4, enables, inline_data,
+                       lock);
         send_accesses();
       end else begin
         send(probe_header(probe), 1'b0, k % 4);
@@ -452,8 +467,12 @@
   // ==========================================================================
   // Mixed classes with RO and IDO in flight on every side of the write, and
   // acknowledges slow enough that flags wait across it.
-  task automatic write_under_traffic(logic [1:0] old_value, logic [1:0] new_value);
-    set_order_ctrl(old_value);
+  task automatic write_under_traffic(logic [1:0] old_value, logic [1:0] new_value,
+                                    bit locked = 1'b0);
+    if (locked)
+      settle();
+    else
+      set_order_ctrl(old_value);
     port_policy = PORTS_RANDOM;
     set_port_gaps(10);
     bridge.ready_mode    = ord_bridge::READY_TOGETHER;
@@ -463,7 +482,8 @@
     bridge.ack_chunk     = 8;
     for (int k = 0; k < 81; k++)
       if (k == 40) begin
-        add_order_ctrl(new_value, rng.chance(50), rng.chance(50));
+        add_order_ctrl(new_value, rng.chance(50), rng.chance(50), -1, 4'hF, 1'b1,
+                       locked && rng.chance(50));
         add_read(REG_ORDER_CTRL);
         send_accesses();
       end else begin
@@ -476,19 +496,22 @@
 
   // ORDER_CTRL and GROUP_MAP writes next to each other in sequence order.
   // The map-commit completion waits for the unacknowledged write under any
-  // value.
-  task automatic map_commit_beside(logic [1:0] value);
+  // value. The read behind them executes after the commit is picked, and
+  // returns the value the case gives. With lock set the first write locks
+  // ORDER_CTRL, so the second changes nothing.
+  task automatic map_commit_beside(logic [1:0] value, bit lock, logic [31:0] expected);
     int    commit;
     string what;
 
-    what = {"GROUP_MAP write beside ", value_text(value)};
+    what = {"GROUP_MAP write beside ", value_text(value), lock ? " and LOCK" : ""};
     settle();
     hold_write(16'h0210, what);
-    add_order_ctrl(value, 1'b1, 1'b1);
+    add_order_ctrl(value, 1'b1, 1'b1, -1, 4'hF, 1'b1, lock);
     add_write(REG_GROUP_MAP, 32'd8, 4'h1, 1'b1, -1, 1'b1, 1'b1);
-    add_order_ctrl(2'b00, 1'b1, 1'b1);
+    add_order_ctrl(2'b00, 1'b1, 1'b1, -1, 4'hF, 1'b1, lock);
     send_accesses();
     commit = last_index - 1;
+    read_expect(REG_ORDER_CTRL, -1, expected);
     send(probe_header(PROBE_BOTH));
     cycles(80);
     expect_waiting(commit, what);
@@ -503,7 +526,7 @@
     int heads [$];
     bit strict [$];
 
-    set_order_ctrl(2'b11);
+    set_order_ctrl(2'b11, 1'b1);
     port_policy = PORTS_RANDOM;
     bridge.ready_mode    = ord_bridge::READY_TOGETHER;
     bridge.ready_percent = 90;
@@ -516,7 +539,7 @@
     cycles(40);
     pulse_reset(1'b0, 1'b1, 20.0 * period_ns, 8.0 * period_ns, 0.29 * period_ns);
     first_access();
-    check_after_reset("rst_n with STRICT_RO and STRICT_IDO set");
+    check_after_reset("rst_n with LOCK, STRICT_RO and STRICT_IDO set");
     port_policy = PORTS_ROUND;
 
     // both bits clear again: a probe of each kind passes a held write
@@ -527,6 +550,172 @@
       strict.push_back(1'b0);
     end
     expect_split(heads, strict, "probes after rst_n with the bits set");
+
+    // ORDER_CTRL takes writes again
+    add_order_ctrl(2'b01);
+    send_accesses();
+    read_expect(REG_ORDER_CTRL, -1, 32'h0000_0001);
+    expect_order(2'b01, "STRICT_RO written after rst_n cleared LOCK");
+    set_order_ctrl(2'b00);
+  endtask
+
+  // ==========================================================================
+  // LOCK
+  // ==========================================================================
+  // The value in force, seen from a probe of each kind behind a held write
+  task automatic expect_order(logic [1:0] value, string what);
+    int heads [$];
+    bit strict [$];
+
+    hold_write(16'h0210, what);
+    for (int probe = PROBE_RO; probe <= PROBE_BOTH; probe++) begin
+      send(probe_header(probe));
+      heads.push_back(last_index);
+      strict.push_back(probe_strict(probe, value));
+    end
+    expect_split(heads, strict, what);
+  endtask
+
+  task automatic unlock_by_reset(string what);
+    settle();
+    pulse_reset(1'b0, 1'b1, 20.0 * period_ns, 8.0 * period_ns, 0.53 * period_ns);
+    first_access();
+    check_after_reset(what);
+  endtask
+
+  // Writes that must not lock: byte enable 3 clear with bit 31 set, and
+  // byte enable 3 set with bit 31 clear. The last two show that ORDER_CTRL
+  // still takes writes.
+  task automatic lock_not_set();
+    logic [1:0]  value;
+    logic [31:0] data;
+
+    set_order_ctrl(2'b00);
+    value = 2'b00;
+    for (int be = 0; be < 16; be++) begin
+      data = {!be[3], 29'(rng.next()), 2'(rng.next())};
+      if (be[0])
+        value = data[1:0];
+      cfg_write(REG_ORDER_CTRL, data, 4'(be), 1'b1, -1, rng.chance(50), rng.chance(50));
+      read_expect(REG_ORDER_CTRL, -1, {30'h0, value});
+    end
+    cfg_write(REG_ORDER_CTRL, 32'h8000_0003, 4'h7);
+    read_expect(REG_ORDER_CTRL, -1, 32'h0000_0003);
+    cfg_write(REG_ORDER_CTRL, 32'h7FFF_FFFE);
+    read_expect(REG_ORDER_CTRL, -1, 32'h0000_0002);
+    settle();
+
+    // the same two, as sequence points
+    sequence_point(2'b00, 2'b11, PROBE_RO, 1, 4, 4'h7, 1'b1, 1'b1);
+    sequence_point(2'b11, 2'b00, PROBE_BOTH, 1, 4, 4'hF, 1'b1, 1'b0);
+    sequence_point(2'b00, 2'b10, PROBE_IDO, 2, 4, 4'h1, 1'b1, 1'b1);
+    read_expect(REG_ORDER_CTRL, -1, 32'h0000_0002);
+    set_order_ctrl(2'b00);
+  endtask
+
+  // The locking write taken at one edge with reads of ORDER_CTRL around it.
+  // The lead headers move the write between the drain lanes, so that a read
+  // meets it on the other lane both ahead of it and behind it.
+  task automatic locking_reads(logic [1:0] old_value, logic [31:0] data, logic [3:0] enables,
+                               int lead);
+    logic [31:0] after;
+    int          port;
+
+    after = {1'b1, 29'h0, enables[0] ? data[1:0] : old_value};
+    set_order_ctrl(old_value);
+    for (int p = 0; p < 4; p++)
+      ports[p].enabled = 1'b0;
+    port = 0;
+    for (int k = 0; k < lead; k++) begin
+      send(unique_completion(1'b1, 1'b0, 16'h0D40), 1'b0, port);
+      port = (port + 1) % 4;
+    end
+    read_expect(REG_ORDER_CTRL, port, {30'h0, old_value});
+    cfg_write(REG_ORDER_CTRL, data, enables, 1'b1, (port + 1) % 4);
+    read_expect(REG_ORDER_CTRL, (port + 2) % 4, after);
+    read_expect(REG_ORDER_CTRL, (port + 3) % 4, after);
+    read_expect(REG_ID, port, ID_VALUE);
+    for (int p = 0; p < 4; p++)
+      ports[p].enabled = 1'b1;
+    settle();
+  endtask
+
+  // Writes while locked, each a sequence point on either drain lane, with
+  // and without bit 31 in the data
+  task automatic locked_points(logic [1:0] value, int probe);
+    int         leads [4];
+    bit         locks [4];
+    logic [3:0] enables [4];
+
+    leads   = '{1, 3, 2, 0};
+    locks   = '{1'b1, 1'b0, 1'b1, 1'b0};
+    enables = '{4'hF, 4'hF, 4'h9, 4'h1};
+    foreach (leads[k])
+      sequence_point(value, ~value, probe, leads[k], 4, enables[k], 1'b1, locks[k], 1'b1);
+  endtask
+
+  // Every first-byte-enable value while locked, with data bits 1:0 and 31
+  // each 0 and 1. Two reads behind each write move the next write to the
+  // other drain lane, so that a write meets a read on the lane beside it in
+  // both orders. Every fourth second read is of ID.
+  task automatic locked_sweep(logic [1:0] value);
+    logic [31:0] locked_value;
+    logic [31:0] data;
+
+    locked_value = {1'b1, 29'h0, value};
+    settle();
+    for (int step = 0; step < 64; step++) begin
+      data = {step[5], 29'(rng.next()), {2{step[4]}}};
+      cfg_write(REG_ORDER_CTRL, data, 4'(step), 1'b1, -1, rng.chance(50), rng.chance(50));
+      read_expect(REG_ORDER_CTRL, -1, locked_value);
+      if (step % 4 == 3)
+        read_expect(REG_ID, -1, ID_VALUE);
+      else
+        read_expect(REG_ORDER_CTRL, -1, locked_value);
+    end
+    settle();
+  endtask
+
+  // One LOCK from set to rst_n. The locking write is a sequence point with a
+  // probe beside it, or is taken with reads around it.
+  task automatic lock_session(logic [1:0] old_value, logic [31:0] data, logic [3:0] enables,
+                              int lead, int probe, bit by_reads);
+    logic [1:0] value;
+    string      what;
+
+    value = enables[0] ? data[1:0] : old_value;
+    what  = $sformatf("LOCK set by 0x%08h, byte enables %b, over %s", data, enables,
+                      value_text(old_value));
+    if (by_reads)
+      locking_reads(old_value, data, enables, lead);
+    else
+      sequence_point(old_value, data[1:0], probe, lead, 4, enables, 1'b1, 1'b1);
+    read_expect(REG_ORDER_CTRL, -1, {1'b1, 29'h0, value});
+
+    locked_points(value, (value == 2'b01 || value == 2'b10) ? PROBE_RO : PROBE_BOTH);
+    locked_sweep(value);
+    map_commit_beside(~value, rng.chance(50), {1'b1, 29'h0, value});
+    write_under_traffic(value, ~value, 1'b1);
+    expect_order(value, {what, ", at the end"});
+    unlock_by_reset({what, ", then rst_n"});
+  endtask
+
+  task automatic lock_sessions();
+    logic [1:0]  olds [$];
+    logic [31:0] datas [$];
+    logic [3:0]  enables [$];
+    int          leads [$];
+    int          probes [$];
+
+    // LOCK alone, and LOCK with bits 1:0, on both lanes
+    olds    = '{2'b00, 2'b00, 2'b11, 2'b10, 2'b01, 2'b10, 2'b11, 2'b00};
+    datas   = '{32'h8000_0000, 32'h8000_0003, 32'hFFFF_FFFC, 32'h8000_0001,
+                32'h8000_0002, 32'hFFFF_FFFD, 32'h8000_0000, 32'h8000_0003};
+    enables = '{4'h8, 4'hF, 4'h9, 4'h8, 4'hB, 4'hF, 4'h8, 4'h9};
+    leads   = '{2, 1, 3, 0, 0, 1, 2, 3};
+    probes  = '{PROBE_BOTH, PROBE_RO, PROBE_BOTH, PROBE_IDO, 0, 0, 0, 0};
+    foreach (olds[k])
+      lock_session(olds[k], datas[k], enables[k], leads[k], probes[k], k >= 4);
   endtask
 
   // ==========================================================================
@@ -551,8 +740,10 @@
     foreach (olds[k])
       write_under_traffic(olds[k], ~olds[k]);
     for (int value = 0; value < 4; value++)
-      map_commit_beside(2'(value));
+      map_commit_beside(2'(value), 1'b0, 32'h0);
 
+    lock_not_set();
+    lock_sessions();
     order_ctrl_reset();
   endtask
 
@@ -560,11 +751,13 @@
   // order_random: the bits set and cleared in random traffic
   // ==========================================================================
   task automatic random_order_access();
-    int pick;
+    int          pick;
+    logic [31:0] data;
     pick = rng.below(100);
+    data = rng.next();
+    data[ORDER_LOCK] = rng.chance(8);
     if (pick < 60)
-      add_write(REG_ORDER_CTRL, rng.next(), rng.chance(80) ? 4'hF : 4'(rng.next()),
-                !rng.chance(10));
+      add_write(REG_ORDER_CTRL, data, rng.chance(80) ? 4'hF : 4'(rng.next()), !rng.chance(10));
     else if (pick < 85)
       add_read(REG_ORDER_CTRL);
     else
@@ -582,6 +775,7 @@
     int ack_chunks [$];
     int counts [$];
     int access_percents [$];
+    int locks;
 
     gaps            = '{20, 5, 0};
     ready_modes     = '{ord_bridge::READY_APART, ord_bridge::READY_TOGETHER,
@@ -594,6 +788,7 @@
 
     port_policy      = PORTS_RANDOM;
     reserved_percent = 25;
+    locks            = 0;
     foreach (gaps[phase]) begin
       set_port_gaps(gaps[phase]);
       bridge.ready_mode    = ready_modes[phase];
@@ -608,9 +803,21 @@
         else
           send(ordering_header());
       end
+
+      // only rst_n clears LOCK, so it is pulsed in the traffic
+      if (board.order_lock) begin
+        locks++;
+        bridge.ack_mode = ord_bridge::ACK_HOLD;
+        cycles(20);
+        pulse_reset(1'b0, 1'b1, 20.0 * period_ns, 8.0 * period_ns, 0.67 * period_ns);
+        first_access();
+        check_after_reset($sformatf("rst_n with LOCK set in random phase %0d", phase));
+        port_policy = PORTS_RANDOM;
+      end
       settle();
     end
 
+    $display("NOTE order_random: LOCK set in %0d of %0d phases", locks, gaps.size());
     add_write(REG_GROUP_MAP, 32'd8, 4'h1);
     add_order_ctrl(2'b00);
     add_read(REG_ORDER_CTRL);

@@ -16,7 +16,7 @@ package ord_tb_pkg;
   localparam int NEAR_FULL   = 1020;
   localparam int COUNT_LIMIT = 1023;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F52_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4F52_0101;
 
   // header classes
   localparam int POSTED     = 0;
@@ -52,6 +52,7 @@ package ord_tb_pkg;
   // ORDER_CTRL bits
   localparam int STRICT_RO  = 0;
   localparam int STRICT_IDO = 1;
+  localparam int ORDER_LOCK = 31;
 
   // Fmt and Type
   localparam logic [2:0] FMT_3DW      = 3'b000;
