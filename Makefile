@@ -191,6 +191,8 @@ pictures: metal-eco
 	  --out $(PICTURES_DIR)/final_placement.png > $(PICTURES_DIR)/picture_units.log 2>&1
 	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight change spare \
 	  --out $(PICTURES_DIR)/final_change.png > $(PICTURES_DIR)/picture_change.log 2>&1
+	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight spare used \
+	  --used $(METAL_CHANGES) --out $(PICTURES_DIR)/final_spares.png > $(PICTURES_DIR)/picture_spares.log 2>&1
 	ls -l $(PICTURES_DIR)
 
 # ----------------------------------------------------------------------------

@@ -36,6 +36,7 @@ GROUPS = [
     ("tap",        "tap and end cells",               0xE4E4E4),
     ("change",     "ORDER_CTRL change (release 1.2)", 0xFF0000),
     ("spare",      "spare cells",                     0xFF00FF),
+    ("used",       "spares used (release 1.3)",       0x00A000),
 ]
 
 UNIT_RULES = [
@@ -345,7 +346,18 @@ def main():
     parser.add_argument("--width", type=int, default=2000)
     parser.add_argument("--highlight", nargs="*", default=[],
                         help="groups drawn framed, with every other cell grey")
+    parser.add_argument("--used", help="change list whose spare rows name the spares drawn as used")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        for line in Path(args.used).read_text().splitlines()[1:]:
+            fields = line.split("\t")
+            if len(fields) != 7:
+                fail(f"{args.used}: line not understood: {line}")
+            if fields[0] == "spare":
+                used.add(fields[2])
+        if not used:
+            fail(f"{args.used}: no spare rows")
     unknown = set(args.highlight) - {key for key, _, _ in GROUPS}
     if unknown:
         fail(f"no group {sorted(unknown)}")
@@ -390,6 +402,8 @@ def main():
             continue
         if TAP_MASTER.match(master):
             group = "tap"
+        elif name in used:
+            group = "used"
         else:
             group = classify(UNIT_RULES, name)
             if group is None:
@@ -476,6 +490,8 @@ def main():
 
     # title
     what = "change and spare cells framed" if args.highlight else "placement by unit"
+    if used:
+        what = "spare cells framed, used spares green"
     title = (f"{design['name']} {what}, routing and fill hidden   "
              f"die {die_right - die_left:.2f} x {die_top - die_bottom:.2f} um   "
              f"{'/'.join(Path(args.def_file).resolve().parts[-2:])}")

@@ -9,10 +9,11 @@ import sys
 from pathlib import Path
 
 CHANGED = re.compile(r"^(u_config\.order_ctrl\[|u_rob\.xfer_attr\[(42|43|89|90)\]|u_rob\.xfer_word\[(96|97|256|257)\])")
+CHANGE_NAME = "ORDER_CTRL change"
 
 # first match wins, on the endpoint and then the startpoint
 CLASSES = [
-    ("ORDER_CTRL change",     lambda end, start: bool(CHANGED.match(end))),
+    (CHANGE_NAME,             lambda end, start: bool(CHANGED.match(end))),
     ("switch",                lambda end, start: end.startswith("u_clock_switch.")),
     ("release ready",         lambda end, start: start.startswith("rel")),
     ("acknowledges",          lambda end, start: end.startswith(("u_visibility.", "u_egress.ack")) or start.startswith("ack")),
@@ -58,7 +59,13 @@ def main():
     parser.add_argument("timing", help="timing folder of a sign-off run (MODE/CORNER/sta.tsv)")
     parser.add_argument("--modes", nargs="+", default=["mode_a", "mode_b", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--changed", help="endpoint pattern of the change's class, in place of ORDER_CTRL's")
+    parser.add_argument("--changed-name", default="metal change", help="name of that class")
     args = parser.parse_args()
+    if args.changed:
+        global CHANGED
+        CHANGED = re.compile(args.changed)
+        CLASSES[0] = (args.changed_name, CLASSES[0][1])
 
     for mode in args.modes:
         for corner in args.corners:
