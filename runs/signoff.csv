@@ -9,8 +9,8 @@ emuwren_ord,exceptions,15
 emuwren_ord,hold_slack_ns,0.005229
 emuwren_ord,max_delays_ns,0.5
 emuwren_ord,period_ns,1
-emuwren_ord,power_mw,109.976
-emuwren_ord,setup_slack_ns,0.011425
-emuwren_ord,synth_cells,57378
-emuwren_ord,timed_endpoints,95754
-emuwren_ord,wire_length_um,911303
+emuwren_ord,power_mw,109.984
+emuwren_ord,setup_slack_ns,0.010179
+emuwren_ord,synth_cells,57680
+emuwren_ord,timed_endpoints,95761
+emuwren_ord,wire_length_um,911697
