@@ -30,13 +30,16 @@ with the 14,045 um2 of macros.
    "r09", "dbce7a7, flow b417596", "GDS after ECO, release sign-off", "met (+36.5)", "met", "0", "met (+10.1)", "0 short (276 over adjusted)", "0", "58,113", "22,384"
    "r10", "dbce7a7, flow cf9bbf8", "GDS after ECO, release sign-off", "met (+19.4)", "met", "0", "met (+5.2)", "0 short (252 over adjusted)", "0", "58,113", "22,384"
    "r11", "ORDER_CTRL (516bfcd) as a change on r10", "GDS after the change stage, release sign-off", "met (+11.4)", "met", "0", "met (+5.2)", "n/r (incremental)", "0", "57,394", "22,315"
+   "r12", "LOCK and ID revision (6d4eaf9) in metal on r11", "GDS after the metal stage, release sign-off", "met (+10.2)", "met", "0", "met (+5.2)", "n/r (incremental)", "0", "57,680", "22,339"
 
 n/r: the run did not reach the stage that measures it. From r06 on, "met"
 means that the sign-off command's slack check passed in every mode at SS and
 FF with extracted parasitics (r08 and r09: worst setup and hold slack over
 all modes and corners in brackets), and DRC counts the router's markers.
-r11 is not globally routed anew, so it has no overflow figure, and its cells
-and area are those of the changed RTL's synthesis, from which the cones come.
+r11 and r12 are not globally routed anew, so they have no overflow figure,
+and their cells and area are those of the synthesis of their RTL: r11's cones
+come from it, and r12's layout keeps r11's 68,801 cells, changed in metal
+alone.
 
 2 Records
 =========
@@ -49,13 +52,16 @@ and area are those of the changed RTL's synthesis, from which the cones come.
 * ``r09_outline_closure.rst``: the 2.5:1 outline, the clock transition limit and the tree built to it, the arbiter's bank order, worst paths by class, IR and power, DRC draws, the release run.
 * ``r10_hold_and_clock_margins.rst``: the cause and recovery of r09's hold buffers, ``scan_en`` timed in shift, the clock tree's margins on both extractions, trials t1 to t10, the release run of release 1.1.
 * ``r11_order_ctrl_eco.rst``: the ORDER_CTRL change on the routed r10 layout, the cone copy and netlist update, the repair on the sign-off extraction, spare cells, the frozen figures, worst paths by class before and after, DRC draws over the changed windows, the release run of release 1.2.
+* ``r12_metal_lock.rst``: LOCK and the ID revision as a metal-only change on the spares of r11, the change list, the trials that failed, the frozen figures, the proofs against r11 and rtl/, layers and masks, worst paths by class before and after, DRC draws over the changed windows, the spares left, the release run of release 1.3.
 
 The pictures are drawn by ``make pictures`` from the final DEF and reduced
 for the repository: ``final_r08.png`` (routed layout of r08),
 ``placement_r09.png`` (placement by unit, routing hidden), ``routed_r09.png``
 and ``congestion_r09.png`` (wire demand by a bounding-box estimate) of r09,
-and the same three of r10 and r11, and ``change_spares_r11.png`` (the
-change's cells and the spare cells framed, every other cell grey).
+and the same three of r10 and r11, ``change_spares_r11.png`` (the
+change's cells and the spare cells framed, every other cell grey),
+``routed_r12.png`` and ``spares_r12.png`` (the spare cells framed, the 20
+that r12 uses green).
 
 3 Recorded figures
 ==================
