@@ -84,17 +84,20 @@ with the slow Liberty and the final parasitics loaded, so at TT and FF the
 budgets still count from that register, whose arrival may then differ from the
 mean. The reference register is given below.
 
-In run r11 the reference register is ``u_arbiter.lane_word[132]`` in mode_a
-and mode_b, and ``u_window.g_entry[19].attr[5]`` in shift. Run r10 had
+In run r12 the reference register is
+``u_rob.g_bank[4].u_bank.request_word[28]`` in mode_a and mode_b, and
+``u_window.g_entry[19].attr[5]`` in shift. Run r11 had
+``u_arbiter.lane_word[132]`` in mode_a and mode_b, and run r10
 ``u_window.g_entry[30].word[22]`` and ``u_window.g_entry[28].word[18]``. The
-choice moved because the registers nearest the mean lie within a fraction of
-a picosecond of each other, and the mean itself moved by less than 0.1 ps.
+choice moves because the registers nearest the mean lie within a fraction of
+a picosecond of each other, and the mean itself moved by less than 0.01 ps
+from r11 to r12 and by less than 0.1 ps from r10 to r11.
 
 The parent balances its own clock tree to the block's mean ``ck_core``
-arrival, listed below from the sign-off command's clocks check of run r11
+arrival, listed below from the sign-off command's clocks check of run r12
 (from the source pin, sign-off extraction). The latest register is 314.8 ps
 from ``pclk_g6`` at SS, and every register lies within 44 ps of the others.
-Each figure equals run r10's to 0.1 ps.
+Each figure equals run r11's to 0.01 ps and run r10's to 0.1 ps.
 
 =======  ==========  ==========  ==========
 Mode     SS          TT          FF
@@ -105,9 +108,9 @@ shift    245.2 ps    191.0 ps    162.8 ps
 =======  ==========  ==========  ==========
 
 The clock-to-output of the block at its release, acknowledge and root-port
-output pins, from the timing models of run r11 at the tables' sharpest clock
+output pins, from the timing models of run r12 at the tables' sharpest clock
 transition and a 10 fF load (``scripts/clock_to_output.py``), is given below.
-It equals run r10's.
+It equals the figures of runs r10 and r11 to 1 ps.
 
 =======  ======  ===================================================  ===================================================
 Mode     Corner  Longest clock-to-output                              Shortest clock-to-output
@@ -127,7 +130,7 @@ plain timer session with only the package netlist and the kit's slow Liberty.
 It fails on any error, on any warning while the netlist, the link or the SDC
 is read, on a file that the SDC sources or reads, and on a missing clock, case
 value or path of ``ck_core``. Such a session finds no unconstrained endpoint
-in any of the three modes of run r11, the registers behind the 38 clock gates
+in any of the three modes of run r12, the registers behind the 38 clock gates
 in shift included.
 
 4 Resets
@@ -211,8 +214,8 @@ verdict            pass when no phase is shorter than 475 ps, no pause is
                    runs on the selected source after every switch and reset
 =================  ==============================================================
 
-The results of the routed switch in run r11 (four seeds a corner, the same as
-in run r10) are given below, against the limits of Emuwren-ORD interface, section 5.1.
+The results of the routed switch in run r12 (four seeds a corner, the same as
+in runs r10 and r11) are given below, against the limits of Emuwren-ORD interface, section 5.1.
 
 ======  ==============================================  ==============================================  ===============================================
 Corner  Shortest high phase (limit 475 ps)              Shortest low phase (limit 475 ps)               Longest switch (limit 15 ns)
@@ -235,10 +238,10 @@ Quantity                    Value
 ==========================  ======================================================
 M8 strap pitch              50 um
 M8 strap positions          y = 20, 70 and 120 um, across the whole width
-worst static drop per rail  11.6 mV on VDD and 11.5 mV on VSS (1.7%), estimate, run r11
+worst static drop per rail  11.6 mV on VDD and 11.5 mV on VSS (1.7%), estimate, run r12
 ==========================  ======================================================
 
-The block draws 110.0 mW at TT on the workload (run r11, 109.9 mW in r10),
+The block draws 110.0 mW at TT on the workload (runs r11 and r12, 109.9 mW in r10),
 an estimate because 79.9 mW of it is the SRAMs' typical view, and its budget is 114 mW,
 about 163 mA per rail at 0.7 V. The static IR limit is 3% per rail (21 mV),
 and it is the block's whole share because the block is flat (Emuwren-ORD specification, section 11.1). A parent
@@ -367,3 +370,41 @@ views                       netlist, SPEF, GDS, timing models and SDC are new
 A metal-only change later on uses the spare cells. A spare flop's clock
 pin is tied low, and such a change joins it to the nearest ungated
 ``ck_core`` leaf net instead.
+
+12 Release 1.3
+==============
+
+Release 1.3 adds LOCK (ORDER_CTRL bit 31) and the metal revision field of ID
+(Emuwren-ORD interface, section 9.2) as a metal-only change on the spare
+cells of release 1.2 (run r11), which becomes run r12. Every cell keeps its
+master and place, fill included, so only metal and via masks are cut again.
+The items below are what it changes for the parent.
+
+==========================  =============================================================
+Item                        Release 1.3 against release 1.2
+==========================  =============================================================
+outline, pins, LEF          unchanged, the LEF and the pin table equal release 1.2's
+port budgets and modes      unchanged
+base layers                 unchanged: no cell added, removed, moved, resized or swapped
+masks                       M2 to M7 and V1 to V6 change; M1, V0, V7, M8, V8 and M9
+                            are unchanged (run record r12)
+clock tree                  no tree cell moved or changed, one spare flop joined to the
+                            leaf ``clknet_leaf_107__2626_``
+reference register          mode_a and mode_b ``u_rob.g_bank[4].u_bank.request_word[28]``,
+                            shift unchanged (section 3)
+function                    ORDER_CTRL bit 31 (LOCK), ID 0x4F520101
+scan                        chain 9 holds 404 flops, with the LOCK flop at position 209
+spare cells                 580 left, 20 used (Emuwren-ORD specification, section 14.3)
+views                       netlist, SPEF, GDS, timing models and SDC are new
+==========================  =============================================================
+
+For software the change is in two registers. A write of 1 to ORDER_CTRL bit
+31 with byte enable 3 set locks STRICT_RO and STRICT_IDO until the next core
+reset, so software written for release 1.2 must write that bit as 0 unless a
+lock is meant. A write of all ones, which release 1.2 took for bits 1:0
+alone, now also locks. A locked write completes with status SC and changes
+nothing. ID reads 0x4F520101, so software that identifies the block should
+compare bits 31:16 and 7:0 and read METAL_REV in bits 11:8: 1 for release
+1.3 and 0 for releases 1.0 to 1.2. Releases 1.1 and 1.2 both read METAL_REV
+0. Whether ORDER_CTRL exists can be told by writing STRICT_RO and reading it
+back, since release 1.1 reads register 10 as 0.

@@ -839,16 +839,20 @@ The ordering protocol is model-checked with two small Murphi models, run by
 ``make model`` outside CI and described in Emuwren-ORD protocol models. The
 message model follows four headers from two links through the reorder buffer,
 a three-entry window and the tracker to a bridge that acknowledges out of
-order, with one group-map change. The window pipeline model steps a
-three-entry window one edge at a time with its matrices, free vector, pick of
-two and counts. Both pass (4.6 and 0.9 million states, about one minute each).
+order, with one group-map change and up to two ORDER_CTRL writes whose
+STRICT_RO, STRICT_IDO and LOCK data are chosen freely under their byte
+enables, and with two headers a step moving into the window. The window
+pipeline model steps a three-entry window one edge at a time with its
+matrices, free vector, pick of two and counts. Both pass (21.6 and 0.9
+million states, 8 minutes and one minute on four threads).
 A four-entry pipeline model did not finish in 14 minutes and was cut to three
 entries, so the headroom above the near-full level is checked to two counts
 and the third rests on the arithmetic of section 5.1.
 
 The models leave out the sequence wrap and the ahead and behind ranges, the
-banks, the window limit register, every configuration register but
-GROUP_MAP, resets, TC and NS. The message model has one acknowledge channel,
+banks, the window limit register, every configuration register but GROUP_MAP
+and ORDER_CTRL, reads of ORDER_CTRL, resets (so LOCK is never cleared), TC
+and NS. The message model has one acknowledge channel,
 and the pipeline model has no remap or messages, a one-stage drain and an
 egress room that may be low in any cycle.
 
@@ -1073,43 +1077,47 @@ command does not measure:
   (outline, keep-outs, pin sides, macro orientation, chains, routing layers),
 * for the change of section 13: the rebuilt release 1.1 layout against the
   release run's hashes (``make check-base``), the changed registers against
-  the expected set, the LEF and pin table against release 1.1's
-  (``make check-views-frozen``), and the team's equivalence proofs of the
-  changed netlist against release 1.1's (``make equiv-order``),
+  the expected set, and the team's equivalence proofs of the changed
+  netlist against release 1.1's (``make equiv-order``),
 * for the change of section 14: the rebuilt release 1.2 layout against its
   release run's hashes (``make check-order-base``), the layers of the changed
-  layout against release 1.2's (``make check-layers``), and the equivalence
-  proofs against the release 1.2 netlist (``make equiv-metal``), which must
-  fail on a copy with a planted error (``make equiv-metal-bad``).
+  layout against release 1.2's (``make check-layers``), the LEF and pin
+  table against release 1.2's (``make check-views-frozen``), the
+  equivalence proofs against the release 1.2 netlist and the synthesis of
+  ``rtl/`` (``make equiv-metal``), which must fail on copies with planted
+  errors (``make equiv-metal-bad``), and the DRC windows that hold changed
+  wires against the sign-off draws (``scripts/drc_windows.py``).
 
 12.5 Status
 -----------
 
-The state of each check on the layout of run r11 is listed below. Run
-records are kept in ``runs/``, and the README gives the sign-off verdict.
-Run record r12 covers the metal-only change of release 1.3 (section 14).
+The state of each check on the layout of run r12, the metal-only change of
+release 1.3 (section 14), is listed below. Run records are kept in
+``runs/``, and the README gives the sign-off verdict.
 
 =========================================  ====================================================
 Check                                      State
 =========================================  ====================================================
-protocol models                            both pass, not rerun with r09 to r11, and they
-                                           do not hold ORDER_CTRL
-reference model self-test                  25 cases pass
+protocol models                            both pass, the message model with ORDER_CTRL
+                                           and LOCK
+reference model self-test                  33 cases pass
 testbench, twelve runs on the RTL          all pass, 2.00 headers per cycle, unblocked
                                            latency 10 edges at most with ORDER_CTRL
                                            clear, 11 in the run that sets it
 mutants of the sign-off command            30 of 30, and 19 of 20 in control logic
-faults of the ORDER_CTRL logic             8 of 8 caught by the testbench
+faults of the ORDER_CTRL and LOCK logic    19 of 19 caught by the testbench
 clock-switch simulation                    pass on the RTL and on the routed switch at SS
                                            and FF, shortest phase 498 ps
 clock tree at SS                           insertion 313.6 ps, skew 44.5 ps, largest
                                            transition 65.9 ps (314.8, 44.0 and 66.8 ps
                                            on the sign-off extraction)
 hold buffers                               1,847, limit 4,000
-setup and hold, SS and FF, every mode      met, +11.4 ps setup and +5.2 ps hold at worst
-frozen against release 1.1                 ports, pins, pin order, outline, clock tree
-                                           and placement kept, 62 and 6 named
-                                           exceptions
+setup and hold, SS and FF, every mode      met, +10.2 ps setup and +5.2 ps hold at worst
+frozen against release 1.2                 base layers, placement, ports, pins, pin
+                                           order, outline and clock tree kept, one named
+                                           exception, V0, M8, M9, V7 and V8 unchanged
+equivalence against release 1.2 and rtl/   the three named registers alone differ with
+                                           LOCK at 0, every point equal against rtl/
 =========================================  ====================================================
 
 13 Ordering control change
@@ -1299,8 +1307,10 @@ cf9bbf8. The stage then runs as follows.
    enable and scan input of the spare and the cut link, and the stage stops
    unless they are the ones that this search finds.
 4. Route the nets whose pin set changed. A net that lost a pin is routed from
-   scratch, and the others keep their wires. The changed nets go first and
-   keep to guides on M2 and M3, and the detailed route keeps M2 to M7.
+   scratch, because its wires still reach that pin, and a net that only
+   gained pins starts from its wires. The changed nets go first and keep to
+   guides on M2 and M3, and the detailed route keeps M2 to M7, so the router
+   may still move a neighbour or a changed net's wires on any layer up to M7.
 5. Extract the layout with the sign-off command's parasitics check alone,
    into an output folder of its own, and time every mode at SS and FF on
    that extraction. The stage ends only on an extraction that finds nothing
@@ -1405,4 +1415,10 @@ all            60        8 clusters                       20    580
 14.4 Result
 -----------
 
-Run record r12 gives the figures.
+The change of run r12 used 20 spares and moved 7 load pins, and no cell of
+release 1.2 was added, removed, moved, resized or swapped. 73 nets have other
+wiring, 22 of them neighbours that the router moved, and 12 metal and via
+masks change (M2 to M7 and V1 to V6). The worst setup slack is 10.2 ps at SS
+on lane 1's read bit 0 (11.4 ps in release 1.2), and the paths through the
+spares keep 101.1 ps. Run record r12 gives the steps, what failed and the
+figures.
