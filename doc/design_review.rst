@@ -25,7 +25,11 @@ what was done with it. Rows V1 to V9 come from a review of
 the ORDER_CTRL change and its change plan, made from the requirements and the
 two documents alone. Rows W1 to W14 come from a review of the lock and metal
 revision change of release 1.3 and its metal-change plan, made from the two
-documents and the change list alone, without the RTL or the netlist.
+documents and the change list alone, without the RTL or the netlist. Rows
+X1 to X6 come from a review of the power plan of release 2.0 (Emuwren-ORD
+specification, section 11.5), made from the requirements, the specification
+and the plan's RTL change by reading alone, which hunted for gated registers
+that miss a load or take a wrong one.
 
 The table gives each failing case, its severity, the fix or the reason for
 none, and the testbench run or flow record that covers it.
@@ -527,4 +531,60 @@ none, and the testbench run or flow record that covers it.
      - minor
      - The integration notes tell software to write bit 31 as 0 unless a lock
        is meant, and to mask ID bits 11:8.
+     - document review
+   * - X1
+     - The planned gate of each bank's request word takes its enable from the
+       arbiter's lane-bank registers west of the macro row, a long-wire stage
+       to the far banks, and on the gate tree its clock pin rises about
+       100 ps before the flops that launch the enable. A late enable at bank
+       7 stops the gated clock for one write: request_valid still sets, the
+       macro is written with the old word, the written bit of the new
+       sequence number never sets, and the drain waits on it forever.
+     - serious
+     - The request-word gates were taken out of the plan and the RTL (1.4 mW
+       of 22.8 mW planned). Every remaining gate's enable is timed against
+       the gate's own clock at SS and FF in every mode.
+     - make check-gate-timing, make check-gate-enables
+   * - X2
+     - On the gate tree the request words would lose the common clock path
+       with their macro, whose gate hangs beside a leaf. The whole skew
+       between the two trees, plus the derate on both branches, would then
+       count against the macro inputs' 50 ps of hold on 1,280 write-data
+       pins, which had 11.8 ps of slack in r09, and the hold buffers could
+       pass the 4,000 limit.
+     - serious
+     - As X1. Each macro gate takes the place of its former SRAM clock
+       buffer, fed from the same point, so the macro keeps its common path
+       with the flops around its leaf.
+     - make check-hold-buffers, sign-off slack check at FF
+   * - X3
+     - The saving of the skid gates was taken from the duty of load[2], while
+       the gate opens on an arrival with slot 1 or 2 taken.
+     - minor
+     - The census measures the gate's own enable on the workload (0.2% of
+       cycles), and the plan takes its saving from that figure.
+     - register census of the 2.0 RTL
+   * - X4
+     - The plan said the request flop closes the macro gates during reset,
+       but reset sets the sweep, so the gates are open through reset and
+       row 0 is written in every reset cycle, as in release 1.3.
+     - minor
+     - Text fixed. A directed run checks that every macro's gated clock
+       runs through reset and that the sweep writes reach every macro.
+     - make check-gate-enables
+   * - X5
+     - The plan said the gate's latch holds its enable while the clock is
+       low. The latch is transparent then. No pulse is cut for other reasons:
+       the gated clock stays low while ck_core is low, and the enables cannot
+       change during the pause.
+     - minor
+     - Text fixed.
+     - document review, make check-clock-switch
+   * - X6
+     - Section 8 still counts 38 clock gates, and the plan's 2.1 mW of macro
+       leakage reads as the block's.
+     - minor
+     - The counts of section 8 and the clock tree section are restated from
+       the 2.0 layout, and the plan names the block's leakage beside the
+       macros'.
      - document review

@@ -829,6 +829,118 @@ The chains are therefore put in order once the tree stands, leaf by leaf
 (section 8). The SRAM inputs, whose hold time is 50 ps, take most of the
 remaining buffers.
 
+11.5 Power plan of release 2.0
+------------------------------
+
+Release 2.0 is laid out again from the RTL and must draw 104.5 mW or less at
+TT on the workload, 5% under the 110.0 mW of release 1.3 (run r12), with the
+SRAM part at 79.9 mW or less. The plan rests on four measurements of the r12
+layout and its RTL, each made by a project script (section 12.4) and kept in
+run record r13.
+
+The power check's instance table splits the 110.0 mW as follows. Each SRAM
+macro's typical Liberty charges 1.345 pJ on every edge of its clock pin,
+enabled or not, which makes 2.70 mW a macro at 1 GHz and 43.1 mW for the
+16. The fixed per-macro figures of the limits add 33.6 mW, the macros'
+leakage 2.1 mW (of the block's 2.15 mW) and their other pins 1.0 mW.
+
+==================  ========  =============  ==========  ========
+Unit                flops     combinational  clock tree  SRAMs
+==================  ========  =============  ==========  ========
+reorder buffer      3.35 mW   1.73 mW        (shared)    79.87 mW
+window              4.35 mW   3.35 mW        0.03 mW
+ingress ports       2.99 mW   0.28 mW
+arbiter             0.62 mW   0.17 mW
+egress              0.68 mW   0.25 mW        0.01 mW
+other units         0.48 mW   0.06 mW
+repair buffers      0.00 mW   6.79 mW
+clock tree                                   4.97 mW
+==================  ========  =============  ==========  ========
+
+The register census of the r12 RTL counts 12,908 register bits: 6,238
+behind the 38 clock gates (window entries, a window stage and egress),
+3,933 behind a feedback-mux load enable and 2,737 loaded every cycle. The
+largest enable groups without a gate whose enables are known early are the
+eight 160-bit request words of the banks (duty 0.227 on the workload) and
+the third skid slot of each ingress port (160 bits, duty 0.000). The second
+skid slot (duty 0.453) and the first (0.90) load on the arbiter's late take
+and are left alone.
+
+Every macro sees an access (a write or a read) on 52.3% of the workload's
+3,875 cycles, exactly one write and one read for each of the 7,025 headers,
+so accesses are already minimal. Its clock, however, toggles on every cycle,
+4.41 edges for each header. The tree's 624 cells draw 5.0 mW, 3.6 mW of it
+in 364 leaf buffers.
+
+The changes below follow from these figures. Each clock gate is the design's
+ICG with its test enable on ``scan_en``.
+
+=====  ===============  ===================================================  ==========
+Step   Unit             Change                                               Saving
+=====  ===============  ===================================================  ==========
+1      reorder buffer   a clock gate in front of each of the 16 macros,      20.5 mW
+                        enabled by the sweep, the bank's request flop or a
+                        read window from registers (52.4% of cycles)
+2      ingress ports    the third skid slot of each port on a gate of its    0.85 mW
+                        own, enabled by an arrival with slot 1 or 2 taken
+                        (4 gates, 640 flops, 0.2% of cycles)
+=====  ===============  ===================================================  ==========
+
+Each saving is the measured power of the macros' clock pins, or of the flops
+and their share of the leaf buffers, times the fraction of cycles in which the
+gate's enable is low on the workload. Together they should bring the
+workload to about 89 mW. The read window of step 1 covers every bank that a
+read lane can reach in the cycle (the bank of the launch sequence number and
+the next, while the drain is neither waiting for a write nor stopped by the
+sweep or a map change), so the macro's own chip enable stays as it was and
+the gate only removes edges on which the macro does nothing.
+
+The request words of the banks (1,280 flops, 1.65 mW, enable duty 0.227)
+were planned as a third step and were left out, for two reasons found in
+review (design review rows X1 and X2). Their enable crosses from the
+arbiter west of the macro row to the far banks, a stage that section 2.2
+already counts as a long wire, and a gate on the gate tree sees the clock
+about 100 ps before the flops do. The request words also feed the macros'
+write data, and on the gate tree they would lose the common clock path with
+their macro, whose gate hangs beside a leaf, so the 50 ps hold of the macro
+inputs would count the whole skew between the two trees. The saving of
+1.4 mW is not needed to meet the goal.
+
+The risks, and how each is covered:
+
+- Enable timing. The macro gates' enables come from registers through the
+  read-window logic (a 64-to-1 select of the written bits at most), and the
+  skid gates' from the ``rp*_valid`` input, whose budget leaves 600 ps in
+  mode A less the gate tree's early clock. Every gate's enable is timed at SS
+  and FF in every mode (``make check-gate-timing``).
+- Insertion, skew and mode difference. Each macro gate takes the place of the
+  SRAM clock buffer at its channel mouth (an ICGx5 for a BUFx16f), fed as
+  before from beside the nearest ungated leaf or a level higher, so each
+  macro keeps its common path with the flops around that leaf. The four skid
+  gates join the gate tree, which then has 42 gates in groups of at most
+  eight by unit. The mode difference still lies in the switch cluster alone.
+- Hold. The macro inputs' 50 ps of hold now count from the gate's output,
+  one cell for one as before. Hold buffers stay limited to 4,000.
+- Scan. In shift the test enable opens every gate, and the gated flops stay
+  scan flops, chained by leaf like the others. Capture with ``scan_en`` low
+  loads a gated register only where its enable is high, as in function.
+- Reset and the initialisation sweep. Reset sets the sweep, so the macro
+  gates stay open through reset and the sweep, which writes every row. No
+  gated register is reset.
+- LOCK and ORDER_CTRL writes. The configuration unit's registers are not
+  gated, so its writes, LOCK and the reads of both lanes keep their timing.
+- The clock switch. All gates lie after the switch cluster on ``ck_core``,
+  whose pause during a switch is low. A gate's output is the clock ANDed
+  with its latched enable, so it stays low through the pause, and the
+  enables, which come from ``ck_core`` registers and from ports that are
+  quiet during a switch, cannot change then.
+
+Two checks outside the testbench cover the gates' function: assertions
+bound to the RTL that no macro access and no skid load falls in a cycle
+whose gate is closed, run on the workload, reset and switch runs
+(``make check-gate-enables``), and the proof of the RTL against that of
+release 1.3 with each gate modelled by its enable (section 12.4).
+
 12 Verification plan
 ====================
 
