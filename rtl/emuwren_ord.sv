@@ -156,6 +156,7 @@ module emuwren_ord
   ord_rob u_rob (
     .clk             (ck_core),
     .rst             (rst),
+    .scan_en         (scan_en),
     .lane_valid      (lane_valid),
     .lane_bank       (lane_bank),
     .lane_word       (lane_word),

@@ -7,6 +7,7 @@ module ord_rob
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
 
   // write lanes from the arbiter
   input  logic [LANES-1:0]                 lane_valid,
@@ -79,6 +80,7 @@ module ord_rob
   logic [BANKS-1:0]                        near_written;
   logic [BANKS-1:0][2:0]                   near_slot;
   logic [BANKS-1:0][LANES-1:0]             read_lane;
+  logic [BANKS-1:0]                        read_window;
   logic [BANKS:0][LANES-1:0][WORD_BITS-1:0] bus;
 
   assign bus[0] = '0;
@@ -89,6 +91,7 @@ module ord_rob
     ) u_bank (
       .clk              (clk),
       .rst              (rst),
+      .scan_en          (scan_en),
       .lane_hit         ({lane_bank[1][b], lane_bank[0][b]}),
       .lane_word        (lane_word),
       .request_valid    (bank_busy[b]),
@@ -99,6 +102,7 @@ module ord_rob
       .launch_row_next  (launch_seq[10:3] + 8'd1),
       .launch_bank      (launch_seq[2:0]),
       .read_lane        (read_lane[b]),
+      .read_window      (read_window[b]),
       .sweep            (sweep),
       .sweep_row        (sweep_row),
       .bus_in           (bus[b]),
@@ -158,6 +162,19 @@ module ord_rob
       for (int l = 0; l < LANES; l++) begin
         read_lane[b][l] = launch[l] & (read_bank[l] == b[2:0]);
       end
+    end
+  end
+
+  // Banks that a read can reach this cycle, from registers alone, so that
+  // the macro clock gates see their enables early. Each read lane is a
+  // subset.
+  logic read_possible;
+
+  assign read_possible = go & (~waiting | known[0]);
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      read_window[b] = read_possible & ((read_bank[0] == b[2:0]) | (read_bank[1] == b[2:0]));
     end
   end
 

@@ -9,6 +9,7 @@ module ord_rob_bank
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
 
   // write lanes from the arbiter
   input  logic [LANES-1:0]                 lane_hit,
@@ -23,6 +24,7 @@ module ord_rob_bank
   input  logic [7:0]                       launch_row_next,
   input  logic [2:0]                       launch_bank,
   input  logic [LANES-1:0]                 read_lane,
+  input  logic                             read_window,
 
   // initialisation sweep
   input  logic                             sweep,
@@ -78,6 +80,7 @@ module ord_rob_bank
   // Macro pins
   // ----------------------------------------------------------------------------
   logic         enable;
+  logic         clock_enable;
   logic         write_strobe;
   logic [7:0]   read_row;
   logic [7:0]   idle_row;
@@ -87,6 +90,7 @@ module ord_rob_bank
   logic [127:0] read_low;
 
   assign enable       = sweep | request_valid | read_enable;
+  assign clock_enable = sweep | request_valid | read_window;
   assign write_strobe = sweep | write;
 
   // The row of a read comes from registers alone, so the late read enable
@@ -101,21 +105,25 @@ module ord_rob_bank
   assign write_high = sweep ? {20'd0, 1'b1, sweep_row, BANK_INDEX} : request_word[WORD_BITS-1:128];
 
   ord_sram_256x128 u_low (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (write_strobe),
-    .address    (address),
-    .write_data (request_word[127:0]),
-    .read_data  (read_low)
+    .clk          (clk),
+    .clock_enable (clock_enable),
+    .test_enable  (scan_en),
+    .enable       (enable),
+    .write        (write_strobe),
+    .address      (address),
+    .write_data   (request_word[127:0]),
+    .read_data    (read_low)
   );
 
   ord_sram_256x32 u_high (
-    .clk        (clk),
-    .enable     (enable),
-    .address    (address),
-    .write      (write_strobe),
-    .write_data (write_high),
-    .read_data  (read_high)
+    .clk          (clk),
+    .clock_enable (clock_enable),
+    .test_enable  (scan_en),
+    .enable       (enable),
+    .address      (address),
+    .write        (write_strobe),
+    .write_data   (write_high),
+    .read_data    (read_high)
   );
 
   // ----------------------------------------------------------------------------
