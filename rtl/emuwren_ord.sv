@@ -105,6 +105,7 @@ module emuwren_ord
     ord_ingress_port u_port (
       .clk         (ck_core),
       .rst         (rst),
+      .scan_en     (scan_en),
       .rp_valid    (rp_valid[p]),
       .rp_data     (rp_data[p]),
       .rp_ready    (rp_ready[p]),

@@ -7,6 +7,7 @@ module ord_ingress_port
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // root port
   input  logic                  rp_valid,
@@ -103,6 +104,24 @@ module ord_ingress_port
     end else if (pop) begin
       slot_word[1] <= slot_word[2];
     end
+  end
+
+  // The last slot fills only behind a full second slot, so its clock runs
+  // only when a word arrives with slot 1 or 2 taken. The pop that decides
+  // load[2] comes late from the arbiter and stays out of the gate's enable.
+  logic last_enable;
+  logic last_clk;
+
+  assign last_enable = arrival & (slot_valid[1] | slot_valid[2]);
+
+  ord_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (last_enable),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
     if (load[2]) begin
       slot_word[2] <= arrival_word;
     end
