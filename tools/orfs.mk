@@ -13,7 +13,6 @@ TOOLS_ORFS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # from the router hook, which the post-tree, global-route and ECO steps read. The settings go
 # on the command line of the ORFS make, which hands them on to every stage.
 ROUTER_HOOK  = $(TOOLS_ORFS_DIR)/hooks/router_options.tcl
-CHANGE_HOOK  = $(TOOLS_ORFS_DIR)/hooks/change_options.tcl
 ORFS_TOOLS = OPENROAD_EXE=$(shell command -v laypnr) CTS_HOOK=$(TOOLS_ORFS_DIR)/hooks/cts_tree.tcl ROUTER_HOOK=$(ROUTER_HOOK)
 
 endif

@@ -74,7 +74,10 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ *_ASAP7_75t_*}]
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
-synthesize -effort high -stages $out_dir/stages
+# The area goal also builds for balance and keeps the smaller netlist that
+# meets the clock. It recovers the area that the clock gates of release 2.0
+# add.
+synthesize -effort high -goal area -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
