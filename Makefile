@@ -16,12 +16,10 @@ PLACED_DONE    = orfs-place
 include tools/tools.mk
 include flow/flow.mk
 include flow/orfs.mk
-include flow/order.mk
 include flow/metal.mk
-include tools/order_equivalence.mk
-include tools/metal_equivalence.mk
+include tools/release_equivalence.mk
 
-.PHONY: all ci check-rtl early-orfs model signoff clean
+.PHONY: all ci check-rtl early-orfs model census power-split signoff clean
 
 all: orfs-place
 
@@ -34,21 +32,30 @@ check-rtl:
 model:
 	bash model/murphi/run.sh
 
+# Register census and SRAM accesses of rtl/ on the workload, and the power of
+# a sign-off run split by class, unit and clock-tree cell.
+POWER_RUN ?= $(SIGNOFF_OUT)
+
+census:
+	python3 scripts/register_census.py design.json --work $(BUILD_DIR)/census/rtl --label "rtl/"
+
+power-split:
+	python3 scripts/power_split.py $(POWER_RUN)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check-rtl orfs-check-floorplan equiv-place early-orfs
+ci: check-rtl check-gate-enables orfs-check-floorplan equiv-place equiv-release early-orfs
 
-early-orfs: orfs-place metal-synth
+early-orfs: orfs-place
 	signoff run $(CONFIG) --early $(ORFS_RESULTS)/3_place.def -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The command judges the routed layout of the metal change; the project's
-# own checks, the hand-off views, the layer comparison and the proofs against
-# releases 1.1 and 1.2 follow, and each one that fails fails the target,
-# after all have run.
+# The command judges the routed layout after the ECO stage. The project's
+# own checks, the hand-off views and the proof against the RTL of release 1.3
+# follow, and each one that fails fails the target, after all have run.
 # SIGNOFF_RELEASE=1 applies the release bars, and SIGNOFF_RECORD=1 writes the
 # run's figures to runs/signoff.csv. The output folder is removed first, since
 # the command stops on files that an earlier run left there.
@@ -57,22 +64,21 @@ SIGNOFF_RELEASE ?= 0
 SIGNOFF_RECORD  ?= 0
 RELEASE_FLAG    = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 
-signoff: metal-eco
+signoff: orfs-eco
 	rm -rf $(SIGNOFF_OUT)
 	signoff run $(CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(RELEASE_FLAG) || status=1; \
 	$(MAKE) --no-print-directory -k project-checks check-clock-tree-signoff views check-package-sdc \
-	  check-package-sdc-bad equiv-order equiv-order-bad equiv-metal equiv-metal-bad check-views-frozen \
-	  check-layers || status=1; \
+	  check-package-sdc-bad equiv-release equiv-release-bad || status=1; \
 	exit $${status:-0}
 
 # ----------------------------------------------------------------------------
 # Project checks on the final layout
 # ----------------------------------------------------------------------------
-FINAL_RESULTS = $(METAL_RESULTS)
+FINAL_RESULTS = $(ECO_RESULTS)
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FINAL_SPEF    = $(FINAL_RESULTS)/6_final.spef
 FINAL_DEF     = $(FINAL_RESULTS)/6_final.def
-FINAL_CHAINS  = $(METAL_WORK)/scan_chains.tsv
+FINAL_CHAINS  = $(ORFS_WORK)/reports/asap7/$(DESIGN_TOP)/$(ORFS_VARIANT)/scan_chains.tsv
 CHECKS_DIR    = $(abspath $(BUILD_DIR))/checks
 
 # targets of the specification
@@ -90,24 +96,24 @@ CELL_LEFS           = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef 
                         asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
                         fakeram_256x128.lef fakeram7_256x32.lef)
 
-.PHONY: project-checks check-clock-tree check-clock-tree-signoff check-cell-mix check-hold-buffers check-scan-shift check-reset \
-        check-clock-switch check-pin-order check-power-sources
+.PHONY: check-gate-enables project-checks check-clock-tree check-clock-tree-signoff check-cell-mix check-hold-buffers check-scan-shift check-reset \
+        check-clock-switch check-pin-order check-power-sources check-gate-timing
 
 project-checks: check-clock-tree check-cell-mix check-hold-buffers check-scan-shift check-reset \
-                check-clock-switch check-pin-order check-power-sources
+                check-clock-switch check-pin-order check-power-sources check-gate-timing
 
 # The order check must also fail on a copy of the layout with two pins
 # swapped.
 PIN_ORDER = python3 scripts/check_pin_order.py --def $(FINAL_DEF) --interface doc/interface.rst
 
-check-pin-order: metal-eco
+check-pin-order: orfs-eco
 	$(PIN_ORDER)
 	$(PIN_ORDER) --swap 'rp0_data[3]' 'rp0_data[4]' --work $(CHECKS_DIR)/pin_order
 	$(PIN_ORDER) --swap 'rel0_valid' 'ack0_valid' --work $(CHECKS_DIR)/pin_order
 
 # The IR sources of the sign-off configuration must lie on the final layout's
 # M7 straps.
-check-power-sources: metal-eco
+check-power-sources: orfs-eco
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/power_sources.py $(FINAL_DEF) > $(CHECKS_DIR)/power_sources.toml
 	grep '^sources\.' $(CONFIG) | diff - $(CHECKS_DIR)/power_sources.toml
@@ -134,35 +140,59 @@ define clock_tree_check
 	  --max-mode-difference $(CLOCK_MAX_MODE_DIFF)
 endef
 
-check-clock-tree: metal-eco
+check-clock-tree: orfs-eco
 	$(call clock_tree_check,$(CHECKS_DIR)/clock,$(FINAL_SPEF),$(TREE_CORNERS),$(SLEW_CORNERS))
 
-check-clock-tree-signoff: metal-eco
+check-clock-tree-signoff: orfs-eco
 	test -s $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "check-clock-tree-signoff: no sign-off parasitics at SS"; exit 1; }
 	$(call clock_tree_check,$(CHECKS_DIR)/clock_signoff,$(SIGNOFF_OUT)/parasitics/SS.spef,slow,slow)
 
-check-cell-mix: metal-eco
+# Every clock gate's enable is timed in every mode at SS and FF, one corner
+# loaded a session. The switch's gates are held by case analysis in shift.
+check-gate-timing: orfs-eco
+	rm -rf $(CHECKS_DIR)/gates
+	mkdir -p $(CHECKS_DIR)/gates
+	for corner in $(TREE_CORNERS); do \
+	  for mode in $(SLEW_MODES); do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_ROOT)/flow DESIGN_TOP=$(DESIGN_TOP) \
+	    NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) SDC=$(FLOW_SDC) \
+	    SIGNOFF_MODE=$$mode CORNER=$$corner OUT=$(CHECKS_DIR)/gates/gates_$${mode}_$$corner.csv \
+	    $(ROUTER) $(FLOW_ROOT)/scripts/gate_timing.tcl > $(CHECKS_DIR)/gates/gates_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	python3 scripts/gate_check.py --dumps $(CHECKS_DIR)/gates --modes $(SLEW_MODES) --corners $(TREE_CORNERS) \
+	  --constant 'shift:u_clock_switch.*' 'mode_a:u_clock_switch.*' 'mode_b:u_clock_switch.*' \
+	  --out $(CHECKS_DIR)/gates/gate_check.txt
+
+check-cell-mix: orfs-eco
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/cell_mix.py --def $(FINAL_DEF) --lef $(CELL_LEFS) \
 	  --row-height 0.27 --start-utilisation $(CORE_UTILIZATION) --max-growth $(UTILISATION_GROWTH) \
 	  --max-slvt-share $(SLVT_MAX_SHARE) --out $(CHECKS_DIR)/cell_mix.txt
 
-check-hold-buffers: metal-eco
+check-hold-buffers: orfs-eco
 	mkdir -p $(CHECKS_DIR)
 	LAYOUT_DB=$(FINAL_RESULTS)/6_final.odb HOLD_REPORT=$(CHECKS_DIR)/hold_buffers.txt \
 	  HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(ROUTER) $(FLOW_ROOT)/scripts/hold_buffers.tcl \
 	  > $(CHECKS_DIR)/hold_buffers.log 2>&1 || { cat $(CHECKS_DIR)/hold_buffers.txt; exit 1; }
 	cat $(CHECKS_DIR)/hold_buffers.txt
 
-check-scan-shift: metal-eco
+check-scan-shift: orfs-eco
 	python3 scripts/scan_shift_sim.py $(FINAL_NETLIST) --chains $(FINAL_CHAINS) --work $(CHECKS_DIR)/scan_shift
 
 check-reset:
 	bash scripts/reset_xcheck.sh --work $(CHECKS_DIR)/reset_xcheck
 
+# Assertions bound to the RTL: no macro access and no skid load in a cycle
+# whose clock gate is closed, and every macro clocked through reset and the
+# sweep, on the workload, reset and mode-switch runs of the testbench.
+check-gate-enables:
+	bash scripts/gate_assertions.sh --work $(CHECKS_DIR)/gate_assertions
+
 # The switch is simulated as RTL, then cut from the routed netlist with its
 # extracted delays at each tree corner, one corner loaded at a time.
-check-clock-switch: metal-eco
+check-clock-switch: orfs-eco
 	python3 scripts/clock_switch_sim.py --work $(CHECKS_DIR)/clock_switch/rtl
 	mkdir -p $(CHECKS_DIR)/sdf
 	for corner in $(TREE_CORNERS); do \
@@ -183,16 +213,14 @@ check-clock-switch: metal-eco
 PICTURES_DIR = $(abspath $(BUILD_DIR))/pictures
 
 .PHONY: pictures
-pictures: metal-eco
+pictures: orfs-eco
 	mkdir -p $(PICTURES_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PREFIX=$(PICTURES_DIR)/final \
 	  $(PICTURE) $(FLOW_ROOT)/flow/picture.tcl > $(PICTURES_DIR)/picture.log 2>&1
 	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) \
 	  --out $(PICTURES_DIR)/final_placement.png > $(PICTURES_DIR)/picture_units.log 2>&1
-	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight change spare \
-	  --out $(PICTURES_DIR)/final_change.png > $(PICTURES_DIR)/picture_change.log 2>&1
-	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight spare used \
-	  --used $(METAL_CHANGES) --out $(PICTURES_DIR)/final_spares.png > $(PICTURES_DIR)/picture_spares.log 2>&1
+	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight spare \
+	  --out $(PICTURES_DIR)/final_spares.png > $(PICTURES_DIR)/picture_spares.log 2>&1
 	ls -l $(PICTURES_DIR)
 
 # ----------------------------------------------------------------------------
@@ -208,7 +236,7 @@ VIEW_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DB=$(FINAL_RESULTS)/6_final.odb
               FLOW_SDC=$(FLOW_SDC) DESIGN_TOP=$(DESIGN_TOP)
 
 .PHONY: views
-views: metal-eco
+views: orfs-eco
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/log
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds

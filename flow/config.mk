@@ -87,7 +87,7 @@ export CORE_CLOCK              =  ck_core
 # ----------------------------------------------------------------------------
 export CTS_BUF_LIST            =  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER         =  BUFx16f_ASAP7_75t_L
-export CTS_SRAM_BUFFER         =  BUFx16f_ASAP7_75t_L
+export CTS_SRAM_GATE_CELL      =  ICGx5_ASAP7_75t_L
 export CTS_SRAM_FEEDER         =  BUFx6f_ASAP7_75t_L
 export CTS_GATE_CELL           =  ICGx3_ASAP7_75t_L
 export CLOCK_PORT_BUFFER       =  BUFx4f_ASAP7_75t_L
@@ -95,12 +95,17 @@ export CTS_MAX_SLEW            =  60
 export CLOCK_REACH             =  75
 export CLOCK_SRAM_CLIMB        =  20
 export CLOCK_GATE_GROUP        =  8
+export CLOCK_LEAF_GATES        =  g_port*
 export CTS_GATE_FEEDER         =  BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE        =  64
 export CTS_BUF_DISTANCE        ?= 100
 export CTS_ARGS                =  -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUFFER) \
                                   -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none \
                                   -distance_between_buffers $(CTS_BUF_DISTANCE)
+
+# spare cells, about 1% of the layout's cells
+export SPARE_CELLS             =  600
+export SPARE_MIN_CLUSTERS      =  2
 
 # The stock repair after the tree would time the ports against the ideal
 # clock. The post-tree hook reads the constraints again and repairs.
@@ -140,7 +145,7 @@ $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(HOOKS_DIR)/macro_r
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(HOOKS_DIR)/macro_row.tcl \
                                    $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/density.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(HOOKS_DIR)/clock_cells.tcl $(CTS_HOOK) \
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(HOOKS_DIR)/clock_cells.tcl $(CTS_HOOK) $(FLOW_DIR)/spares.tcl \
                               $(FLOW_DIR)/tree_constraints.tcl $(FLOW_DIR)/vt_budget.tcl $(ROUTER_HOOK) \
                               $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_cells.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(ROUTER_HOOK)

@@ -9,18 +9,8 @@ BUILD_DIR    ?= build
 FLOW_BUILD   ?= $(abspath $(BUILD_DIR))/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 DESIGN_TOP   ?= emuwren_ord
-RTL_SOURCES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/design.json"))["files"]))')
+RTL_FILES    ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/design.json"))["files"]))'))
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/emuwren_ord.sdc
-
-# The layout is built from the RTL of release 1.1, which is rtl/ with the
-# changes of releases 1.3 and 1.2 taken back out. The ordering control stage
-# synthesizes the RTL of release 1.2 (flow/order.mk), and the metal change
-# stage rtl/ itself (flow/metal.mk).
-LOCK_PATCH   := $(FLOW_ROOT)/eco/order_lock.patch
-ECO_PATCH    := $(FLOW_ROOT)/eco/order_ctrl.patch
-BASE_COMMIT  ?= cf9bbf8
-BASE_RTL_DIR  = $(FLOW_BUILD)/base_rtl
-RTL_FILES    ?= $(addprefix $(BASE_RTL_DIR)/,$(RTL_SOURCES))
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -48,7 +38,7 @@ PICK_LOOP_CELLS   ?= $(WINDOW_UNIT).g_row*
 # before it, and names the stamp that marks the stage done.
 stage_key = $(shell { cat $(1) 2>/dev/null || echo missing; echo '$(2)'; } | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call stage_key,$(addprefix $(FLOW_ROOT)/,$(RTL_SOURCES)) $(LOCK_PATCH) $(ECO_PATCH) $(FLOW_SDC) $(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(DESIGN_TOP) $(WINDOW_DEPTH) $(RTL_FILES) $(BASE_COMMIT))
+SYNTH_KEY     := $(call stage_key,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(DESIGN_TOP) $(WINDOW_DEPTH) $(RTL_FILES))
 
 SYNTH_DONE     = $(FLOW_BUILD)/synth/done.$(SYNTH_KEY)
 
@@ -62,7 +52,6 @@ synth: $(SYNTH_DONE)
 $(SYNTH_DONE):
 	rm -rf $(FLOW_BUILD)/synth
 	mkdir -p $(FLOW_BUILD)/synth
-	bash $(FLOW_ROOT)/flow/base_rtl.sh $(BASE_RTL_DIR) $(BASE_COMMIT) $(LOCK_PATCH) $(ECO_PATCH)
 	cd $(FLOW_ROOT) && \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(DESIGN_TOP) SYNTH_RTL="$(RTL_FILES)" \
 	  SYNTH_PARAMS="WINDOW_DEPTH=$(WINDOW_DEPTH)" SYNTH_SDC=$(FLOW_SDC) \

@@ -21,7 +21,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(METAL_TOP_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(METAL_TOP_LAYER)
 
-# The router needs the mode's clocks, as in the ordering control stage.
+# The router needs the mode's clocks.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 

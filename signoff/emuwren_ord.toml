@@ -9,32 +9,24 @@ patience = 3
 # ----------------------------------------------------------------------------
 # Layout files
 # ----------------------------------------------------------------------------
-# The layout is release 1.2's after the metal-only change of release 1.3
-# (Emuwren-ORD specification, section 14). The change stage passes its own
-# routed layout as layout, to have it extracted.
+# The layout is the flow's, after the ECO stage on the routed database.
 [vars]
 build  = "build"
-layout = "build/orfs/results/asap7/emuwren_ord/metal/6_final"
+layout = "build/orfs/results/asap7/emuwren_ord/eco/6_final"
 
 [files]
-synth = "$build/flow/metal_synth/synth.v"
+synth = "$build/flow/synth/synth.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen against release 1.2
+# Power goal
 # ----------------------------------------------------------------------------
-# The change reuses every cell of the release 1.2 layout in its place, fill
-# included, and only rewires spare cells in metal (Emuwren-ORD specification,
-# section 14.2). The one exception, by name:
-#   spare_25_10    the spare flop that holds LOCK, a new sink of a ck_core leaf
-# The layers listed are those that the change's routes leave untouched.
-[frozen]
-start  = "$build/orfs/results/asap7/emuwren_ord/order/6_final.def"
-keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V0", "M8", "M9", "V7", "V8"]
-except = ["spare_25_10"]
-reason = "the LOCK flop of release 1.3 is a spare flop that the change joins to a ck_core leaf"
+# Release 2.0 recovers at least 5% of the 110.0 mW of release 1.3 on the
+# workload (Emuwren-ORD specification, section 11.1).
+[[goal]]
+figure = "power_mw"
+max = 104.5
 
 # ----------------------------------------------------------------------------
 # Power

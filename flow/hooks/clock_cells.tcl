@@ -11,10 +11,12 @@ proc driver_of {net} {
   return ""
 }
 
+# the net on a cell's output, or "" where it has none (a spare cell)
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
+      set net [$iterm getNet]
+      return [expr {$net eq "NULL" ? "" : $net}]
     }
   }
   return ""

@@ -33,12 +33,13 @@ foreach inst $first_stage {
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # ----------------------------------------------------------------------------
 # The SRAM clock pins sit in their pin channels, where no row reaches: at the
 # mouth for the 256x128 and the lower 256x32, halfway up for the upper 256x32.
-# Each gets a buffer of its own at the channel mouth, a sibling of the nearest
-# ungated leaf, so that the SRAM is clocked with the flops around that leaf.
+# Each SRAM's clock gate stands at its channel mouth and drives the pin alone.
+# Its clock comes from beside the nearest ungated leaf, so that the SRAM is
+# clocked with the flops around that leaf.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![tree_cell $inst]} {
@@ -59,6 +60,20 @@ if {[llength $leaves] == 0} {
   error "post cts: the tree has no ungated leaf"
 }
 
+set ::sram_clock_pins {}
+foreach gate $::sram_gates {
+  set pins {}
+  foreach iterm [[output_net $gate] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != 1} {
+    error "post cts: [$gate getName] drives [llength $pins] SRAM clock pins"
+  }
+  lappend ::sram_clock_pins [lindex $pins 0]
+}
+
 set row_south 1e18
 foreach iterm $::sram_clock_pins {
   set row_south [expr {min($row_south, [[[$iterm getInst] getBBox] yMin])}]
@@ -66,13 +81,11 @@ foreach iterm $::sram_clock_pins {
 set mouth_y [expr {$row_south - round(2 * $dbu)}]
 
 # A climb of over CLOCK_SRAM_CLIMB up the channel makes an SRAM's last stage
-# slower than a leaf's, so such an SRAM starts a level higher, beside the
-# leaf's driver, with a small buffer there that drives its own buffer at the
-# mouth.
-set sram_buffer [$db findMaster $::env(CTS_SRAM_BUFFER)]
+# slower than a leaf's, so such a gate starts a level higher, beside the
+# leaf's driver, with a small buffer there that drives it.
 set sram_feeder [$db findMaster $::env(CTS_SRAM_FEEDER)]
 set index 0
-foreach iterm $::sram_clock_pins {
+foreach gate $::sram_gates iterm $::sram_clock_pins {
   set mouth_x [lindex [centre [$iterm getBBox]] 0]
   set best ""
   set best_distance 1e18
@@ -85,9 +98,6 @@ foreach iterm $::sram_clock_pins {
     }
   }
   set parent [driver_of [[$best findITerm A] getNet]]
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
   set climb [expr {[lindex [centre [$iterm getBBox]] 1] - $mouth_y}]
   if {$climb > $::env(CLOCK_SRAM_CLIMB) * $dbu && $parent ne "" && [tree_cell $parent]
       && [[$parent findITerm A] getNet] ne $root_net} {
@@ -99,18 +109,17 @@ foreach iterm $::sram_clock_pins {
     lassign [$parent getLocation] parent_x parent_y
     $feeder setLocation $parent_x $parent_y
     $feeder setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
+    [$gate findITerm CLK] connect $feed
     set source [$parent getName]
   } else {
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
     set source [$best getName]
   }
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {int($mouth_x)}] $mouth_y
-  $buffer setPlacementStatus PLACED
+  [output_net $gate] setSigType CLOCK
+  $gate setLocation [expr {int($mouth_x - [[$gate getMaster] getWidth] / 2)}] $mouth_y
+  $gate setPlacementStatus PLACED
   puts [format "post cts: %s clocked from beside %s, leaf %.1f um from the mouth, pin %.1f um up" \
-    [[$iterm getInst] getName] $source [expr {$best_distance / double($dbu)}] [expr {$climb / double($dbu)}]]
+    [$gate getName] $source [expr {$best_distance / double($dbu)}] [expr {$climb / double($dbu)}]]
   incr index
 }
 detailed_placement
@@ -150,15 +159,27 @@ $feed_net setSigType CLOCK
 place_in_row $feeder $west 4 0
 
 set gate_groups [dict create]
+set leaf_gates {}
 set all_x {}
 set all_y {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_switch.* $name]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_switch.* $name]
+      || $inst in $::sram_gates} {
+    continue
+  }
+  set leaf_gate 0
+  foreach pattern $::env(CLOCK_LEAF_GATES) {
+    if {[string match $pattern [string map {\\ {}} $name]]} {
+      set leaf_gate 1
+    }
+  }
+  if {$leaf_gate} {
+    lappend leaf_gates $inst
     continue
   }
   lassign [centre [$inst getBBox]] x y
-  dict lappend gate_groups [lindex [split $name .] 0] [list [$inst findITerm CLK] $x $y]
+  dict lappend gate_groups [string map {\\ {} [ _ ] {}} [lindex [split $name .] 0]] [list [$inst findITerm CLK] $x $y]
   lappend all_x $x
   lappend all_y $y
 }
@@ -186,6 +207,37 @@ dict for {unit gates} $gate_groups {
     puts "post cts: [llength $group] clock gates of $unit on clkbuf_gates_${unit}_$index"
   }
 }
+# The gates of the ingress ports lie at the west edge, far from the hub, and
+# their flops take the port's data beside ungated ones, whose arrival the
+# port budgets count from. Each such gate takes the clock where its nearest
+# ungated leaf's driver does, so that the gate stands in for that driver.
+foreach gate $leaf_gates {
+  lassign [centre [$gate getBBox]] gate_x gate_y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [centre [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set parent [driver_of [[$best findITerm A] getNet]]
+  if {$parent ne "" && [tree_cell $parent] && [[$parent findITerm A] getNet] ne $root_net} {
+    set source [[$parent findITerm A] getNet]
+    set beside [$parent getName]
+  } else {
+    set source [[$best findITerm A] getNet]
+    set beside [$best getName]
+  }
+  set iterm [$gate findITerm CLK]
+  $iterm disconnect
+  $iterm connect $source
+  puts [format "post cts: %s clocked beside %s, leaf %.1f um away" [$gate getName] $beside \
+    [expr {$best_distance / double($dbu)}]]
+}
+
 set removed 0
 for {set pass 0} {$pass < 8} {incr pass} {
   set idle {}
@@ -294,10 +346,12 @@ create_ndr -name clock_trunk -spacing [list $clock_layers *2]
 # Each SRAM clock wire climbs its channel to a 25 fF pin, about 1.2 kohm
 # away at the least width. It takes the first wide entry of each width table.
 create_ndr -name clock_sram -width {M5 0.12 M6 0.16 M7 0.16} -spacing [list $clock_layers *2]
-for {set index 0} {$index < [llength $::sram_clock_pins]} {incr index} {
-  assign_ndr -ndr clock_sram -net clknet_sram_$index
+set sram_rule [$block findNonDefaultRule clock_sram]
+foreach gate $::sram_gates {
+  [output_net $gate] setNonDefaultRule $sram_rule
 }
 
+set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk 0
 foreach inst [concat [list $core_mux] [$block getInsts]] {
   if {$inst ne $core_mux && ![tree_cell $inst]} {
@@ -310,7 +364,7 @@ foreach inst [concat [list $core_mux] [$block getInsts]] {
     }
   }
   if {!$reaches_sink} {
-    assign_ndr -ndr clock_trunk -net [[output_net $inst] getName]
+    [output_net $inst] setNonDefaultRule $trunk_rule
     incr trunk
   }
 }

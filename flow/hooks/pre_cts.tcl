@@ -12,6 +12,14 @@ set db    [ord::get_db]
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spares go in after placement, so that neither the placed netlist nor scan
+# sees them, and before the tree, which then routes around them.
+source [file dirname [info script]]/../spares.tcl
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock switch cluster
 # ----------------------------------------------------------------------------
 # Each clock pin gets its buffer first, standing over the pin in the bottom
@@ -86,9 +94,33 @@ foreach net [list [[$block findBTerm pclk_g6] getNet] [[$block findBTerm pclk_g5
 }
 set_cts_config -skip_nets $skipped
 
-# The RTL's clock gates are the kit's smallest, and each drives a subtree of
-# some 160 flops. They take the stronger gate, so that the gated branches,
-# which the rest of the tree is balanced to, stay short.
+# Each SRAM has a clock gate of its own, which drives its clock pin alone.
+# The gates come off the root while the tree is built, so that the tree
+# builder gives them no branch, and the post-tree hook hangs each one on the
+# register tree at its SRAM's pin channel.
+set ::sram_gates {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach load [[output_net $inst] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend ::sram_gates $inst
+      break
+    }
+  }
+}
+set sram_gate_master [$db findMaster $::env(CTS_SRAM_GATE_CELL)]
+foreach inst $::sram_gates {
+  [$inst findITerm CLK] disconnect
+  $inst swapMaster $sram_gate_master
+}
+puts "pre cts: [llength $::sram_gates] SRAM clock gates taken off [$root_net getName], made $::env(CTS_SRAM_GATE_CELL)"
+
+# The RTL's other clock gates are the kit's smallest, and each drives a
+# subtree of up to 160 flops. They take the stronger gate, so that the gated
+# branches, which the rest of the tree is balanced to, stay short.
 set gate_master [$db findMaster $::env(CTS_GATE_CELL)]
 set gates 0
 foreach iterm [$root_net getITerms] {
@@ -101,19 +133,12 @@ foreach iterm [$root_net getITerms] {
 puts "pre cts: $gates clock gates on [$root_net getName] made $::env(CTS_GATE_CELL)"
 detailed_placement
 
-# The SRAM clock pins come off while the tree is built, so that the tree
-# builder gives them no early branch of their own. The post-tree hook hangs
-# them on the register tree.
-set ::sram_clock_pins {}
+# An SRAM clock pin on the root itself would get an early branch of its own.
 foreach iterm [$root_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend ::sram_clock_pins $iterm
+    error "pre cts: [[$iterm getInst] getName] is clocked from the root, not from its gate"
   }
 }
-foreach iterm $::sram_clock_pins {
-  $iterm disconnect
-}
-puts "pre cts: [llength $::sram_clock_pins] SRAM clock pins taken off [$root_net getName]"
 
 # ----------------------------------------------------------------------------
 # Tree options
