@@ -217,7 +217,7 @@ pictures: orfs-eco
 	mkdir -p $(PICTURES_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PREFIX=$(PICTURES_DIR)/final \
 	  $(PICTURE) $(FLOW_ROOT)/flow/picture.tcl > $(PICTURES_DIR)/picture.log 2>&1
-	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) \
+	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight gates \
 	  --out $(PICTURES_DIR)/final_placement.png > $(PICTURES_DIR)/picture_units.log 2>&1
 	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight spare \
 	  --out $(PICTURES_DIR)/final_spares.png > $(PICTURES_DIR)/picture_spares.log 2>&1

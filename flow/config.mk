@@ -87,7 +87,7 @@ export CORE_CLOCK              =  ck_core
 # ----------------------------------------------------------------------------
 export CTS_BUF_LIST            =  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER         =  BUFx16f_ASAP7_75t_L
-export CTS_SRAM_GATE_CELL      =  ICGx5_ASAP7_75t_L
+export CTS_SRAM_GATE_CELL      =  ICGx8DC_ASAP7_75t_L
 export CTS_SRAM_FEEDER         =  BUFx6f_ASAP7_75t_L
 export CTS_GATE_CELL           =  ICGx3_ASAP7_75t_L
 export CLOCK_PORT_BUFFER       =  BUFx4f_ASAP7_75t_L

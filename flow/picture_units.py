@@ -34,14 +34,13 @@ GROUPS = [
     ("io",         "port buffers (input, output)",    0x8C564B),
     ("other",      "top level, core reset, scan",     0x505050),
     ("tap",        "tap and end cells",               0xE4E4E4),
-    ("change",     "ORDER_CTRL change (release 1.2)", 0xFF0000),
+    ("gates",      "clock gates (ICG)",               0xFF0000),
     ("spare",      "spare cells",                     0xFF00FF),
-    ("used",       "spares used (release 1.3)",       0x00A000),
+    ("used",       "spares used by a change",         0x00A000),
 ]
 
 UNIT_RULES = [
     (r"^spare_", "spare"),
-    (r"^(order\.|eco\d+$|u_config\.order_ctrl)", "change"),
     (r"^g_port\[(\d+)\]\.", lambda match: "port" + match.group(1)),
     (r"^u_arbiter\.", "arbiter"),
     (r"^u_config\.", "config"),
@@ -404,6 +403,8 @@ def main():
             group = "tap"
         elif name in used:
             group = "used"
+        elif master.startswith("ICG") and not name.startswith("u_clock_switch."):
+            group = "gates"
         else:
             group = classify(UNIT_RULES, name)
             if group is None:
@@ -489,7 +490,8 @@ def main():
                 picture.text(ink_layer, label.upper(), centre, y, LABEL_HEIGHT, align="centre")
 
     # title
-    what = "change and spare cells framed" if args.highlight else "placement by unit"
+    what = ("placement by unit, " + " and ".join(
+        text for key, text, _ in GROUPS if key in args.highlight) + " framed") if args.highlight else "placement by unit"
     if used:
         what = "spare cells framed, used spares green"
     title = (f"{design['name']} {what}, routing and fill hidden   "
