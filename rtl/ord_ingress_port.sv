@@ -31,7 +31,8 @@ module ord_ingress_port
 
   localparam int SLOTS = 3;
 
-  logic [WORD_BITS-1:0] slot_word [SLOTS];
+  logic [WORD_BITS-1:0] slot_word [SLOTS-1];
+  logic [WORD_BITS-1:0] last_word;
   logic [SLOTS-1:0]     slot_valid;
   logic                 ready_q;
 
@@ -102,13 +103,15 @@ module ord_ingress_port
     if (load[1]) begin
       slot_word[1] <= arrival_word;
     end else if (pop) begin
-      slot_word[1] <= slot_word[2];
+      slot_word[1] <= last_word;
     end
   end
 
   // The last slot fills only behind a full second slot, so its clock runs
   // only when a word arrives with slot 1 or 2 taken. The pop that decides
   // load[2] comes late from the arbiter and stays out of the gate's enable.
+  // The slot is a register of its own, since an array written on two clocks
+  // reads as a memory.
   logic last_enable;
   logic last_clk;
 
@@ -123,7 +126,7 @@ module ord_ingress_port
 
   always_ff @(posedge last_clk) begin
     if (load[2]) begin
-      slot_word[2] <= arrival_word;
+      last_word <= arrival_word;
     end
   end
 
