@@ -199,10 +199,18 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--keep", metavar="NETLIST")
     parser.add_argument("--golden", nargs=2, metavar=("GOLDEN", "GOLDEN_TARGET"))
+    parser.add_argument("--rename", nargs="*", default=[], metavar="PATTERN=NAME",
+                        help="registers renamed in the copy to their reference's names (a regular expression)")
     options = parser.parse_args()
 
     keep = gate_names(options.keep) if options.keep else set()
     text, width = model(open(options.source).read(), keep)
+    for rule in options.rename:
+        pattern, _, name = rule.partition("=")
+        text, count = re.subn(pattern, name, text)
+        if count == 0:
+            sys.exit(f"gate_enables: --rename {rule} matches nothing")
+        print(f"gate_enables: {count} names renamed by {rule}")
     open(options.target, "w").write(text)
     if options.golden:
         golden = open(options.golden[0]).read()

@@ -9,6 +9,10 @@ RELEASE_EQUIV_WALL_S   ?= 900
 RELEASE_GOLDEN          = $(RELEASE_EQUIV_DIR)/golden
 RELEASE_GOLDEN_DONE     = $(RELEASE_GOLDEN)/done.$(SYNTH_KEY)
 
+# The third skid slot of each port is a register of its own in rtl/, the
+# third element of slot_word in release 1.3.
+RELEASE_RENAME          = 'u_port\.last_word\[([0-9]+)\]=u_port.slot_word[2][\1]'
+
 .PHONY: equiv-release equiv-release-bad
 
 # release_synth OUT, FILES: synthesis as in the flow, of other sources
@@ -72,7 +76,7 @@ cp -r $(dir $(2))stages $(1)/in/changed_stages
 python3 $(TOOLS_DIR)/remove_ports.py $(RELEASE_GOLDEN)/synth/synth.v $(1)/in/release.v scan_out
 python3 $(TOOLS_DIR)/remove_ports.py $(2) $(1)/in/changed.v scan_out
 python3 $(TOOLS_DIR)/gate_enables.py $(1)/in/changed.v $(1)/in/changed_gates.v --keep $(1)/in/release.v \
-  --golden $(1)/in/release.v $(1)/in/release_gates.v > $(1)/gates.txt
+  --golden $(1)/in/release.v $(1)/in/release_gates.v --rename $(RELEASE_RENAME) > $(1)/gates.txt
 grep ' gates, ' $(1)/gates.txt
 $(call release_job,$(1),release_rtl,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/release.v'$(comma) 'in/ref.v.boxes'],$(call release_reference,release))
 $(call release_job,$(1),changed_rtl,['in/changed_ref.v'$(comma) 'in/changed_ref.v.boxes'],['in/changed.v'$(comma) 'in/changed_ref.v.boxes'],$(call release_reference,changed))
