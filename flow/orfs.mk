@@ -73,11 +73,11 @@ orfs-place-timing: orfs-place
 # stage is redone when its input database, scripts or settings change.
 ECO_VARIANT       ?= eco
 ECO_MODES         ?= mode_a mode_b shift
-ECO_SETUP_MARGIN  ?= 5
+ECO_SETUP_MARGIN  ?= 15
 ECO_HOLD_MARGIN   ?= 8
 ECO_MAX_ENDS      ?= 200
 ECO_MAX_HOLD_ENDS ?= 5000
-ECO_ROUNDS        ?= 2
+ECO_ROUNDS        ?= 3
 ECO_SLEW_MARGIN   ?= 10
 ECO_RESULTS       = $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/$(ECO_VARIANT)
 ECO_LOGS          = $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/$(ECO_VARIANT)
