@@ -238,12 +238,12 @@ Quantity                    Value
 ==========================  ======================================================
 M8 strap pitch              50 um
 M8 strap positions          y = 20, 70 and 120 um, across the whole width
-worst static drop per rail  11.6 mV on VDD and 11.5 mV on VSS (1.7%), estimate, run r12
+worst static drop per rail  10.0 mV on VDD (1.42%) and 8.2 mV on VSS (1.18%), estimate, run r13
 ==========================  ======================================================
 
-The block draws 110.0 mW at TT on the workload (runs r11 and r12, 109.9 mW in r10),
-an estimate because 79.9 mW of it is the SRAMs' typical view, and its budget is 114 mW,
-about 163 mA per rail at 0.7 V. The static IR limit is 3% per rail (21 mV),
+The block draws 88.7 mW at TT on the workload (run r13, release 2.0; 110.0 mW
+in release 1.3), an estimate because 59.4 mW of it is the SRAMs' typical view,
+and its budget is 90.5 mW, about 129 mA per rail at 0.7 V. The static IR limit is 3% per rail (21 mV),
 and it is the block's whole share because the block is flat (Emuwren-ORD specification, section 11.1). A parent
 grid with wider spacing than assumed above leaves the drop unchecked.
 
@@ -408,3 +408,39 @@ compare bits 31:16 and 7:0 and read METAL_REV in bits 11:8: 1 for release
 1.3 and 0 for releases 1.0 to 1.2. Releases 1.1 and 1.2 both read METAL_REV
 0. Whether ORDER_CTRL exists can be told by writing STRICT_RO and reading it
 back, since release 1.1 reads register 10 as 0.
+
+13 Release 2.0
+==============
+
+Release 2.0 is laid out anew from the RTL of release 1.3 with two power
+changes, a clock gate in front of each SRAM macro and one on each ingress
+port's third skid slot (Emuwren-ORD specification, section 11.5), which
+becomes run r13. No function changes, and the RTL is proved equal to
+release 1.3's. The items below are what it changes for the parent.
+
+==========================  =============================================================
+Item                        Release 2.0 against release 1.3
+==========================  =============================================================
+outline                     unchanged, die 339.12 x 136.08 um, recomputed from the
+                            new netlist
+LEF and pins                new files from the new layout; the outline, pin sides,
+                            pin order and the M7 supply straps are unchanged
+port budgets and modes      unchanged
+timing models, SDC          new (section 2), with a new reference register and mean
+                            clock arrival (section 3)
+netlist, SPEF, GDS          new; every cell is placed anew
+power                       88.7 mW at TT on the workload, 110.0 mW in release 1.3
+                            (section 6)
+IR source points            unchanged, since the M7 straps are where they were
+function and registers      unchanged, including ORDER_CTRL and LOCK
+ID                          0x4F520101, as release 1.3: software cannot tell the two
+                            apart by reading ID
+scan                        32 chains of 402 or 403, 12,880 flops, chains reordered by
+                            the new clock leaves
+spare cells                 630 in 63 clusters over every unit (Emuwren-ORD
+                            specification, section 11.6)
+==========================  =============================================================
+
+The ID is left as in release 1.3 because the testbench that signs both
+releases off checks it. A parent that must tell the releases apart needs
+another means, such as the hand-off package's revision, until ID changes.

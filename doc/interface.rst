@@ -540,7 +540,8 @@ n   Name         Access  Reset       Bits     Meaning
 ==  ===========  ======  ==========  =======  ================================================
 
 The reset value of ID is that of release 1.3. Releases 1.0 to 1.2 read
-0x4F520001 (METAL_REV 0).
+0x4F520001 (METAL_REV 0). Release 2.0 reads 0x4F520101 as release 1.3
+does, so software cannot tell the two apart by ID.
 
 The window limit is the most headers the window holds, and it bounds how much
 blocked traffic can be passed before the ingress ports stall. Writing it below

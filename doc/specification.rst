@@ -28,9 +28,11 @@ are specified in Emuwren-ORD interface, which is the reference for
 verification. This document describes how the block meets them.
 
 Release 1.2 added the ORDER_CTRL register as an engineering change on the
-routed layout of release 1.1 (section 13). Release 1.3 adds a lock bit to
+routed layout of release 1.1 (section 13). Release 1.3 added a lock bit to
 ORDER_CTRL and a metal revision field to ID, made in metal alone on the spare
-cells of release 1.2 (section 14).
+cells of release 1.2 (section 14). Release 2.0 lays the block out anew from
+the RTL with both changes, and saves power with clock gates on the SRAM
+macros and the ingress ports' third skid slots (section 11.5).
 
 All SRAM figures in this document (size, power and timing) come from
 typical-only abstract models and are estimates.
@@ -515,12 +517,14 @@ grant                         ``pclk_g6`` side                   ``pclk_g5`` sid
 8 Scan
 ======
 
-The design has 12,898 flip-flops with the two of ORDER_CTRL. The 12,879 of
-``ck_core`` are placed on 32 chains of 402 to 404, one chain for each slice of the block in x, with its
+The design has 12,899 flip-flops. The 12,880 of
+``ck_core`` are placed on 32 chains of 402 to 403, one chain for each slice of the block in x, with its
 ``scan_in`` and ``scan_out`` pins on the south edge below the slice. The
-chains shift at 100 MHz from ``scan_clk``, so one load takes 4.04 us. The 60
-spare flip-flops of section 13.3 are in no chain. The 38
-clock gates of the core are ICGs with their test enable tied to ``scan_en``.
+chains shift at 100 MHz from ``scan_clk``, so one load takes 4.03 us. The 63
+spare flip-flops are in no chain. The 58
+clock gates of the core are ICGs with their test enable tied to ``scan_en``,
+so every gated flop shifts, the 640 flops of the skid gates of release 2.0
+included.
 No chain ends on the first flop of a synchroniser.
 
 The chains are stitched after placement and put in a new order once the clock
@@ -541,7 +545,7 @@ these 19 flops.
 The shift mode of the constraints holds ``test_mode`` at 1 and leaves
 ``scan_en`` free, because shift and capture both run on ``scan_clk``. Both
 edges of ``scan_en`` are therefore timed for setup and hold at every SE pin,
-on the 12,877 scan flops and the 38 clock gates, and the capture paths into
+on the 12,880 scan flops and the 58 clock gates, and the capture paths into
 the D inputs and the functional enables of the clock gates are timed at the
 10 ns period as well.
 
@@ -640,7 +644,7 @@ The west edge carries 648 pins on 131.8 um over two layers, one pin per
 ------------
 
 The outline follows from the synthesized design at the starting utilisation
-of 54% and a die aspect of 2.5, as derived below for the netlist of run r09. Sides are whole multiples of
+of 54% and a die aspect of 2.5, as derived below for the netlist of run r13. Sides are whole multiples of
 2.16 um, which keeps rows, sites and the macro pins on track, and the core
 stands 2.16 um inside the die on every side. Of the pairs of sides on that
 grid within half a point of 54%, the one whose die comes nearest 2.5:1 is
@@ -651,13 +655,13 @@ nearest pair lies within 0.008 of 2.5, and the floorplan check admits 2.5 ±
 =========================  ==========================================
 Quantity                   Value
 =========================  ==========================================
-standard cells             8,625 um2
+standard cells             8,558 um2
 growth at the scan swap    940 um2
 tap cells                  217 um2
 256x128 macros             8 x 16.72 x 84 um = 11,236 um2
 256x32 macros              8 x 8.36 x 42 um = 2,809 um2
-core area at 54%           23,827 / 0.54 = 44,124 um2
-core                       334.80 x 131.76 um (54.0%)
+core area at 54%           23,760 / 0.54 = 44,000 um2
+core                       334.80 x 131.76 um (53.9%)
 die                        339.12 x 136.08 um (2.492:1, 46,147 um2)
 =========================  ==========================================
 
@@ -728,31 +732,33 @@ sources where the I/O die's M8 grid would cross the M7 straps.
 
 The power budget at TT is listed below. It was first estimated at 76 mW,
 with 3.0 mW for each 256x128 macro and 1.2 mW for each 256x32. The sign-off
-command's power check on the workload measured 111.6 mW on the layout of
-run r09, 109.9 mW on that of run r10 and 110.0 mW on that of run r11
-(mode_a, TT, activity of every pin from the workload simulation). The difference from the estimate lies in the
-macros, whose typical Liberty gives 79.9 mW at the workload's access rates
-against the 33.6 mW estimated. The logic and the clock tree take 30.1 mW,
-against the 42 mW estimated. The budget below takes the measured figures of
-r09 with 2% for glitch power, which the check leaves out. The macro figures
-rest on a typical-only view and are estimates.
+command's power check on the workload (mode_a, TT, activity of every pin
+from the workload simulation) measured 111.6 mW on the layout of run r09 and
+110.0 mW on those of runs r11 and r12. The difference from the estimate lay
+in the macros, whose typical Liberty charges every clock edge whether the
+macro is enabled or not. Release 2.0 gates the macro clocks with their
+accesses (section 11.5), and run r13 draws 88.7 mW. The budget is that
+figure with 2% for glitch power, which the check leaves out. The macro
+figures rest on a typical-only view and are estimates.
 
 ====================  ======================================  ========  ========  ========
-Part                  Basis                                   r09       r10       r11
+Part                  Basis                                   r11       r12       r13
 ====================  ======================================  ========  ========  ========
-SRAM macros           16 macros, typical Liberty, workload    79.6 mW   79.9 mW   79.9 mW
-sequential cells      12,896 flops (12,898 in r11), workload  12.5 mW   12.5 mW   12.5 mW
-combinational cells   workload                                14.1 mW   12.6 mW   12.7 mW
-clock tree            buffers and gates of ck_core            5.5 mW    5.0 mW    5.0 mW
-total                 measured                                111.6 mW  109.9 mW  110.0 mW
-budget                r09 measured plus 2%                    114 mW
+SRAM macros           16 macros, typical Liberty and the      79.9 mW   79.9 mW   59.4 mW
+                      limits' fixed figures, workload
+sequential cells      12,899 flops, workload                  12.5 mW   12.5 mW   11.8 mW
+combinational cells   workload                                12.7 mW   12.6 mW   12.9 mW
+clock tree            buffers and gates of ck_core            5.0 mW    5.0 mW    4.6 mW
+total                 measured                                110.0 mW  110.0 mW  88.7 mW
+budget                r13 measured plus 2%                                        90.5 mW
 ====================  ======================================  ========  ========  ========
 
-The combinational cells of r10 draw 1.5 mW less, most of it in the hold
-buffers that r10 no longer has (1,630 against 12,021), and the tree 0.5 mW
-less despite its SLVT cells. Leakage is 2.1 mW of the total at TT in both. At 0.7 V the budget is about 163 mA per
-rail. The static IR limit is 3% per rail, 21 mV, and it is the block's whole
-share because the block is flat.
+The macros of r13 draw 20.5 mW less and the flops of the ingress ports
+0.75 mW less. The combinational cells draw 0.3 mW more, in the hold buffers
+of a layout that has 2,030 against 1,847. Leakage is 2.15 mW of the total at
+TT. At 0.7 V the budget is about 129 mA per rail. The static IR limit is 3%
+per rail, 21 mV, and it is the block's whole share because the block is
+flat.
 
 11.2 Clock tree
 ---------------
@@ -791,27 +797,42 @@ at SS. A load more than 75 um from its driver is fed mostly through the wire's
 resistance, so the far loads on each side of such a driver go behind a
 repeater, at their middle or halfway to a single one.
 
-The core's 38 clock gates are not sinks of the register tree. A tree that
-balances them with the flops puts a whole tree below each gate on top of a
-whole tree above it, 386 ps at SS on this outline. They hang instead from a
-tree of their own: a BUFx12f beside the first stage on the mux output, a hub
-at their centroid and one buffer for each group of at most 8 gates of a unit.
+The core's 38 register gates of the window and egress are not sinks of the
+register tree. A tree that balances them with the flops puts a whole tree
+below each gate on top of a whole tree above it, 386 ps at SS on this
+outline. They hang instead from a tree of their own: a BUFx12f beside the
+first stage on the mux output, a hub at their centroid and one buffer for
+each group of at most 8 gates of a unit.
+
+The four skid gates of the ingress ports lie at the west edge, far from that
+hub, and their flops capture the port data beside ungated ones, whose mean
+arrival the port budgets count from. On the gate tree their flops came 60 ps
+later than their neighbours at FF (trial t1 of run r13). Each takes its clock
+instead where the driver of its nearest ungated leaf does, so that the gate
+stands in for that driver.
 
 The SRAM clock pins lie at the south end of each macro's pin edge, since the
-macro columns are flipped north to south (section 10.2). Each gets a BUFx16f
-of its own at its channel mouth, a sibling of the nearest ungated leaf, which
-clocks the SRAM with the flops around that leaf. The upper 256x32 of each
-stack has its pin 45 um up the channel, so its buffer starts a level higher,
-fed by a BUFx6f beside the leaf's driver, and its wire takes the first wide
-entry of the kit's width tables.
+macro columns are flipped north to south (section 10.2). Each macro's clock
+gate, an ICGx8DC, stands at its channel mouth and drives the pin alone. It
+is clocked beside the nearest ungated leaf, which clocks the SRAM with the
+flops around that leaf. The upper 256x32 of each stack has its pin 45 um up
+the channel, so its gate starts a level higher, fed by a BUFx6f beside the
+leaf's driver, and its wire takes the first wide entry of the kit's width
+tables. An ICGx5 there gave 82.7 ps of transition at SS (trial t2).
+
+On the layout of run r13 the tree has 12,896 ``ck_core`` sinks with 325.6 ps
+of insertion and 55.6 ps of skew at SS, 59.2 ps of transition at most and a
+mode difference of 0.7 ps. The latest sinks are window entries, whose 165
+flops the placement spreads over the bit-sliced window, so that a gated
+subtree reaches up to nine leaves.
 
 11.3 Threshold mix
 ------------------
 
 SLVT cells stay under 25% of cells by synthesising with RVT and LVT and
 admitting SLVT only in setup repair and in the clock tree. The placed design
-has none. The layout of run r10 has 7.0% (4,781 of 67,872 cells), 626 of them
-tree buffers and core clock gates, and that of run r11 7.0% (4,790 of 68,801).
+has none. The layout of run r12 has 7.0% (4,790 of 68,801 cells), and that of
+run r13 6.5% (4,457 of 68,634), most of them tree buffers and clock gates.
 
 11.4 Hold
 ---------
@@ -935,11 +956,37 @@ The risks, and how each is covered:
   enables, which come from ``ck_core`` registers and from ports that are
   quiet during a switch, cannot change then.
 
+On the layout of run r13 the workload draws 88.7 mW. The macros saved
+20.5 mW, as planned, and the flops of the ingress ports 0.75 mW against
+0.85 mW planned, since their leaf buffers stayed. The SRAM part is 59.4 mW.
+
 Two checks outside the testbench cover the gates' function: assertions
 bound to the RTL that no macro access and no skid load falls in a cycle
 whose gate is closed, run on the workload, reset and switch runs
 (``make check-gate-enables``), and the proof of the RTL against that of
 release 1.3 with each gate modelled by its enable (section 12.4).
+
+11.6 Spare cells
+----------------
+
+Spare cells are placed before the clock tree, in clusters of ten (two
+INVx2, a BUFx2, two NAND2x1, a NOR2x1, an AOI21x1, an OAI21x1, an AO22x1 and
+an SDFHx1) with a TIELOx1 that ties every input, clock pins included. Each
+unit gets clusters in proportion to its cells, at least two, on a grid over
+the 10th to 90th percentile of its cells, so that no unit's spares form one
+clump. Run r13 has 63 clusters, 630 spares, listed below by unit.
+
+===================  ========  ======
+Unit                 Clusters  Spares
+===================  ========  ======
+window               37        370
+reorder buffer band  10        100
+ingress ports        8         80
+arbiter              2         20
+configuration        2         20
+visibility           2         20
+egress               2         20
+===================  ========  ======
 
 12 Verification plan
 ====================
@@ -1187,53 +1234,52 @@ command does not measure:
   reset,
 * utilisation, and a CI check that holds the placed design to this floorplan
   (outline, keep-outs, pin sides, macro orientation, chains, routing layers),
-* for the change of section 13: the rebuilt release 1.1 layout against the
-  release run's hashes (``make check-base``), the changed registers against
-  the expected set, and the team's equivalence proofs of the changed
-  netlist against release 1.1's (``make equiv-order``),
-* for the change of section 14: the rebuilt release 1.2 layout against its
-  release run's hashes (``make check-order-base``), the layers of the changed
-  layout against release 1.2's (``make check-layers``), the LEF and pin
-  table against release 1.2's (``make check-views-frozen``), the
-  equivalence proofs against the release 1.2 netlist and the synthesis of
-  ``rtl/`` (``make equiv-metal``), which must fail on copies with planted
-  errors (``make equiv-metal-bad``), and the DRC windows that hold changed
-  wires against the sign-off draws (``scripts/drc_windows.py``).
+* the enable of every clock gate timed in every mode at SS and FF,
+* assertions bound to the RTL on the clock gates' enables, and the sweep
+  through every macro, on the bench's workload, reset and mode-switch runs,
+* the team's equivalence proof of the RTL against that of release 1.3, with
+  each new gate modelled by its enable (``make equiv-release``), which must
+  fail on three planted errors (``make equiv-release-bad``),
+* the power of a sign-off run by class, unit and tree cell, and the register
+  census and SRAM accesses of the RTL on the workload (section 11.5).
+
+The change stages of releases 1.2 and 1.3 (sections 13 and 14) had checks of
+their own, which stay in those releases' commits.
 
 12.5 Status
 -----------
 
-The state of each check on the layout of run r12, the metal-only change of
-release 1.3 (section 14), is listed below. Run records are kept in
-``runs/``, and the README gives the sign-off verdict.
+The state of each check on the layout of run r13, release 2.0 laid out from
+the RTL, is listed below, with the RTL checks of commit 464bbd1 (run r14).
+The whole sign-off run of r13 failed one check, rtl, which r14 passes. Run records are kept in ``runs/``, and the README
+gives the sign-off verdict.
 
 =========================================  ====================================================
 Check                                      State
 =========================================  ====================================================
-protocol models                            both pass, the message model with ORDER_CTRL
-                                           and LOCK
+protocol models                            both pass
 reference model self-test                  33 cases pass
 testbench, twelve runs on the RTL          all pass, 2.00 headers per cycle, unblocked
-                                           latency 10 edges at most with ORDER_CTRL
-                                           clear, 11 in the run that sets it
+                                           latency 10 edges at most
 mutants of the sign-off command            30 of 30, and 19 of 20 in control logic
-faults of the ORDER_CTRL and LOCK logic    19 of 19 caught by the testbench
+faults of the ORDER_CTRL and LOCK logic    19 patches taken again against the 2.0 RTL
+clock-gate assertions                      pass on four runs, no antecedent vacuous
+equivalence against release 1.3            every point equal, three planted errors fail
 clock-switch simulation                    pass on the RTL and on the routed switch at SS
-                                           and FF, shortest phase 498 ps
-clock tree at SS                           insertion 313.6 ps, skew 44.5 ps, largest
-                                           transition 65.9 ps (314.8, 44.0 and 66.8 ps
-                                           on the sign-off extraction)
-hold buffers                               1,847, limit 4,000
-setup and hold, SS and FF, every mode      met, +10.2 ps setup and +5.2 ps hold at worst
-frozen against release 1.2                 base layers, placement, ports, pins, pin
-                                           order, outline and clock tree kept, one named
-                                           exception, V0, M8, M9, V7 and V8 unchanged
-equivalence against release 1.2 and rtl/   the three named registers alone differ with
-                                           LOCK at 0, every point equal against rtl/
+                                           and FF
+clock tree at SS                           insertion 325.6 ps, skew 55.6 ps, largest
+                                           transition 59.2 ps
+clock gate enables                         met in every mode at SS and FF
+hold buffers                               2,030, limit 4,000
+setup and hold, SS and FF, every mode      met, +35.4 ps setup and +5.3 ps hold at worst
+power on the workload                      88.7 mW, goal 104.5 mW
 =========================================  ====================================================
 
 13 Ordering control change
 ==========================
+
+This section describes the change as release 1.2 made it on the layout of
+release 1.1. Release 2.0 builds the same RTL in its one flow.
 
 13.1 Function
 -------------
@@ -1350,6 +1396,10 @@ failed and the figures.
 
 14 Lock and metal revision change
 =================================
+
+This section describes the change as release 1.3 made it in metal on the
+layout of release 1.2. Release 2.0 builds the same RTL in its one flow and
+places spare cells of its own (section 11.5).
 
 14.1 Function
 -------------
