@@ -4,12 +4,13 @@
 
 # Each sign-off mode gets a session of its own, in that mode's constraints,
 # and starts from the database that the mode before it left. A round finds
-# the ends under the margins at either corner from freshly extracted
-# parasitics, repairs them, legalises only the new and resized cells, routes
-# again the nets whose pins changed, and extracts again. With nothing under
-# the margins the database passes through unchanged.
+# the ends under the margins at either corner, and the pins near their slew
+# limit, from freshly extracted parasitics, repairs them, legalises only the
+# new and resized cells, routes again the nets whose pins changed, and
+# extracts again. With nothing under the margins the database passes through
+# unchanged.
 foreach name {PLATFORM_DIR ECO_IN ECO_OUT ECO_REPORT FLOW_SDC SIGNOFF_MODE ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-              ECO_MAX_ENDS ECO_MAX_HOLD_ENDS ECO_ROUNDS ECO_SLEW_MARGIN SLVT_SHARE MIN_ROUTING_LAYER
+              ECO_MAX_ENDS ECO_MAX_HOLD_ENDS ECO_ROUNDS ECO_SLEW_MARGIN ECO_REPEATER SLVT_SHARE MIN_ROUTING_LAYER
               MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER FILL_CELLS ROUTER_HOOK} {
   if {![info exists ::env($name)]} {
     error "eco: $name is not set"
@@ -32,8 +33,19 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# The router's own extraction read the routed layout of r14 15 ps more
+# kindly than the sign-off's on a 230 um macro read-data wire, and its slew
+# 90 ps lower on another. Each round is therefore timed on the extraction
+# that the sign-off makes: the layout goes out as DEF, OpenROAD extracts it
+# (extract.tcl) and the timer reads that SPEF at both corners.
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  set stem [file rootname $::env(ECO_OUT)]_extract
+  write_def $stem.def
+  if {[catch {exec env PLATFORM_DIR=$::env(PLATFORM_DIR) EXTRACT_DEF=$stem.def EXTRACT_SPEF=$stem.spef \
+                openroad -no_init -exit $::flow_dir/extract.tcl > $stem.log 2>@1} message]} {
+    error "eco: extraction failed ($message), see $stem.log"
+  }
+  read_spef $stem.spef
 }
 
 # Ends under the margin of setup (max) or hold (min) at either corner, up to
@@ -47,6 +59,95 @@ proc failing_ends {side margin limit} {
     }
   }
   return [lsort -unique $ends]
+}
+
+# Signal pins whose slew comes within ECO_SLEW_MARGIN percent of their limit
+# at either corner. The limit check lists pins worst first; the list ends at
+# the first pin with more in hand than the margin, or the search widens.
+proc slew_pins {} {
+  set pins {}
+  foreach corner {slow fast} {
+    set count 50
+    while 1 {
+      set listing [file rootname $::env(ECO_OUT)]_slew.txt
+      report_check_types -max_slew -max_count $count -corner $corner > $listing
+      set in [open $listing]
+      set text [read $in]
+      close $in
+      set rows 0
+      set done 0
+      foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit slew slack]} {
+          continue
+        }
+        incr rows
+        if {$slack >= $limit * $::env(ECO_SLEW_MARGIN) / 100.0} {
+          set done 1
+          break
+        }
+        # The tree's own pins keep to the clock transition limit and are not
+        # the ECO's to buffer.
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        lappend pins $pin
+      }
+      if {$rows == 0} {
+        error "eco: no slew check rows read at $corner"
+      }
+      if {$done || $rows < $count} {
+        break
+      }
+      set count [expr {$count * 4}]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A repeater halfway along the wire. Before a load pin, it stands halfway
+# between the net's driver and that pin; at a driver's own output, it takes
+# over all the loads from halfway between the driver and their centre. The
+# legaliser puts it on a free site near there.
+proc add_repeater {pin_name} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$iterm getNet]
+  set driver ""
+  set loads {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    } else {
+      lappend loads $other
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    puts $::report "$::env(SIGNOFF_MODE): no repeater for $pin_name, its net [$net getName] has no driver or no load"
+    return 0
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  if {$iterm eq $driver} {
+    set lx 0.0
+    set ly 0.0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x y
+      set lx [expr {$lx + $x / double([llength $loads])}]
+      set ly [expr {$ly + $y / double([llength $loads])}]
+    }
+    set where [list -net [get_nets [$net getName]]]
+  } else {
+    lassign [[$iterm getInst] getLocation] lx ly
+    set where [list -load_pins [list $pin_name]]
+  }
+  set x [expr {($dx + $lx) / 2.0 / $dbu}]
+  set y [expr {($dy + $ly) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $::env(ECO_REPEATER) {*}$where -location [list $x $y] \
+    -buffer_name eco_repeater -net_name eco_repeater_net
+  puts $::report [format "%s: repeater for %s on %s at (%.1f, %.1f) um" $::env(SIGNOFF_MODE) $pin_name \
+                    [$net getName] $x $y]
+  return 1
 }
 
 proc slack_line {label} {
@@ -79,6 +180,11 @@ proc eco_round {round} {
     }
     puts $::report "$::env(SIGNOFF_MODE) round $round: $failing $check ends under $margin ps"
   }
+  set slewing [slew_pins]
+  puts $::report "$::env(SIGNOFF_MODE) round $round: [llength $slewing] pins within $::env(ECO_SLEW_MARGIN)% of their slew limit"
+  if {[llength $slewing] > 0} {
+    lappend mend slew
+  }
   if {[llength $mend] == 0} {
     return 0
   }
@@ -96,6 +202,11 @@ proc eco_round {round} {
 
   remove_fillers
   global_route -start_incremental
+  if {"slew" in $mend} {
+    foreach pin $slewing {
+      add_repeater $pin
+    }
+  }
   if {"setup" in $mend} {
     unset_dont_use {*_ASAP7_75t_SL}
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)

@@ -79,15 +79,16 @@ ECO_MAX_ENDS      ?= 200
 ECO_MAX_HOLD_ENDS ?= 5000
 ECO_ROUNDS        ?= 3
 ECO_SLEW_MARGIN   ?= 10
+ECO_REPEATER      ?= BUFx12f_ASAP7_75t_R
 ECO_RESULTS       = $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/$(ECO_VARIANT)
 ECO_LOGS          = $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/$(ECO_VARIANT)
-ECO_SCRIPTS       = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl corners.tcl corner_libraries.tcl vt_budget.tcl) $(FLOW_SDC) \
+ECO_SCRIPTS       = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl extract.tcl corners.tcl corner_libraries.tcl vt_budget.tcl) $(FLOW_SDC) \
                     $(ROUTER_HOOK)
 ECO_SETTINGS      = $(ECO_MODES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_ENDS) $(ECO_MAX_HOLD_ENDS) \
-                    $(ECO_ROUNDS) $(ECO_SLEW_MARGIN)
+                    $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_REPEATER)
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_ENDS=$(ECO_MAX_ENDS) ECO_MAX_HOLD_ENDS=$(ECO_MAX_HOLD_ENDS) \
-  ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ROUTER_HOOK=$(ROUTER_HOOK) \
+  ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_REPEATER=$(ECO_REPEATER) ROUTER_HOOK=$(ROUTER_HOOK) \
   ECO_REPORT=$(ECO_LOGS)/eco_report.txt \
   $(shell $(ORFS_MAKE) print-SLVT_SHARE print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-CLOCK_MIN_LAYER \
             print-CLOCK_MAX_LAYER 2>/dev/null | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1=\2/p') \
