@@ -74,5 +74,6 @@ with the clock gates of the core framed), ``routed_r13.png``,
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/emuwren_ord.toml --record``, and its record check
 holds later runs to those figures within 2%. It is not edited by hand. All
-its figures were last written by the whole sign-off run of the r12 layout
-(``make signoff SIGNOFF_RECORD=1``).
+its figures were last written by the whole sign-off run of the r15 layout,
+release 2.0 at commit a47d727 (``make signoff SIGNOFF_RECORD=1``, eight
+jobs, SIGNOFF PASS with 29 checks passed).
