@@ -84,41 +84,43 @@ with the slow Liberty and the final parasitics loaded, so at TT and FF the
 budgets still count from that register, whose arrival may then differ from the
 mean. The reference register is given below.
 
-In run r12 the reference register is
-``u_rob.g_bank[4].u_bank.request_word[28]`` in mode_a and mode_b, and
-``u_window.g_entry[19].attr[5]`` in shift. Run r11 had
+In run r15, the layout of release 2.0, the reference register is
+``u_window.g_entry[11].word[109]`` in mode_a, mode_b and shift. Run r12 had
+``u_rob.g_bank[4].u_bank.request_word[28]`` in mode_a and mode_b and
+``u_window.g_entry[19].attr[5]`` in shift, run r11
 ``u_arbiter.lane_word[132]`` in mode_a and mode_b, and run r10
-``u_window.g_entry[30].word[22]`` and ``u_window.g_entry[28].word[18]``. The
-choice moves because the registers nearest the mean lie within a fraction of
-a picosecond of each other, and the mean itself moved by less than 0.01 ps
-from r11 to r12 and by less than 0.1 ps from r10 to r11.
+``u_window.g_entry[30].word[22]`` and ``u_window.g_entry[28].word[18]``.
+The choice moves because the registers nearest the mean lie within a
+fraction of a picosecond of each other. Release 2.0 places every cell anew,
+so its mean moved too, by about 6 ps (below).
 
 The parent balances its own clock tree to the block's mean ``ck_core``
-arrival, listed below from the sign-off command's clocks check of run r12
-(from the source pin, sign-off extraction). The latest register is 314.8 ps
-from ``pclk_g6`` at SS, and every register lies within 44 ps of the others.
-Each figure equals run r11's to 0.01 ps and run r10's to 0.1 ps.
+arrival, listed below from the sign-off command's clocks check of run r15
+(from the source pin, sign-off extraction), with run r12's for release 1.3.
+The latest register is 313.4 ps from ``pclk_g6`` at SS, and every register
+lies within 56 ps of the others (``make check-clock-tree-signoff``).
 
-=======  ==========  ==========  ==========
-Mode     SS          TT          FF
-=======  ==========  ==========  ==========
-mode_a   271.6 ps    210.4 ps    178.2 ps
-mode_b   270.6 ps    209.5 ps    177.4 ps
-shift    245.2 ps    191.0 ps    162.8 ps
-=======  ==========  ==========  ==========
+=======  ==========  ==========  ==========  ============================
+Mode     SS          TT          FF          r12 (release 1.3), SS TT FF
+=======  ==========  ==========  ==========  ============================
+mode_a   265.5 ps    204.8 ps    172.8 ps    271.6, 210.4, 178.2 ps
+mode_b   264.5 ps    204.0 ps    172.0 ps    270.6, 209.5, 177.4 ps
+shift    239.2 ps    185.5 ps    157.5 ps    245.2, 191.0, 162.8 ps
+=======  ==========  ==========  ==========  ============================
 
 The clock-to-output of the block at its release, acknowledge and root-port
-output pins, from the timing models of run r12 at the tables' sharpest clock
+output pins, from the timing models of run r15 at the tables' sharpest clock
 transition and a 10 fF load (``scripts/clock_to_output.py``), is given below.
-It equals the figures of runs r10 and r11 to 1 ps.
+Release 1.3 (runs r10 to r12) had 570 and 388 ps at SS and 318 and 229 ps at
+FF in mode_a.
 
 =======  ======  ===================================================  ===================================================
 Mode     Corner  Longest clock-to-output                              Shortest clock-to-output
 =======  ======  ===================================================  ===================================================
-mode_a   SS      570 ps (``rp1_ready``)                                388 ps (``rel0_data[55]``)
-mode_a   FF      318 ps (``rp1_ready``)                                229 ps (``rel0_data[80]``)
-mode_b   SS      569 ps (``rp1_ready``)                                387 ps (``rel0_data[55]``)
-mode_b   FF      318 ps (``rp1_ready``)                                228 ps (``rel0_data[80]``)
+mode_a   SS      539 ps (``rp0_ready``)                                376 ps (``rel0_data[68]``)
+mode_a   FF      306 ps (``rp0_ready``)                                223 ps (``rel0_data[68]``)
+mode_b   SS      538 ps (``rp0_ready``)                                375 ps (``rel0_data[68]``)
+mode_b   FF      305 ps (``rp0_ready``)                                222 ps (``rel0_data[68]``)
 =======  ======  ===================================================  ===================================================
 
 ``clk_sel``, ``por_n`` and ``rst_n`` are asynchronous and each enters a
@@ -130,7 +132,7 @@ plain timer session with only the package netlist and the kit's slow Liberty.
 It fails on any error, on any warning while the netlist, the link or the SDC
 is read, on a file that the SDC sources or reads, and on a missing clock, case
 value or path of ``ck_core``. Such a session finds no unconstrained endpoint
-in any of the three modes of run r12, the registers behind the 38 clock gates
+in any of the three modes of run r15, the registers behind the 42 register gates
 in shift included.
 
 4 Resets
@@ -214,13 +216,14 @@ verdict            pass when no phase is shorter than 475 ps, no pause is
                    runs on the selected source after every switch and reset
 =================  ==============================================================
 
-The results of the routed switch in run r12 (four seeds a corner, the same as
-in runs r10 and r11) are given below, against the limits of Emuwren-ORD interface, section 5.1.
+The results of the routed switch in run r15 (four seeds a corner) are given
+below, with the same phases as in runs r10 to r12 and a longest switch of
+9.03 ns at SS where release 1.3 had 9.01 ns,, against the limits of Emuwren-ORD interface, section 5.1.
 
 ======  ==============================================  ==============================================  ===============================================
 Corner  Shortest high phase (limit 475 ps)              Shortest low phase (limit 475 ps)               Longest switch (limit 15 ns)
 ======  ==============================================  ==============================================  ===============================================
-SS      502 ps                                          498 ps                                          9.01 ns
+SS      502 ps                                          498 ps                                          9.03 ns
 FF      499 ps                                          501 ps                                          9.01 ns
 ======  ==============================================  ==============================================  ===============================================
 
@@ -238,12 +241,12 @@ Quantity                    Value
 ==========================  ======================================================
 M8 strap pitch              50 um
 M8 strap positions          y = 20, 70 and 120 um, across the whole width
-worst static drop per rail  10.0 mV on VDD (1.42%) and 8.2 mV on VSS (1.18%), estimate, run r13
+worst static drop per rail  8.6 mV on VDD (1.23%) and 8.3 mV on VSS (1.18%), estimate, run r15
 ==========================  ======================================================
 
-The block draws 88.7 mW at TT on the workload (run r13, release 2.0; 110.0 mW
+The block draws 89.5 mW at TT on the workload (run r15, release 2.0; 110.0 mW
 in release 1.3), an estimate because 59.4 mW of it is the SRAMs' typical view,
-and its budget is 90.5 mW, about 129 mA per rail at 0.7 V. The static IR limit is 3% per rail (21 mV),
+and its budget is 91.3 mW, about 130 mA per rail at 0.7 V. The static IR limit is 3% per rail (21 mV),
 and it is the block's whole share because the block is flat (Emuwren-ORD specification, section 11.1). A parent
 grid with wider spacing than assumed above leaves the drop unchecked.
 
@@ -414,8 +417,8 @@ back, since release 1.1 reads register 10 as 0.
 
 Release 2.0 is laid out anew from the RTL of release 1.3 with two power
 changes, a clock gate in front of each SRAM macro and one on each ingress
-port's third skid slot (Emuwren-ORD specification, section 11.5), which
-becomes run r13. No function changes, and the RTL is proved equal to
+port's third skid slot (Emuwren-ORD specification, section 11.5), laid out
+as run r15. No function changes, and the RTL is proved equal to
 release 1.3's. The items below are what it changes for the parent.
 
 ==========================  =============================================================
@@ -429,7 +432,7 @@ port budgets and modes      unchanged
 timing models, SDC          new (section 2), with a new reference register and mean
                             clock arrival (section 3)
 netlist, SPEF, GDS          new; every cell is placed anew
-power                       88.7 mW at TT on the workload, 110.0 mW in release 1.3
+power                       89.5 mW at TT on the workload, 110.0 mW in release 1.3
                             (section 6)
 IR source points            unchanged, since the M7 straps are where they were
 function and registers      unchanged, including ORDER_CTRL and LOCK

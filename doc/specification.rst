@@ -737,26 +737,28 @@ from the workload simulation) measured 111.6 mW on the layout of run r09 and
 110.0 mW on those of runs r11 and r12. The difference from the estimate lay
 in the macros, whose typical Liberty charges every clock edge whether the
 macro is enabled or not. Release 2.0 gates the macro clocks with their
-accesses (section 11.5), and run r13 draws 88.7 mW. The budget is that
-figure with 2% for glitch power, which the check leaves out. The macro
+accesses (section 11.5): run r13 draws 88.7 mW and run r15, the layout of
+the release, 89.5 mW. The budget is r15's figure with 2% for glitch power,
+which the check leaves out. The macro
 figures rest on a typical-only view and are estimates.
 
-====================  ======================================  ========  ========  ========
-Part                  Basis                                   r11       r12       r13
-====================  ======================================  ========  ========  ========
-SRAM macros           16 macros, typical Liberty and the      79.9 mW   79.9 mW   59.4 mW
+====================  ======================================  ========  ========  ========  ========
+Part                  Basis                                   r11       r12       r13       r15
+====================  ======================================  ========  ========  ========  ========
+SRAM macros           16 macros, typical Liberty and the      79.9 mW   79.9 mW   59.4 mW   59.4 mW
                       limits' fixed figures, workload
-sequential cells      12,899 flops, workload                  12.5 mW   12.5 mW   11.8 mW
-combinational cells   workload                                12.7 mW   12.6 mW   12.9 mW
-clock tree            buffers and gates of ck_core            5.0 mW    5.0 mW    4.6 mW
-total                 measured                                110.0 mW  110.0 mW  88.7 mW
-budget                r13 measured plus 2%                                        90.5 mW
-====================  ======================================  ========  ========  ========
+sequential cells      12,899 flops, workload                  12.5 mW   12.5 mW   11.8 mW   11.8 mW
+combinational cells   workload                                12.7 mW   12.6 mW   12.9 mW   12.8 mW
+clock tree            buffers and gates of ck_core            5.0 mW    5.0 mW    4.6 mW    5.5 mW
+total                 measured                                110.0 mW  110.0 mW  88.7 mW   89.5 mW
+budget                r15 measured plus 2%                                                  91.3 mW
+====================  ======================================  ========  ========  ========  ========
 
-The macros of r13 draw 20.5 mW less and the flops of the ingress ports
-0.75 mW less. The combinational cells draw 0.3 mW more, in the hold buffers
-of a layout that has 2,030 against 1,847. Leakage is 2.15 mW of the total at
-TT. At 0.7 V the budget is about 129 mA per rail. The static IR limit is 3%
+The macros of r15 draw 20.5 mW less than r12's and the flops 0.7 mW less. The
+combinational cells draw 0.2 mW more, in the hold buffers of a layout that
+has 2,353 against 1,847, and the tree 0.5 mW more, in 445 leaf buffers
+against 364. Leakage is 2.17 mW of the total at TT. At 0.7 V the budget is
+about 130 mA per rail. The static IR limit is 3%
 per rail, 21 mV, and it is the block's whole share because the block is
 flat.
 
@@ -822,7 +824,9 @@ tables. An ICGx5 there gave 82.7 ps of transition at SS (trial t2).
 
 On the layout of run r13 the tree has 12,896 ``ck_core`` sinks with 325.6 ps
 of insertion and 55.6 ps of skew at SS, 59.2 ps of transition at most and a
-mode difference of 0.7 ps. The latest sinks are window entries, whose 165
+mode difference of 0.7 ps. On that of run r15, the release layout, it has
+311.8 ps of insertion, 57.8 ps of skew (55.3 ps on the sign-off extraction),
+60.6 ps of transition at most and 0.7 ps of mode difference at SS. The latest sinks are window entries, whose 165
 flops the placement spreads over the bit-sliced window, so that a gated
 subtree reaches up to nine leaves.
 
@@ -832,7 +836,8 @@ subtree reaches up to nine leaves.
 SLVT cells stay under 25% of cells by synthesising with RVT and LVT and
 admitting SLVT only in setup repair and in the clock tree. The placed design
 has none. The layout of run r12 has 7.0% (4,790 of 68,801 cells), and that of
-run r13 6.5% (4,457 of 68,634), most of them tree buffers and clock gates.
+run r13 6.5% (4,457 of 68,634) and that of run r15 8.9% (6,132 of 68,977),
+most of them tree buffers, clock gates and setup repair.
 
 11.4 Hold
 ---------
@@ -956,9 +961,10 @@ The risks, and how each is covered:
   enables, which come from ``ck_core`` registers and from ports that are
   quiet during a switch, cannot change then.
 
-On the layout of run r13 the workload draws 88.7 mW. The macros saved
-20.5 mW, as planned, and the flops of the ingress ports 0.75 mW against
-0.85 mW planned, since their leaf buffers stayed. The SRAM part is 59.4 mW.
+On the layout of run r13 the workload draws 88.7 mW, and on that of run
+r15, the release layout, 89.5 mW. The macros saved 20.5 mW, as planned, and
+the flops of the ingress ports 0.75 mW against 0.85 mW planned (r13), since
+their leaf buffers stayed. The SRAM part is 59.4 mW.
 
 Two checks outside the testbench cover the gates' function: assertions
 bound to the RTL that no macro access and no skid load falls in a cycle
@@ -1249,10 +1255,10 @@ their own, which stay in those releases' commits.
 12.5 Status
 -----------
 
-The state of each check on the layout of run r13, release 2.0 laid out from
-the RTL, is listed below, with the RTL checks of commit 464bbd1 (run r14).
-The whole sign-off run of r13 failed one check, rtl, which r14 passes. Run records are kept in ``runs/``, and the README
-gives the sign-off verdict.
+The state of each check on the layout of run r15, release 2.0 laid out from
+the RTL, is listed below, from the whole sign-off run of commit a47d727
+(SIGNOFF PASS, 29 checks) and the project checks of the same run. Run
+records are kept in ``runs/``, and the README gives the sign-off verdict.
 
 =========================================  ====================================================
 Check                                      State
@@ -1260,19 +1266,19 @@ Check                                      State
 protocol models                            both pass
 reference model self-test                  33 cases pass
 testbench, twelve runs on the RTL          all pass, 2.00 headers per cycle, unblocked
-                                           latency 10 edges at most
+                                           latency 10 edges (11 at most over all runs)
 mutants of the sign-off command            30 of 30, and 19 of 20 in control logic
-faults of the ORDER_CTRL and LOCK logic    19 patches taken again against the 2.0 RTL
+faults of the ORDER_CTRL and LOCK logic    19 of 19 caught
 clock-gate assertions                      pass on four runs, no antecedent vacuous
 equivalence against release 1.3            every point equal, three planted errors fail
 clock-switch simulation                    pass on the RTL and on the routed switch at SS
                                            and FF
-clock tree at SS                           insertion 325.6 ps, skew 55.6 ps, largest
-                                           transition 59.2 ps
+clock tree at SS                           insertion 311.8 ps, skew 57.8 ps, largest
+                                           transition 60.6 ps
 clock gate enables                         met in every mode at SS and FF
-hold buffers                               2,030, limit 4,000
-setup and hold, SS and FF, every mode      met, +35.4 ps setup and +5.3 ps hold at worst
-power on the workload                      88.7 mW, goal 104.5 mW
+hold buffers                               2,353, limit 4,000
+setup and hold, SS and FF, every mode      met, +24.3 ps setup and +8.0 ps hold at worst
+power on the workload                      89.5 mW, goal 104.5 mW
 =========================================  ====================================================
 
 13 Ordering control change

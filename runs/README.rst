@@ -33,6 +33,7 @@ with the 14,045 um2 of macros.
    "r12", "LOCK and ID revision (6d4eaf9) in metal on r11", "GDS after the metal stage, release sign-off", "met (+10.2)", "met", "0", "met (+5.2)", "n/r (incremental)", "0", "57,680", "22,339"
    "r13", "release 2.0 (d94e924), flow 41f7355", "GDS after ECO, sign-off (FAIL: rtl)", "met (+35.4)", "met", "0", "met (+5.3)", "0 short (277 over adjusted)", "0", "57,658", "22,317"
    "r14", "skid slot split (464bbd1), flow 2d09151", "GDS after ECO, partial sign-off (FAIL: electrical)", "met (+5.5)", "met", "0", "met (+5.3)", "0 short (240 over adjusted)", "0", "57,658", "22,317"
+   "r15", "as r14, ECO stage 70bae74 (release 2.0, a47d727)", "GDS after ECO, sign-off (PASS, record) and release sign-off (PASS, a368061)", "met (+24.3)", "met", "0", "met (+8.0)", "0 short (240 over adjusted)", "0", "57,658", "22,317"
 
 n/r: the run did not reach the stage that measures it. From r06 on, "met"
 means that the sign-off command's slack check passed in every mode at SS and
@@ -55,7 +56,7 @@ alone.
 * ``r10_hold_and_clock_margins.rst``: the cause and recovery of r09's hold buffers, ``scan_en`` timed in shift, the clock tree's margins on both extractions, trials t1 to t10, the release run of release 1.1.
 * ``r11_order_ctrl_eco.rst``: the ORDER_CTRL change on the routed r10 layout, the cone copy and netlist update, the repair on the sign-off extraction, spare cells, the frozen figures, worst paths by class before and after, DRC draws over the changed windows, the release run of release 1.2.
 * ``r12_metal_lock.rst``: LOCK and the ID revision as a metal-only change on the spares of r11, the change list, the trials that failed, the frozen figures, the proofs against r11 and rtl/, layers and masks, worst paths by class before and after, DRC draws over the changed windows, the spares left, the release run of release 1.3.
-* ``r13_power_recovery.rst``: release 2.0 from rtl/ in one flow, the measurements of r12 (``power_r12.txt``, ``census_r12.txt``), the plan and its review, the census after (``census_r13.txt``), synthesis with the area goal, the spares, the clock gates in the tree and trials t1 to t3, every target against r12 by class, power by class, the record and release runs.
+* ``r13_power_recovery.rst``: release 2.0 from rtl/ in one flow, the measurements of r12 (``power_r12.txt``, ``census_r12.txt``), the plan and its review, the census after (``census_r13.txt``), synthesis with the area goal, the spares, the clock gates in the tree and trials t1 to t3, every target against r12 by class, power by class, r14's register split, r15's ECO stage on the sign-off extraction, its whole sign-off run and the release run.
 
 The pictures are drawn by ``make pictures`` from the final DEF and reduced
 for the repository: ``final_r08.png`` (routed layout of r08),
@@ -66,7 +67,8 @@ change's cells and the spare cells framed, every other cell grey),
 ``routed_r12.png`` and ``spares_r12.png`` (the spare cells framed, the 20
 that r12 uses green), and of r13 ``placement_r13.png`` (placement by unit
 with the clock gates of the core framed), ``routed_r13.png``,
-``congestion_r13.png`` and ``spares_r13.png``.
+``congestion_r13.png`` and ``spares_r13.png``, and the same four of r15,
+the layout of release 2.0.
 
 3 Recorded figures
 ==================

@@ -9,13 +9,17 @@ r13 Release 2.0: power recovery, laid out anew
 1 Run
 =====
 
-r13 is the layout of release 2.0. It is built in one flow from rtl/, which
+r13 is the first layout of release 2.0; r14 follows a register split that
+the rtl check needed (section 11), and r15, r14 with a corrected ECO stage, is
+the layout that release 2.0 hands off (section 12). Each is built in one flow
+from rtl/, which
 holds the ORDER_CTRL change of release 1.2, the LOCK and ID change of release
 1.3 and the two power changes of Emuwren-ORD specification, section 11.5: a
 clock gate in front of each SRAM macro and one on each ingress port's third
 skid slot. There are no reverse patches and no change stages. The flow runs
-from synthesis to the ECO stage's GDS in about six minutes on four threads.
-Its figures below come from the sign-off command's extraction where it gives
+from synthesis to the ECO stage's GDS in about six minutes on four threads
+(about 13 with the ECO stage of r15). Sections 2 to 10 give r13; their
+figures come from the sign-off command's extraction where it gives
 them, and from the project's checks on the router's extraction otherwise.
 
 2 Measurements of r12
@@ -287,11 +291,10 @@ own (``last_word``), which changes no function. The proof against release
 figures of the record run are not committed in ``runs/signoff.csv``, which
 still holds r12's, since the layout is built again from the changed RTL.
 
-The release run (``make signoff SIGNOFF_RELEASE=1`` on a clean clone with
-an empty build folder and the locked limits beside it) has not been run for
-release 2.0. The clocks check's audit of the port registers took 66 minutes
-a mode in the record run (45 in r12's), which puts a release run at about
-three and a half hours.
+No release run was made on r13. The clocks check's audit of the port
+registers took 66 minutes a mode in this four-job run (45 in r12's); with
+eight jobs the whole record run of r15 took 64 minutes and its release run
+73 (sections 12 and 13).
 
 11 r14, the layout of the split skid register
 =============================================
@@ -346,3 +349,216 @@ worst hold, FF, sign-off                +5.3 ps             +5.3 ps
 electrical, sign-off                    19 of 19            10 of 19 (3 pins)
 ======================================  ==================  ==================
 
+
+12 r15, the release 2.0 layout
+==============================
+
+r15 is r14's routed layout (the same synthesis, placement, tree and routing)
+with the ECO stage of commit 70bae74. Two causes lay behind r14's misses.
+
+- The ECO stage timed its rounds on the router's own extraction. With the
+  same rules file and per-cut resistances it read the routed layout more
+  kindly than the sign-off command's extraction (OpenRCX): 20.9 against
+  5.7 ps on the macro read path above, and slews of 350, 264 and 362 ps
+  against 364, 355 and 350 ps at the ends of three long wires. The nets'
+  total resistance and capacitance agreed within 5%; their distribution
+  along the wire did not.
+- The three long wires, about 230 um each, run from a BUFx12f at the west
+  end of the macro row to two setup-repair inverters beside
+  ``u_rob.data_word``. The stage's ``repair_design`` does not cut a routed
+  net for length, so nothing mended them.
+
+The stage now writes a DEF each round, extracts it in OpenROAD exactly as
+the sign-off command does (``flow/extract.tcl``; on r14 its SPEF equals the
+command's byte for byte after the header) and times on that SPEF. Each
+signal pin whose slew comes within 10% of its limit starts a round and gets
+a BUFx12f repeater halfway along its wire (before the load pin, or after the
+driver for an output pin). The first trial stopped with an error where no
+slew table could be read, and the second where a pin on the list was a
+driver's output; both are handled in the script.
+
+.. code-block:: text
+
+   mode_a routed           setup slow  -0.7 ps  hold fast -14.4 ps
+   mode_a round 1: 2 setup ends under 15 ps, 835 hold ends under 8 ps,
+                   6 pins within 10% of their slew limit (6 repeaters)
+   mode_a round 2: 4 setup ends, 5 hold ends, 3 pins (hold-buffer outputs)
+   mode_a round 3: 0 setup ends, 1 hold end, 1 pin
+   mode_a after round 3    setup slow  15.5 ps  hold fast   8.0 ps
+   mode_b: 20 hold ends, 2 rounds; shift: 1 hold end, 1 round
+
+The routed layout before the stage had -0.7 ps on the sign-off extraction,
+where the router's extraction had read +2.5 ps.
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_RECORD=1`` on commit a47d727, eight jobs, 64
+minutes for the command, the project checks, the package and the proof
+against release 1.3: **SIGNOFF PASS**, 29 checks passed, not applicable
+frozen (nothing frozen), antenna (the kit has no rules), rebuilt (listed),
+levels (no netlist) and record (written, not compared). Its figures are in
+``runs/signoff.csv``. ``make project-checks``, ``check-clock-tree-signoff``,
+``check-package-sdc`` (and its two bad copies), ``equiv-release`` and
+``equiv-release-bad`` passed in the same run.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 1143 s
+   PASS  electrical   19 of 19 items passed, 1140 s
+   PASS  power        5 of 5 items passed, 1343 s
+   PASS  ir           2 of 2 items passed, 1510 s
+   PASS  clocks       ... 2381 s
+   PASS  faults       19 of 19 items passed, 1227 s
+   figures: ... power_mw=89.529 period_ns=1 setup_slack_ns=0.024304
+            hold_slack_ns=0.008042 ...
+   SIGNOFF PASS emuwren_ord: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, record
+
+Targets against r12
+-------------------
+
+======================================  ==================  ==================
+Figure                                  r12                 r15
+======================================  ==================  ==================
+synthesized cells (sign-off count)      57,680              57,642
+cells in the layout                     68,801              68,977
+worst setup, SS (mode_a)                +10.2 ps            +24.3 ps
+worst setup, SS (mode_b, shift)         +193.6, +404.6 ps   +178.3, +409.1 ps
+worst hold, FF (every mode)             +5.2 ps             +8.0 ps
+ck_core skew, SS and FF                 44.5, 35.3 ps       57.8, 44.1 ps
+insertion, SS and FF                    313.6 ps            311.8, 203.8 ps
+clock transition, SS                    65.9 ps             60.6 ps
+mode A/B difference, SS and FF          0.7, 0.6 ps         0.7, 0.6 ps
+power on the workload, TT               110.0 mW            89.5 mW
+IR drop, VDD and VSS                    1.66%, 1.64%        1.23%, 1.18%
+SLVT share                              7.0%                8.9%
+hold buffers                            1,847               2,353
+global-route overflow                   n/r                 0 short (240 over adjusted)
+router markers                          0                   0
+scan chains, flops                      32, 12,880          32, 12,880
+spare cells                             600                 630
+bench: release rate, latency            2.00, 10 edges      2.00, 10 edges
+coverage, lines and branches            99.3%, 99.0%        99.3%, 99.0%
+mutants, all and control                30 of 30, 19 of 20  30 of 30, 19 of 20
+======================================  ==================  ==================
+
+The sign-off command's own clocks check gives 50.2 ps of skew at SS, and
+``check-clock-tree-signoff`` 55.3 ps on its parasitics (57.8 ps on the
+router's). The worst slack of each class in mode_a is listed below
+(``scripts/slack_by_class.py`` on the run's timing tables; "gated in 2.0"
+with the macros, their gates and the third skid slots as the changed class).
+
+==================  =====  =====  ======  ======  ==================================================================
+mode_a              r12    r15    r12     r15     worst path of r15 at SS (setup) or FF (hold)
+class               setup  setup  hold    hold
+                    SS     SS     FF      FF
+==================  =====  =====  ======  ======  ==================================================================
+gated in 2.0        \-     28.3   \-      8.1     setup ``rp2_valid`` to ``g_port[2].u_port.last_word[122]``;
+                                                  hold ``g_bank[2]``'s ``request_word[4]`` to its 256x128
+                                                  ``wd_in[4]``
+ORDER_CTRL          10.2   84.4   11.2    20.0    ``u_rob.commit_seq[7]`` to ``u_rob.xfer_word[256]``
+switch              356.6  356.9  11.7    12.0    ``u_g5_grant_sync.q`` to ``u_g5_ack_sync.first``
+release ready       127.8  131.7  33.0    21.6    ``rel1_ready`` to ``u_egress.egress_room``
+acknowledges        30.6   75.0   9.7     8.7     ``u_egress.ack_data[15]`` to ``u_visibility.apply_amount[6]``
+ingress ports       29.3   47.5   8.1     8.0     ``rp3_valid`` to ``g_port[3].u_port.slot_word[1][3]``
+reorder-buffer      82.7   54.7   5.2     8.1     ``u_rob.launch_seq[1]`` to bank 6's 256x128 ``addr_in[2]``
+writes
+reorder-buffer      19.7   24.3   7.6     8.1     ``u_rob.launch_seq[1]`` to ``u_rob.g_bank[5].u_bank.selected[1]``
+reads
+pick and column     19.4   42.6   6.7     8.1     ``u_window.g_entry[20].word[143]`` to ``u_window.write_group[7]``
+clear
+other               111.8  272.8  6.7     9.6     ``u_egress.skid_valid[0]`` to ``u_egress.g_lane[1].port_q[137]``
+==================  =====  =====  ======  ======  ==================================================================
+
+The worst setup, +24.3 ps, is a bank's read-select flop fed by the
+launch sequence; the macro read path of r14 (``g_bank[3]``'s ``rd_out[52]``
+to ``u_rob.data_word[52]``) now has +57.0 ps. Lane 1's read data bit 0
+(``xfer_word[256]``), the worst path since release 1.2, has +84.4 ps. The
+worst hold, +8.0 ps, is a scan hop between two ingress ports.
+
+Power by class on the workload at TT (``scripts/power_split.py`` on the
+run's power check):
+
+====================  ========  ========  ========  ==========
+Class                 r12       r13       r15       r15 - r12
+====================  ========  ========  ========  ==========
+SRAM macros           79.9 mW   59.4 mW   59.4 mW   -20.5 mW
+flops                 12.5 mW   11.8 mW   11.8 mW   -0.7 mW
+combinational cells   12.6 mW   12.9 mW   12.8 mW   +0.2 mW
+clock tree            5.0 mW    4.6 mW    5.5 mW    +0.5 mW
+total                 110.0 mW  88.7 mW   89.5 mW   -20.5 mW
+leakage (included)    2.15 mW   2.15 mW   2.17 mW
+====================  ========  ========  ========  ==========
+
+The tree of r14 and r15 has 445 leaf buffers (4.04 mW) against 364 in r12,
+from the placement of the new register names: that is the 0.9 mW by which
+r15 exceeds r13. The budget becomes the measured 89.5 mW plus 2%,
+91.3 mW (specification, section 11.1).
+
+Pictures of r15: ``runs/placement_r15.png`` (placement by unit, gates
+framed), ``runs/routed_r15.png``, ``runs/congestion_r15.png`` and
+``runs/spares_r15.png``, drawn by ``make pictures`` and reduced with
+ImageMagick.
+
+13 Release run
+==============
+
+``make signoff SIGNOFF_RELEASE=1`` ran once, uninterrupted, on a clean clone
+of commit a368061 (the layout of a47d727 with r15's ``runs/signoff.csv``),
+with an empty build folder, the locked limits beside it and an empty HOME,
+eight jobs. It built the layout from rtl/ (its final DEF equals r15's byte
+for byte), ran the whole sign-off command and then the project checks, the
+clock tree on the sign-off parasitics, the package and its constraints
+check, and the proof against release 1.3 with its three planted errors. It
+exited 0 after 4,399 s.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  power        5 of 5 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          31 of 31 items passed
+   N/A   levels       no macro is a hardened block
+   PASS  goals        4 of 4 items passed
+   PASS  faults       19 of 19 items passed
+   PASS  record       17 of 17 items passed
+   figures: bench_unblocked_latency_cycles=10 bench_release_per_cycle=2
+            synth_cells=57642 die_area_um2=46147 core_area_um2=44113
+            cell_area_um2=10469 wire_length_um=9.025e+05 power_mw=89.529
+            period_ns=1 setup_slack_ns=0.024304 hold_slack_ns=0.008042
+            timed_endpoints=95841 exceptions=15 excepted_endpoints=26
+            max_delays_ns=0.5
+   SIGNOFF PASS emuwren_ord: 30 passed; not applicable: frozen, antenna,
+   rebuilt, levels
+
+The command refuses ``--release`` and ``--record`` in one run ("CI and
+releases compare figures with the record; write it in a run of your own"),
+so the record run of section 12 came first, on a47d727, and the release run
+on the commit that holds its figures.

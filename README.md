@@ -9,22 +9,22 @@ header from becoming visible ahead of the posted writes it may not pass. Two
 headers enter and two leave per cycle. It is built from RTL to GDS in ASAP7 at
 1.0 GHz (mode A) and 800 MHz (mode B), with a shift mode for scan.
 
-![Placement by unit with the clock gates framed, run r13](runs/placement_r13.png)
+![Placement by unit with the clock gates framed, run r15](runs/placement_r15.png)
 
 The macro row (eight 256x128 and eight 256x32 SRAMs, the reorder buffer) runs
 along the north edge with six pin channels. The root ports enter on the west
 edge and the release and acknowledge ports leave on the east edge. The
-picture shows the placement of run r13 with routing hidden, standard cells
-coloured by unit and the 58 clock gates of the core framed. The routed layout
-is in [runs/routed_r13.png](runs/routed_r13.png), the wire demand in
-[runs/congestion_r13.png](runs/congestion_r13.png), and the 63 spare
-clusters in [runs/spares_r13.png](runs/spares_r13.png).
+picture shows the placement of run r15, the layout of release 2.0, with
+routing hidden, standard cells coloured by unit and the 58 clock gates of the
+core framed. The routed layout is in [runs/routed_r15.png](runs/routed_r15.png),
+the wire demand in [runs/congestion_r15.png](runs/congestion_r15.png), and
+the 63 spare clusters in [runs/spares_r15.png](runs/spares_r15.png).
 
 ## Releases
 
 | Release | Commit | Layout | What it is |
 |---|---|---|---|
-| 2.0 | not yet released (layout r14 of commit 2d09151) | r13, r14 | one flow from rtl/, SRAM and skid clock gates, 88.7 mW (r13) |
+| 2.0 | a368061 (layout of a47d727) | r15 | one flow from rtl/, SRAM and skid clock gates, 89.5 mW |
 | 1.3 | 62f398d | r12 | LOCK and the ID metal revision, metal-only on 1.2 |
 | 1.2 | 288b606 | r11 | ORDER_CTRL as a change stage on 1.1 |
 | 1.1 | cf9bbf8 | r10 | hold and clock margins |
@@ -46,44 +46,49 @@ front of each SRAM macro and one on each ingress port's third skid slot
 function, register map, pin order and port budgets are those of release
 1.3, and so is ID (0x4F520101), so software cannot tell the two apart by ID.
 
-Release 2.0 is not signed off yet. The figures below are those of run r13,
-the first layout of release 2.0 (commit 41f7355), from a whole sign-off run
-with `SIGNOFF_RECORD=1` that passed 28 checks, power, goals, slack, clocks,
-IR, DRC, LVS and the 19 faults among them, and ended in SIGNOFF FAIL on one:
-the rtl check's reader took the ports' skid array, written on two clocks, as
-a memory (run record r13, section 10). Commit 464bbd1 makes the third slot a
-register of its own, with no change of function. The layout built from it,
-r14 (commits 464bbd1 to 2d09151), passes the rtl and equiv checks, the
-slack check and every project check, but its worst setup on the sign-off
-extraction is +5.5 ps (a macro read path) and its electrical check fails
-on the inputs of two buffers that the ECO stage added (run record r13,
-section 11). Closing r14, its whole sign-off run, the commit of its
-`runs/signoff.csv` and the release run are open. `runs/signoff.csv` still
-holds r12's figures.
+The figures below are those of run r15, the layout of release 2.0 (commit
+a47d727), from its whole sign-off run with `SIGNOFF_RECORD=1`: **SIGNOFF
+PASS**, 29 checks passed, its figures in `runs/signoff.csv`, and every
+project check passed (run record r13, section 12). The earlier layouts of
+2.0 are r13, whose record run failed the rtl check on the ports' skid array
+(fixed by making the third slot a register of its own, commit 464bbd1), and
+r14, whose ECO stage repaired on the router's extraction and left +5.5 ps of
+setup and three slew misses on the sign-off extraction (fixed in commit
+70bae74: the ECO stage now times on the sign-off command's extraction and
+puts repeaters on long wires near their slew limit).
+
+Release 2.0 is signed off. Its release run (`make signoff SIGNOFF_RELEASE=1`
+on a clean clone of commit a368061 with an empty build folder and the locked
+limits beside it, eight jobs) ran once, uninterrupted, in 4,399 s and exited
+0: **SIGNOFF PASS emuwren_ord: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels**, the record check comparing 17 of 17 figures with
+`runs/signoff.csv` within 2%. It rebuilt r15's final DEF byte for byte, and
+every project check, the package constraints check and the proof against
+release 1.3 passed in it (run record r13, section 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells | about 48,000 | 57,658 synthesized from rtl/ at window depth 32 (20% over); 68,634 in the layout with tree, repair, scan buffers and 693 spare and tie cells | r13 |
-| Standard-cell area | not above release 1.3's synthesis | 8,272.1 um2 against 8,294.6 um2 (-0.27%) | r13 |
+| Cells | about 48,000 | 57,642 synthesized from rtl/ at window depth 32 by the sign-off command's count (57,680 in r12; 20% over); 68,977 in the layout with tree, repair, scan buffers and 693 spare and tie cells | r15 |
+| Standard-cell area | not above release 1.3's synthesis | 8,272.1 um2 against 8,294.6 um2 (-0.27%) | r13, r15 |
 | Window depth | 32 to 44, planned 40 | 32 | r01, r05 |
-| Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um, recomputed from the 2.0 netlist and unchanged | r13 |
-| Release rate | 1.95 or more headers a cycle | 2.00, ORDER_CTRL clear | bench `workload` |
-| Unblocked latency | at most 12 edges | 10 in every run with ORDER_CTRL clear | bench |
-| Setup and hold, SS and FF, mode_a, mode_b, shift | met | met, 54 of 54 slack items; worst setup +35.4 ps (mode_a, SS; +10.2 ps in r12), worst hold +5.3 ps (FF; +5.2 ps in r12) | r13 |
-| Lane 1 read data, worst since release 1.2 | met | +61.0 ps at SS (+10.2 ps in r12), placed from the RTL rather than copied into a placed layout | r13 |
-| Clock-gate enables | met | every gate's enable timed in every mode at SS and FF, worst +55.4 ps setup and +51.2 ps hold | r13 |
-| Hold buffers | at most 4,000 (specification, section 11.4) | 2,030 | r13 |
-| SLVT share | at most 25% of cells | 6.5% of 68,634 cells (4,457) | r13 |
-| ck_core skew | at most 80 ps | 55.6 ps (SS), 37.7 ps (FF) | r13 |
-| Insertion delay | at most 350 ps from either source, built to 335 | 325.6 ps (SS), 212.9 ps (FF) | r13 |
-| Clock transition | at most 80 ps at every pin of the tree, SS, built to 75 | 59.2 ps (SS), 49.0 ps (TT), 47.5 ps (FF), mode_a, mode_b and shift | r13 |
-| Mode A/B insertion difference | at most 25 ps a flop | 0.7 ps (SS), 0.6 ps (FF) | r13 |
-| Static IR drop | at most 3% per rail | 9.97 mV (1.42%) on VDD, 8.23 mV (1.18%) on VSS; estimate | r13 |
-| Power | goal 104.5 mW at TT on the workload, SRAMs at most 79.9 mW | 88.7 mW (110.0 mW in r12), SRAMs 59.4 mW; estimate | r13 |
-| Clock-switch pulses | none under 475 ps | pass on the RTL and the routed switch at SS and FF | r13 |
-| Scan shift | every chain | 32 of 32 chains, 12,880 flops, the 640 gated skid flops included | r13 |
-| Utilization | 54% at start | 53.9% planned, 55.7% routed | r13 |
-| Spare cells | about 600, every unit | 630 in 63 clusters, in proportion to each unit's cells, two clusters at least a unit | r13 |
+| Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um, recomputed from the 2.0 netlist and unchanged | r13, r15 |
+| Release rate | 1.95 or more headers a cycle | 2.00, ORDER_CTRL clear | bench `workload`, r15 run |
+| Unblocked latency | at most 12 edges | 10 in every run with ORDER_CTRL clear, 11 at most over all runs | bench, r15 run |
+| Setup and hold, SS and FF, mode_a, mode_b, shift | met | met, 54 of 54 slack items; worst setup +24.3 ps (mode_a, SS, a bank's read-select flop; +10.2 ps in r12), worst hold +8.0 ps (FF, a scan hop between two ports; +5.2 ps in r12) | r15 |
+| Lane 1 read data, worst since release 1.2 | met | +84.4 ps at SS (+10.2 ps in r12), placed from the RTL rather than copied into a placed layout | r15 |
+| Clock-gate enables | met | every gate's enable timed in every mode at SS and FF, worst +67.5 ps setup (mode_a, SS, a macro gate) and +46.1 ps hold (FF, the clock switch's pclk_g5 gate) | r15 |
+| Hold buffers | at most 4,000 (specification, section 11.4) | 2,353 | r15 |
+| SLVT share | at most 25% of cells | 8.9% of 68,977 cells (6,132) | r15 |
+| ck_core skew | at most 80 ps | 57.8 ps (SS), 44.1 ps (FF) on the router's extraction; 55.3 ps (SS) on the sign-off command's, 50.2 ps in its clocks check | r15 |
+| Insertion delay | at most 350 ps from either source, built to 335 | 311.8 ps (SS), 203.8 ps (FF) | r15 |
+| Clock transition | at most 80 ps at every pin of the tree, SS, built to 75 | 60.6 ps (SS), 54.3 ps (TT), 52.9 ps (FF), mode_a, mode_b and shift; 61.0 ps at SS on the sign-off extraction | r15 |
+| Mode A/B insertion difference | at most 25 ps a flop | 0.7 ps (SS), 0.6 ps (FF) | r15 |
+| Static IR drop | at most 3% per rail | 8.58 mV (1.23%) on VDD, 8.25 mV (1.18%) on VSS; estimate | r15 |
+| Power | goal 104.5 mW at TT on the workload, SRAMs at most 79.9 mW | 89.5 mW (110.0 mW in r12), SRAMs 59.4 mW; estimate | r15 |
+| Clock-switch pulses | none under 475 ps | pass on the RTL and the routed switch at SS and FF | r15 |
+| Scan shift | every chain | 32 of 32 chains, 12,880 flops, the 640 gated skid flops included | r15 |
+| Utilization | 54% at start | 53.9% planned, 55.8% routed | r15 |
+| Spare cells | about 600, every unit | 630 in 63 clusters, in proportion to each unit's cells, two clusters at least a unit | r15 |
 
 SRAM timing, power and IR figures rest on typical-only abstract views of the
 macros and are estimates.
@@ -125,21 +130,29 @@ Closed in release 2.0:
   recomputed, 630 spare cells spread over every unit, the macro gates at the
   channel mouths, the port gates beside their leaves' drivers, the enable
   timing of every gate (`make check-gate-timing`), and the ECO stage.
-- Power 88.7 mW on the workload against the goal of 104.5 mW.
+- ECO stage timed on the sign-off command's extraction, with repeaters on
+  long wires near their slew limit (r15).
+- Power 89.5 mW on the workload against the goal of 104.5 mW; the whole
+  sign-off run of r15 passes (SIGNOFF PASS, 29 checks) and its figures are
+  recorded in `runs/signoff.csv`.
+- Release run of release 2.0 on a clean clone of a368061: SIGNOFF PASS, 30
+  checks passed, exit 0 in 4,399 s.
 
 Open and weak:
 
-- Release 2.0 is not signed off. The record run of r13 failed the rtl
-  check, which r14 passes. r14 has +5.5 ps of setup on a macro read path
-  on the sign-off extraction (less than r12's +10.2 ps) and fails the
-  electrical check on three pins; its whole sign-off run, the record of its
-  figures and the release run are still to be made.
 - ID reads 0x4F520101 as in release 1.3, because the locked bench checks
   it, so software cannot tell release 2.0 from release 1.3 by ID.
 - The request-word gates (1.4 mW) were not made (design review X1, X2).
-- Skew at SS is 55.6 ps against 44.5 ps in r12, from window entries whose
+- Skew at SS is 57.8 ps against 44.5 ps in r12, from window entries whose
   gated subtrees the placement spreads over up to nine leaves.
-- Hold is +5.3 ps at FF, on a macro write-data input.
+- Two classes draw more than in r12: the clock tree 5.5 mW against 5.0 mW
+  (445 leaf buffers against 364) and the combinational cells 12.8 mW against
+  12.6 mW (2,353 hold buffers against 1,847); the total is 20.5 mW lower.
+- Hold is +8.0 ps at FF at worst (a scan hop between two ingress ports);
+  the macro write-data inputs have +8.1 ps.
+- The ECO stage's extraction runs in OpenROAD on a DEF each round, since the
+  router's own extraction read long wires more kindly than the sign-off
+  command's (tools/README.rst); the stage takes about seven minutes.
 - The cell count is 20% over the planned 48,000 at the smallest legal
   window depth.
 - The 19 flops of the clock switch are in no scan chain (Emuwren-ORD
@@ -189,8 +202,9 @@ package (`make views`) and its constraints check, and the proof against
 release 1.3 (`make equiv-release`, `equiv-release-bad`). `make signoff
 SIGNOFF_RELEASE=1` applies the release bars (`--release`), and
 `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`
-(`--record`). The flow from synthesis to the ECO stage's GDS takes about six
-minutes on four threads; the whole sign-off run takes 90 to 120 minutes,
+(`--record`); the command refuses both in one run. The flow from synthesis
+to the ECO stage's GDS takes about 13 minutes on four threads; the whole
+sign-off run of r15 took 64 minutes on eight jobs with the project checks,
 most of it in the clocks check's audit of the port registers and the faults
 check.
 
@@ -228,7 +242,8 @@ check.
 
 - `signoff` (the sign-off command; only `SIGNOFF PASS` is signed off)
 - the team's synthesis, place-and-route, simulation and equivalence tools,
-  and OpenROAD for pictures: see [tools/README.rst](tools/README.rst)
+  and OpenROAD for pictures and the ECO stage's extraction: see
+  [tools/README.rst](tools/README.rst)
 - OpenSTA's `sta` for the package constraints check
 - Verilator 5, Python 3.11 with KLayout's module and NumPy (placement
   picture), GNU make, ImageMagick for the committed pictures
