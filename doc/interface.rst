@@ -518,9 +518,9 @@ The registers are listed below. Bits not named read 0 and ignore writes.
 ==  ===========  ======  ==========  =======  ================================================
 n   Name         Access  Reset       Bits     Meaning
 ==  ===========  ======  ==========  =======  ================================================
-0   ID           RO      0x4F520101  31:0     [31:16] block code 0x4F52, [15:12] reserved,
+0   ID           RO      0x4F520002  31:0     [31:16] block code 0x4F52, [15:12] reserved,
                                               [11:8] METAL_REV, metal revision, [7:0] base
-                                              revision 0x01
+                                              revision 0x02
 1   WINDOW_LIM   RW      DEPTH       5:0      window limit, the merged 32-bit value clamped to
                                               2 to DEPTH
 2   GROUP_MAP    RW      8           3:0      group shift (section 8.1)
@@ -539,9 +539,24 @@ n   Name         Access  Reset       Bits     Meaning
                                               byte enable 3, cleared only by reset
 ==  ===========  ======  ==========  =======  ================================================
 
-The reset value of ID is that of release 1.3. Releases 1.0 to 1.2 read
-0x4F520001 (METAL_REV 0). Release 2.0 reads 0x4F520101 as release 1.3
-does, so software cannot tell the two apart by ID.
+The reset value of ID is that of release 2.1. ID reads the same on both
+lanes, and each release reads the value below. Release 2.0 and release 1.3
+read the same value, so software cannot tell those two apart by ID.
+
+=============  ==========  =============  =========
+Release        ID          Base revision  METAL_REV
+=============  ==========  =============  =========
+1.0 to 1.2     0x4F520001  1              0
+1.3            0x4F520101  1              1
+2.0            0x4F520101  1              1
+2.1            0x4F520002  2              0
+=============  ==========  =============  =========
+
+The base revision counts layouts built from the RTL, and METAL_REV counts
+metal-only changes of one base. From release 2.1 each METAL_REV bit comes
+from a revision cell that a metal-only change can move to the other supply
+(Emuwren-ORD specification, section 15), so a later metal revision of the
+2.x base reads 0x4F520102 and so on.
 
 The window limit is the most headers the window holds, and it bounds how much
 blocked traffic can be passed before the ingress ports stall. Writing it below

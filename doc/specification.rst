@@ -1590,3 +1590,121 @@ masks change (M2 to M7 and V1 to V6). The worst setup slack is 10.2 ps at SS
 on lane 1's read bit 0 (11.4 ps in release 1.2), and the paths through the
 spares keep 101.1 ps. Run record r12 gives the steps, what failed and the
 figures.
+
+15 ID and revision cells of release 2.1
+=======================================
+
+15.1 Function
+-------------
+
+Release 2.1 gives the 2.x base an ID of its own, 0x4F520002: base revision 2
+in bits 7:0 and METAL_REV 0 in bits 11:8 (Emuwren-ORD interface, section 9.2,
+gives ID by release). Releases 2.0 and 1.3 both read 0x4F520101. The register
+map, pin order, port budgets, clocks, outline and power budget are those of
+release 2.0, and nothing but ID changes in the function.
+
+The block code and the base revision are constants of the configuration
+unit's read mux. Each METAL_REV bit comes from a revision cell instead, so
+that a later metal-only change can step METAL_REV without a spare cell and
+with few masks. Release 1.3 changed 12 masks for its metal revision and LOCK
+(section 14.4).
+
+15.2 Revision cell
+------------------
+
+A revision cell is three kit cells, abutted west to east in one row. They are
+listed below for bit b, instance ``u_config.g_revision[b].u_cell``.
+
+==============  ===================  ===============================================
+Instance        Kit cell             Role
+==============  ===================  ===============================================
+``u_low``       TIELOx1_ASAP7_75t_R  tie low
+``u_high``      TIEHIx1_ASAP7_75t_R  tie high
+``g_low.u_bit`` BUFx2_ASAP7_75t_R    drives ID bit 8+b of both lanes' read muxes
+==============  ===================  ===============================================
+
+The bit's net joins the buffer's input to one tie, and the other tie's output
+net has no load. The buffer is named ``g_high.u_bit`` when the RTL's METAL_REV
+bit is 1. It keeps the bit's net within the three cells, so that the read
+path, which may lie anywhere in the configuration unit, keeps its wires when
+the bit steps. ``rtl/ord_revision_cell.sv`` instantiates the three cells with
+the parameter HIGH, which ``ord_config`` takes from METAL_REV in
+``ord_pkg``. For RTL simulation the sign-off configuration replaces the
+wrapper by the behavioural model ``sim/ord_revision_cell.sv``, and netlist
+simulation uses the cells' Liberty functions, so the gate-level runs of the
+testbench read the ties as drawn.
+
+15.3 Placement
+--------------
+
+The floorplan script fixes the twelve cells in four rows, bit 0 lowest, from
+x = 132.30 um. The spot lies beside the configuration unit's read path as the
+placement of release 2.0 put it (the unit's cells centre on 132.3, 20.2 um),
+between the tap columns at 126.9 and 151.8 um. The rows are listed below.
+
+===  ====  ========  ===========  ===================================
+Bit  Row   y (um)    Orientation  x (um): tie low, tie high, buffer
+===  ====  ========  ===========  ===================================
+0    62    18.90     R0           132.300, 132.462, 132.624
+1    63    19.17     MX           132.300, 132.462, 132.624
+2    64    19.44     R0           132.300, 132.462, 132.624
+3    65    19.71     MX           132.300, 132.462, 132.624
+===  ====  ========  ===========  ===================================
+
+15.4 How the flow keeps them
+----------------------------
+
+No stage may fold the constant, or remove, resize, swap or move a revision
+cell. The stages keep them as follows.
+
+==============================  ==============================================================
+Stage                           What keeps the cells
+==============================  ==============================================================
+synthesis                       every kit cell that the RTL instantiates is dont_touch, so the
+                                constant is not propagated and the unloaded tie stays
+floorplan                       the cells are set FIXED and dont_touch where the plan puts
+                                them, and the bit's net dont_touch, before the tie fanout
+                                split, which passes dont_touch cells by
+placement and repair            the placer and the legaliser leave FIXED cells, and repair
+                                neither sizes, swaps, buffers nor removes dont_touch cells
+                                and nets
+clock tree and timing repair    the flow's flavour swaps take clock cells and SLVT cells only,
+                                and the revision cells are RVT and dont_touch
+fill                            fillers take free sites only
+ECO stage                       only PLACED cells are legalised, and FIXED cells keep their
+                                place
+==============================  ==============================================================
+
+``make check-revision-cells`` holds the floorplan, placed and final DEFs to
+the plan: twelve cells with their masters, places and orientations, FIXED,
+each buffer on the tie that METAL_REV gives, the other tie unloaded. A copy
+with one cell moved by a site and one with a buffer on the wrong tie must each
+fail it. CI runs the check on the floorplan and placed DEFs.
+
+15.5 Metal step
+---------------
+
+To step bit b from 0 to 1, the buffer's input moves from the tie-low net to
+the tie-high net. The step changes M1, V1 and M2 at most, three masks: the via
+from the bit's wire to the old tie's pin and the M2 wire to it are removed,
+and an M2 wire and a via to the other tie's pin, 0.16 um away, are drawn.
+Every cell, the base layers and M3 and above stay. A step is made and checked
+as follows.
+
+1. Copy the routed database into a build folder of its own.
+2. Move each stepped bit's buffer input to the other tie's net, and route that
+   net alone, from scratch, on M2.
+3. Prove that no cell is added, removed, moved or resized.
+4. Compare every layer of the GDS with the base's, and fail on a change to a
+   layer other than M1, V1 or M2.
+5. Prove the changed netlist equal to ``rtl/`` with the new METAL_REV, and
+   see a planted error fail.
+6. Time the changed nets at SS and FF in every mode on the sign-off
+   extraction, and draw every changed window with DRC.
+7. Run the sign-off command's checks that apply to a metal-only change. The
+   equivalence and gate-level checks compare with the RTL and testbench at the
+   old METAL_REV, and are replaced by step 5.
+
+ID then reads 0x4F520102 for METAL_REV 1. Release 2.1 rehearses this step
+from METAL_REV 0 to 1 on a copy of its database and does not release it. The
+run record of release 2.1 gives the result.
