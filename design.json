@@ -14,6 +14,7 @@
     "rtl/ord_ingress_arbiter.sv",
     "rtl/ord_rob_bank.sv",
     "rtl/ord_rob.sv",
+    "rtl/ord_revision_cell.sv",
     "rtl/ord_config.sv",
     "rtl/ord_window.sv",
     "rtl/ord_visibility.sv",

@@ -263,12 +263,23 @@ module ord_config
   assign order_strict[0] = order_ctrl;
   assign order_strict[1] = (lane0_order_write && !order_lock) ? lane0_order_merged : order_ctrl;
 
+  // metal revision, one revision cell a bit
+  logic [3:0] metal_rev;
+
+  for (genvar b = 0; b < 4; b++) begin : g_revision
+    ord_revision_cell #(
+      .HIGH (METAL_REV[b])
+    ) u_cell (
+      .value (metal_rev[b])
+    );
+  end
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       read_value[l] = '0;
       if (register_exists[l]) begin
         case (register_number[l][3:0])
-          REG_ID:          read_value[l] = ID_VALUE;
+          REG_ID:          read_value[l] = {ID_BLOCK_CODE, 4'd0, metal_rev, ID_BASE_REVISION};
           REG_WINDOW_LIM:  read_value[l] = {26'd0, (l == 0) ? limit : limit_seen};
           REG_GROUP_MAP:   read_value[l] = {28'd0, group_shift};
           REG_STATUS:      read_value[l] = {30'd0, (l == 0) ? {ack_underflowed, seq_dropped} : status_seen};

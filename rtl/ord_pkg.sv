@@ -78,8 +78,11 @@ package ord_pkg;
   localparam logic [3:0] REG_ORDER_CTRL  = 4'd10;
   localparam int         ORDER_LOCK_BIT  = 31;
 
-  // ID: block code, metal revision in bits 11:8, base revision
-  localparam logic [31:0] ID_VALUE = 32'h4F52_0101;
+  // ID: block code, reserved, metal revision, base revision. METAL_REV
+  // only selects the tie of each revision cell, which a metal step moves.
+  localparam logic [15:0] ID_BLOCK_CODE    = 16'h4F52;
+  localparam logic [7:0]  ID_BASE_REVISION = 8'h02;
+  localparam logic [3:0]  METAL_REV        = 4'h0;
   localparam logic [3:0]  GROUP_SHIFT_RESET = 4'd8;
 
   // ----------------------------------------------------------------------------

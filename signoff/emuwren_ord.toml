@@ -67,6 +67,14 @@ name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
 # ----------------------------------------------------------------------------
+# Simulation models
+# ----------------------------------------------------------------------------
+# The revision cell is the block's own cell: the kit's tie cells behind it
+# have no function to simulate in RTL, so its bit is modelled directly.
+[sim]
+models = ["sim/ord_revision_cell.sv"]
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
