@@ -45,7 +45,7 @@ power-split:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check-rtl check-gate-enables orfs-check-floorplan equiv-place equiv-release early-orfs
+ci: check-rtl check-gate-enables orfs-check-floorplan check-revision-cells-placed equiv-place equiv-release early-orfs
 
 early-orfs: orfs-place
 	signoff run $(CONFIG) --early $(ORFS_RESULTS)/3_place.def -j $(SIGNOFF_JOBS)
@@ -100,7 +100,22 @@ CELL_LEFS           = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef 
         check-clock-switch check-pin-order check-power-sources check-gate-timing
 
 project-checks: check-clock-tree check-cell-mix check-hold-buffers check-scan-shift check-reset \
-                check-clock-switch check-pin-order check-power-sources check-gate-timing
+                check-clock-switch check-pin-order check-power-sources check-gate-timing check-revision-cells
+
+# The revision cells must stand where the floorplan put them, on the ties
+# that METAL_REV gives, after the floorplan, placement and the ECO stage.
+# Each planted change of the final DEF must fail the check.
+REVISION_CHECK = python3 scripts/check_revision_cells.py --plan $(ORFS_PLAN_DIR)/plan.tcl --package rtl/ord_pkg.sv
+
+.PHONY: check-revision-cells check-revision-cells-placed
+
+check-revision-cells-placed: orfs-place
+	$(REVISION_CHECK) --def $(ORFS_RESULTS)/2_floorplan.def $(ORFS_RESULTS)/3_place.def
+
+check-revision-cells: orfs-eco
+	$(REVISION_CHECK) --def $(ORFS_RESULTS)/2_floorplan.def $(ORFS_RESULTS)/3_place.def $(FINAL_DEF)
+	$(REVISION_CHECK) --def $(FINAL_DEF) --plant move
+	$(REVISION_CHECK) --def $(FINAL_DEF) --plant tie
 
 # The order check must also fail on a copy of the layout with two pins
 # swapped.
@@ -217,7 +232,7 @@ pictures: orfs-eco
 	mkdir -p $(PICTURES_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PREFIX=$(PICTURES_DIR)/final \
 	  $(PICTURE) $(FLOW_ROOT)/flow/picture.tcl > $(PICTURES_DIR)/picture.log 2>&1
-	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight gates \
+	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight gates revision \
 	  --out $(PICTURES_DIR)/final_placement.png > $(PICTURES_DIR)/picture_units.log 2>&1
 	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight spare \
 	  --out $(PICTURES_DIR)/final_spares.png > $(PICTURES_DIR)/picture_spares.log 2>&1

@@ -350,9 +350,49 @@ def pins(ports, die_width, die_height, channels_end):
 
 
 # ----------------------------------------------------------------------------
+# Revision cells
+# ----------------------------------------------------------------------------
+# The four METAL_REV cells sit in four rows, one above the other, beside the
+# configuration unit's read path, which the placement of release 2.0 put about
+# (132.3, 20.2) um. The spot lies between two tap columns (126.9 and 151.8 um).
+REVISION_SITE = (132.3, 19.0)
+REVISION_CELL = re.compile(r"^u_config\.g_revision\[(\d)\]\.u_cell\.(u_low|u_high|g_(?:low|high)\.u_bit)$")
+REVISION_ORDER = ("u_low", "u_high", "u_bit")
+
+
+def revision_cells(cells, sizes, core):
+    """Places of the revision cells: tie-low, tie-high, then the buffer, abutted."""
+    found = {}
+    for master, name in cells:
+        match = REVISION_CELL.match(name)
+        if match:
+            role = match.group(2).split(".")[-1]
+            found[(int(match.group(1)), role)] = (name, master)
+    expected = {(bit, role) for bit in range(4) for role in REVISION_ORDER}
+    if set(found) != expected:
+        sys.exit(f"floorplan: revision cells missing from the netlist: {sorted(expected - set(found))}")
+
+    first_row = round((REVISION_SITE[1] - core[1]) / ROW_HEIGHT)
+    x_start = core[0] + snap(REVISION_SITE[0] - core[0], SITE_WIDTH)
+    places = []
+    for bit in range(4):
+        row = first_row + bit
+        y = round(core[1] + row * ROW_HEIGHT, 4)
+        orient = "R0" if row % 2 == 0 else "MX"
+        x = x_start
+        for role in REVISION_ORDER:
+            name, master = found[(bit, role)]
+            if master not in sizes:
+                sys.exit(f"floorplan: no LEF size for {master}")
+            places.append((name, master, round(x, 4), y, orient))
+            x += sizes[master][0]
+    return places
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
-def write_tcl(path, plan, placements, channels, row_y, row_end, pin_list, settings):
+def write_tcl(path, plan, placements, channels, row_y, row_end, pin_list, revision, settings):
     core = plan["core"]
     die = plan["die"]
     halo = settings.macro_halo
@@ -383,6 +423,10 @@ def write_tcl(path, plan, placements, channels, row_y, row_end, pin_list, settin
         else:
             size = "0.024 0.096"
         lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x} {y}}} -pin_size {{{size}}} -force_to_die_boundary -placed_status")
+    lines.append("")
+    lines.append("# revision cells, fixed")
+    for name, master, x, y, orient in revision:
+        lines.append(f"place_fixed_cell {{{name}}} {master} {{{x} {y}}} {orient}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -411,7 +455,8 @@ def main():
     if row_end > plan["core"][2] - 20:
         sys.exit(f"floorplan: the macro row ends at {row_end} um, too close to the core's east edge {plan['core'][2]}")
     pin_list = pins(ports, plan["die"][2], plan["die"][3], row_end)
-    write_tcl(settings.tcl, plan, placements, channels, row_y, row_end, pin_list, settings)
+    revision = revision_cells(cells, sizes, plan["core"])
+    write_tcl(settings.tcl, plan, placements, channels, row_y, row_end, pin_list, revision, settings)
 
     report = [
         f"cells (synthesized)     {plan['cell_area']:10.1f} um2",
@@ -427,6 +472,7 @@ def main():
     ]
     for west, east, kind in channels:
         report.append(f"channel {kind:6s}          x {west:.2f} to {east:.2f} ({east - west:.2f} um)")
+    report.append(f"revision cells          x {revision[0][2]:.3f}, y {revision[0][3]:.2f} to {revision[-1][3]:.2f} um")
     Path(settings.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
 

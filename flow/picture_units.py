@@ -36,11 +36,13 @@ GROUPS = [
     ("tap",        "tap and end cells",               0xE4E4E4),
     ("gates",      "clock gates (ICG)",               0xFF0000),
     ("spare",      "spare cells",                     0xFF00FF),
+    ("revision",   "revision cells (METAL_REV)",      0x00E5FF),
     ("used",       "spares used by a change",         0x00A000),
 ]
 
 UNIT_RULES = [
     (r"^spare_", "spare"),
+    (r"^u_config\.g_revision\[\d\]\.", "revision"),
     (r"^g_port\[(\d+)\]\.", lambda match: "port" + match.group(1)),
     (r"^u_arbiter\.", "arbiter"),
     (r"^u_config\.", "config"),

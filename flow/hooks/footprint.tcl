@@ -5,6 +5,32 @@
 # The flow has already made the outline from DIE_AREA and CORE_AREA, which
 # are read from this same plan, so the plan's outline and track commands are
 # passed over and the rest is run as written.
+# Revision cells are fixed where the plan puts them and kept dont_touch, so
+# that no repair, tie fanout split or legalisation resizes, removes or moves
+# them. The net from the tie to the buffer is dont_touch as well, because a
+# metal step moves exactly that net.
+proc place_fixed_cell {name master location orient} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "footprint: no cell $name"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    error "footprint: $name is [[$inst getMaster] getName], the plan says $master"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 set plan [open $::env(FLOORPLAN_PLAN)]
 set command ""
 while {[gets $plan line] >= 0} {
