@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/orfs.mk
 include flow/metal.mk
+include flow/revision.mk
 include tools/release_equivalence.mk
 
 .PHONY: all ci check-rtl early-orfs model census power-split signoff clean
@@ -103,8 +104,9 @@ project-checks: check-clock-tree check-cell-mix check-hold-buffers check-scan-sh
                 check-clock-switch check-pin-order check-power-sources check-gate-timing check-revision-cells
 
 # The revision cells must stand where the floorplan put them, on the ties
-# that METAL_REV gives, after the floorplan, placement and the ECO stage.
-# Each planted change of the final DEF must fail the check.
+# that METAL_REV gives, after the floorplan, placement and the ECO stage, and
+# each bit's net must stay on M1, V1 and M2 within its row. Each planted
+# change of the final DEF must fail the check.
 REVISION_CHECK = python3 scripts/check_revision_cells.py --plan $(ORFS_PLAN_DIR)/plan.tcl --package rtl/ord_pkg.sv
 
 .PHONY: check-revision-cells check-revision-cells-placed
@@ -116,6 +118,7 @@ check-revision-cells: orfs-eco
 	$(REVISION_CHECK) --def $(ORFS_RESULTS)/2_floorplan.def $(ORFS_RESULTS)/3_place.def $(FINAL_DEF)
 	$(REVISION_CHECK) --def $(FINAL_DEF) --plant move
 	$(REVISION_CHECK) --def $(FINAL_DEF) --plant tie
+	$(REVISION_CHECK) --def $(FINAL_DEF) --plant route
 
 # The order check must also fail on a copy of the layout with two pins
 # swapped.

@@ -552,11 +552,15 @@ Release        ID          Base revision  METAL_REV
 2.1            0x4F520002  2              0
 =============  ==========  =============  =========
 
-The base revision counts layouts built from the RTL, and METAL_REV counts
-metal-only changes of one base. From release 2.1 each METAL_REV bit comes
-from a revision cell that a metal-only change can move to the other supply
-(Emuwren-ORD specification, section 15), so a later metal revision of the
-2.x base reads 0x4F520102 and so on.
+The base revision is 1 for releases 1.0 to 2.0 and 2 for the base that
+release 2.1 starts, and METAL_REV counts the metal-only changes of a base.
+Release 2.0 was laid out anew but kept the ID of release 1.3, because its
+testbench was not changed. From release 2.1 each METAL_REV bit comes from a
+revision cell that a metal-only change can move to the other tie (Emuwren-ORD
+specification, section 15), so the first metal revision of the 2.x base would
+read 0x4F520102. Software that identifies the block compares bits 31:16 with
+0x4F52 and reads bits 7:0 and 11:8 as the two revisions. Software that
+requires bits 7:0 to be 1 rejects release 2.1.
 
 The window limit is the most headers the window holds, and it bounds how much
 blocked traffic can be passed before the ingress ports stall. Writing it below

@@ -11,6 +11,7 @@ from pathlib import Path
 ORIENT = {"R0": "N", "MX": "FS", "R180": "S", "MY": "FN"}
 CELL = re.compile(r"^u_config\.g_revision\[(\d)\]\.u_cell\.(u_low|u_high|g_(?:low|high)\.u_bit)$")
 TIE_PIN = {"u_low": "L", "u_high": "H"}
+BUFFER_WIDTH = 324  # BUFx2, in DEF units
 
 
 class CheckError(Exception):
@@ -47,6 +48,7 @@ def read_def(path):
     """Components and the nets that touch them, from a DEF."""
     cells = {}
     nets = {}
+    routes = {}
     section = None
     net = None
     statement = []
@@ -91,16 +93,50 @@ def read_def(path):
                 else:
                     index += 1
             nets[net] = pins
+            if any(".g_revision[" in instance for instance, _ in pins) and "+" in words:
+                routes[net] = words[words.index("+"):]
     if not cells:
         raise CheckError(f"no components in {path}")
     pin_net = {}
     for name, pins in nets.items():
         for pin in pins:
             pin_net[pin] = name
-    return cells, nets, pin_net
+    return cells, nets, pin_net, routes
 
 
-def check(plan, metal_rev, cells, nets, pin_net):
+def route_shapes(words):
+    """Layers, vias and points of a net's ROUTED statement."""
+    layers, vias, points = set(), set(), []
+    if "ROUTED" not in words:
+        return layers, vias, points
+    index = words.index("ROUTED") + 1
+    last = [None, None]
+    while index < len(words):
+        word = words[index]
+        if word in ("NEW",):
+            last = [None, None]
+        elif word == "(":
+            coordinates = words[index + 1:index + 3]
+            for axis, value in enumerate(coordinates):
+                if value != "*":
+                    last[axis] = int(value)
+            points.append(tuple(last))
+            index += 4
+            continue
+        elif word == "RECT":
+            index += 6
+            continue
+        elif word == "+":
+            break
+        elif word.startswith("VIA") or "_VIA" in word or word.startswith("via"):
+            vias.add(word)
+        elif re.fullmatch(r"M\d+", word):
+            layers.add(word)
+        index += 1
+    return layers, vias, points
+
+
+def check(plan, metal_rev, cells, nets, pin_net, routes):
     faults = []
     for name, (master, x, y, orient) in sorted(plan.items()):
         if name not in cells:
@@ -127,6 +163,22 @@ def check(plan, metal_rev, cells, nets, pin_net):
                           f"{wanted[2:]} tie's net {wanted_net}")
         if other_net is not None and len(nets[other_net]) > 1:
             faults.append(f"bit {bit}: the {other[2:]} tie drives {len(nets[other_net]) - 1} pins")
+        # The bit's net must stay on M1 and M2, with V1 alone, inside its row
+        # of three cells, so that a metal step touches those masks only.
+        if buffer_net is not None and buffer_net in routes:
+            layers, vias, points = route_shapes(routes[buffer_net])
+            row = [plan[name] for name in plan if name.startswith(base + ".")]
+            west = min(x for _, x, _, _ in row)
+            east = max(x for _, x, _, _ in row) + BUFFER_WIDTH
+            south = min(y for _, _, y, _ in row)
+            if not layers <= {"M1", "M2"} or not vias <= {"VIA12"}:
+                faults.append(f"bit {bit}: the bit's net uses {sorted(layers | vias)}, not M1, M2 and VIA12 alone")
+            outside = [point for point in points if point[0] is None or not west <= point[0] <= east
+                       or not south <= point[1] <= south + 270]
+            if outside:
+                faults.append(f"bit {bit}: the bit's net leaves its row of cells at {outside[0]}")
+        elif buffer_net is not None and routes:
+            faults.append(f"bit {bit}: the bit's net {buffer_net} has no routing")
         output_net = pin_net.get((buffers[0], "Y")) if buffers else None
         if output_net is None or len(nets[output_net]) < 2:
             faults.append(f"bit {bit}: the buffer drives nothing")
@@ -139,7 +191,7 @@ def main():
     parser.add_argument("--package", required=True, help="RTL package that holds METAL_REV")
     parser.add_argument("--metal-rev", type=lambda text: int(text, 0), help="expected METAL_REV, else the package's")
     parser.add_argument("--def", dest="defs", nargs="+", required=True)
-    parser.add_argument("--plant", choices=["move", "tie"],
+    parser.add_argument("--plant", choices=["move", "tie", "route"],
                         help="change the first DEF in memory and pass only if the check then fails")
     arguments = parser.parse_args()
 
@@ -148,15 +200,20 @@ def main():
         metal_rev = arguments.metal_rev if arguments.metal_rev is not None else read_metal_rev(arguments.package)
         status = 0
         for path in arguments.defs:
-            cells, nets, pin_net = read_def(path)
+            cells, nets, pin_net, routes = read_def(path)
             if arguments.plant == "move":
                 name = sorted(plan)[0]
                 master, x, y, orient, state = cells[name]
                 cells[name] = (master, x + 54, y, orient, state)
+            elif arguments.plant == "route":
+                net = pin_net.get(("u_config.g_revision[1].u_cell.g_low.u_bit", "A"))
+                if net not in routes:
+                    raise CheckError(f"{path} holds no routing of the bit's net, so a route plant cannot apply")
+                routes[net] = routes[net] + ["NEW", "M3", "(", "132651", "19359", ")", "VIA23"]
             elif arguments.plant == "tie":
                 buffer = "u_config.g_revision[2].u_cell.g_low.u_bit"
                 pin_net[(buffer, "A")] = pin_net.get(("u_config.g_revision[2].u_cell.u_high", "H"))
-            faults = check(plan, metal_rev, cells, nets, pin_net)
+            faults = check(plan, metal_rev, cells, nets, pin_net, routes)
             if arguments.plant:
                 if faults:
                     print(f"pass  planted {arguments.plant} in {path} is found: {faults[0]}")
