@@ -11,7 +11,8 @@
 # unchanged.
 foreach name {PLATFORM_DIR ECO_IN ECO_OUT ECO_REPORT FLOW_SDC SIGNOFF_MODE ECO_SETUP_MARGIN ECO_HOLD_MARGIN
               ECO_MAX_ENDS ECO_MAX_HOLD_ENDS ECO_ROUNDS ECO_SLEW_MARGIN ECO_REPEATER SLVT_SHARE MIN_ROUTING_LAYER
-              MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER FILL_CELLS ROUTER_HOOK} {
+              MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_MAX_LAYER FILL_CELLS ROUTER_HOOK ECO_CLOCK_SLEW_LIMIT
+              CTS_BUF_LIST} {
   if {![info exists ::env($name)]} {
     error "eco: $name is not set"
   }
@@ -105,6 +106,69 @@ proc slew_pins {} {
   return [lsort -unique $pins]
 }
 
+# Tree pins whose slew comes within ECO_SLEW_MARGIN percent of the
+# constraints' clock-path transition limit. Their drivers take the strongest
+# buffer of the tree's list, because a repeater would delay that branch
+# alone and a new driver of the same kind keeps it close to its neighbours.
+proc clock_slew_drivers {} {
+  set limit $::env(ECO_CLOCK_SLEW_LIMIT)
+  set threshold [expr {$limit * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+  set drivers [dict create]
+  set read 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver "NULL"
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    foreach iterm $loads {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      incr read
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $threshold} {
+        dict set drivers [[$driver getInst] getName] [list [$driver getInst] $slew [get_full_name $pin]]
+      }
+    }
+  }
+  if {$read == 0} {
+    error "eco: no tree pin slews read"
+  }
+  return $drivers
+}
+
+proc strengthen_clock_drivers {drivers} {
+  set strongest [lindex $::env(CTS_BUF_LIST) end]
+  dict for {name entry} $drivers {
+    lassign $entry inst slew pin
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} $master -> kind flavour]} {
+      puts $::report "$::env(SIGNOFF_MODE): $pin has $slew ps of clock slew, its driver $name ($master) is no tree buffer"
+      continue
+    }
+    set stronger [regsub {_ASAP7_75t_\w+$} $strongest _ASAP7_75t_$flavour]
+    if {$stronger eq $master} {
+      puts $::report "$::env(SIGNOFF_MODE): $pin has $slew ps of clock slew, its driver $name is already $master"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    puts $::report [format "%s: %s has %.1f ps of clock slew, its driver %s from %s to %s" $::env(SIGNOFF_MODE) \
+      $pin $slew $name $master $stronger]
+  }
+}
+
 # A repeater halfway along the wire. Before a load pin, it stands halfway
 # between the net's driver and that pin; at a driver's own output, it takes
 # over all the loads from halfway between the driver and their centre. The
@@ -185,6 +249,12 @@ proc eco_round {round} {
   if {[llength $slewing] > 0} {
     lappend mend slew
   }
+  set clock_drivers [clock_slew_drivers]
+  puts $::report "$::env(SIGNOFF_MODE) round $round: [dict size $clock_drivers] tree drivers with a load within\
+    $::env(ECO_SLEW_MARGIN)% of the clock transition limit"
+  if {[dict size $clock_drivers] > 0} {
+    lappend mend "clock slew"
+  }
   if {[llength $mend] == 0} {
     return 0
   }
@@ -206,6 +276,9 @@ proc eco_round {round} {
     foreach pin $slewing {
       add_repeater $pin
     }
+  }
+  if {"clock slew" in $mend} {
+    strengthen_clock_drivers $clock_drivers
   }
   if {"setup" in $mend} {
     unset_dont_use {*_ASAP7_75t_SL}

@@ -71,28 +71,36 @@ orfs-place-timing: orfs-place
 # (flow/eco.tcl). Its database becomes the filled database of a flow variant
 # of its own, from which the flow writes the final views and the GDS. The
 # stage is redone when its input database, scripts or settings change.
+# The setup margin keeps later layouts at release 2.0's worst setup slack
+# (+24.3 ps at SS, run r15) or better, since a margin of 15 ps left a window
+# pick path at +16.7 ps in a trial of release 2.1.
 ECO_VARIANT       ?= eco
 ECO_MODES         ?= mode_a mode_b shift
-ECO_SETUP_MARGIN  ?= 15
+ECO_SETUP_MARGIN  ?= 25
 ECO_HOLD_MARGIN   ?= 8
 ECO_MAX_ENDS      ?= 200
 ECO_MAX_HOLD_ENDS ?= 5000
 ECO_ROUNDS        ?= 3
 ECO_SLEW_MARGIN   ?= 10
 ECO_REPEATER      ?= BUFx12f_ASAP7_75t_R
+
+# clock-path transition limit of the constraints, in ps
+ECO_CLOCK_SLEW_LIMIT ?= 80
 ECO_RESULTS       = $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/$(ECO_VARIANT)
 ECO_LOGS          = $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/$(ECO_VARIANT)
 ECO_SCRIPTS       = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl extract.tcl corners.tcl corner_libraries.tcl vt_budget.tcl) $(FLOW_SDC) \
                     $(ROUTER_HOOK)
 ECO_SETTINGS      = $(ECO_MODES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_ENDS) $(ECO_MAX_HOLD_ENDS) \
-                    $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_REPEATER)
+                    $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_REPEATER) $(ECO_CLOCK_SLEW_LIMIT)
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_ENDS=$(ECO_MAX_ENDS) ECO_MAX_HOLD_ENDS=$(ECO_MAX_HOLD_ENDS) \
   ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_REPEATER=$(ECO_REPEATER) ROUTER_HOOK=$(ROUTER_HOOK) \
+  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
   ECO_REPORT=$(ECO_LOGS)/eco_report.txt \
   $(shell $(ORFS_MAKE) print-SLVT_SHARE print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-CLOCK_MIN_LAYER \
             print-CLOCK_MAX_LAYER 2>/dev/null | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1=\2/p') \
-  FILL_CELLS="$(shell $(ORFS_MAKE) print-FILL_CELLS 2>/dev/null | sed -n 's/^FILL_CELLS: //p')"
+  FILL_CELLS="$(shell $(ORFS_MAKE) print-FILL_CELLS 2>/dev/null | sed -n 's/^FILL_CELLS: //p')" \
+  CTS_BUF_LIST="$(shell $(ORFS_MAKE) print-CTS_BUF_LIST 2>/dev/null | sed -n 's/^CTS_BUF_LIST: //p')"
 
 orfs-eco: orfs-final
 	key=$$({ cat $(ORFS_RESULTS)/6_1_fill.odb $(ECO_SCRIPTS); echo '$(ECO_SETTINGS)'; } | sha256sum | cut -c1-16); \
