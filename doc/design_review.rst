@@ -29,7 +29,10 @@ documents and the change list alone, without the RTL or the netlist. Rows
 X1 to X6 come from a review of the power plan of release 2.0 (Emuwren-ORD
 specification, section 11.5), made from the requirements, the specification
 and the plan's RTL change by reading alone, which hunted for gated registers
-that miss a load or take a wrong one.
+that miss a load or take a wrong one. Rows Y1 to Y11 come from a review of
+the ID and revision cells of release 2.1 (Emuwren-ORD specification, section
+15), made from the requirements, the plan, the specification and the
+interface's register map, with the kit's cell views, before the layout.
 
 The table gives each failing case, its severity, the fix or the reason for
 none, and the testbench run or flow record that covers it.
@@ -588,3 +591,117 @@ none, and the testbench run or flow record that covers it.
        the 2.0 layout, and the plan names the block's leakage beside the
        macros'.
      - document review
+   * - Y1
+     - Nothing but the router fixes a bit's net. It may join the tie to the
+       buffer through V2 and M3, and a neighbour may take the M2 tracks over
+       the three cells, so that a step finds no free M2 track and the router
+       moves neighbours on other layers, as in run r12 (12 masks). A
+       rehearsal of bit 0 alone says nothing of bits 1 to 3.
+     - serious
+     - The final DEF is held to the shape that a step needs: each bit's net
+       on M1, M2 and V1 alone, inside its row of three cells. The rehearsal
+       steps bit 0 (METAL_REV 1) and all four bits (METAL_REV F), compares
+       every layer and every other net's wiring with the base, and fails on
+       a change outside M1, V1 and M2. A fixed pre-route was not made,
+       because the router's own route already has that shape.
+     - make check-revision-cells (with a planted M3 branch), make
+       revision-step
+   * - Y2
+     - Timing takes the ties as constants, so at METAL_REV 0 the arcs that a
+       0 masks, such as the ID select through the term of ID bit 8 into
+       ``u_rob.xfer_word[104]`` and ``[264]``, are never timed or repaired.
+       A step enables them on a layout where no cell may be sized. Timing
+       the stepped net alone times a constant.
+     - serious
+     - The rehearsal signs off timing, at SS and FF in every mode on the
+       sign-off extraction, of a copy stepped to METAL_REV F as well as of
+       the METAL_REV 1 copy, so that every arc behind a revision bit is
+       timed in some copy.
+     - make revision-step (sign-off slack check on both copies)
+   * - Y3
+     - At METAL_REV 0 the four buffers all drive 0, so a bit wired to
+       another ID bit or another lane's bit passes every run and proof at 0,
+       and a proof of a stepped netlist against ``rtl/`` shares the error.
+     - serious
+     - ``rtl/`` at METAL_REV 3, 5 and 8 (a checked copy) is proved against
+       release 2.0's RTL with ID set to 0x4F520302, 0x4F520502 and
+       0x4F520802, which gives each bit its own pattern. A copy with bits 1
+       and 2 crossed passes at 0 and fails at 3 and 5 at
+       ``xfer_word[105]``, ``[106]``, ``[265]`` and ``[266]``. The testbench
+       cannot set METAL_REV, since the bench takes no parameter.
+     - make equiv-release, equiv-release-bad
+   * - Y4
+     - Section 15.1 says that only ID changes, but only the 2.1 netlist is
+       proved against the 2.1 RTL. An edit of the read mux that also drops
+       lane 1's view of a same-cycle locking write would pass.
+     - serious
+     - ``rtl/`` is proved against release 2.0's RTL with its ID edited to
+       0x4F520002 by a checked one-line edit, every point equal and none
+       undecided. Planted errors in the function, the clock gates and the
+       revision cells each fail at their place. The lane 1 LOCK faults are
+       also caught by a random run.
+     - make equiv-release, equiv-release-bad, sign-off faults check
+   * - Y5
+     - RTL simulation replaces the wrapper by its behavioural model, so the
+       wrapper itself is never simulated, and its HIGH 1 branch is never
+       synthesized in release 2.1. The kit's Liberty marks the tie outputs
+       open drain and open source, which a simulator that honours that
+       could read as floating.
+     - minor
+     - The HIGH 1 branch is synthesized and proved in the METAL_REV 3, 5
+       and 8 proofs (row Y3). The gate-level runs of the testbench read ID
+       on both lanes through the kit cells' Liberty functions and compare
+       every bit.
+     - make equiv-release, sign-off gatesim check
+   * - Y6
+     - A step that routes only the net that gains the buffer leaves the old
+       wire on the buffer's input and shorts the two ties. The unused tie's
+       output may have no net at all.
+     - minor
+     - The step removes the wiring of the net that lost the buffer before
+       routing. Synthesis keeps a net on each tie output (the layout has
+       them), and LVS runs on the stepped copy.
+     - make revision-step (LVS)
+   * - Y7
+     - A layer comparison alone passes a stepped net rerouted across the
+       unit on M2, or a neighbour's M2 wire moved. Steps 3, 4 and 6 are
+       never seen to fail.
+     - minor
+     - The rehearsal also compares every other net's wiring with the base,
+       runs DRC on the whole layout, and shows each of its own checks fail
+       on a planted copy.
+     - make revision-step
+   * - Y8
+     - The buffer's name records its tie. After a step, ``g_low.u_bit`` sits
+       on the tie-high net, and a synthesis of ``rtl/`` at METAL_REV 1 names
+       it ``g_high.u_bit``.
+     - minor
+     - The names of the base stay after a metal step, as every cell's does.
+       The project's checks find the tie from the connectivity, never from
+       the name, and section 15.2 says so.
+     - make check-revision-cells on the stepped copy
+   * - Y9
+     - Section 15.5 does not say which hand-off views a step changes.
+     - minor
+     - Section 15.5 lists them: GDS, DEF, netlist and SPEF change, and the
+       LEF, timing models, SDC and pin table stay.
+     - document review
+   * - Y10
+     - The interface said that the base revision counts layouts built from
+       the RTL, while release 2.0 was built from the RTL and reads base
+       revision 1. Software that follows row W14 and compares bits 7:0 with
+       1 rejects every 2.1 part.
+     - minor
+     - The interface gives the base revision by release and says what such
+       software sees, and the integration notes tell software to identify
+       the block by bits 31:16.
+     - document review
+   * - Y11
+     - Base revision 2 moves the register 0 term from read data bit 0 to
+       bit 1, where lane 1's bits 0 and 1 carried the worst setup path in
+       run r11 (+11.4 ps), and no r15 figure is given for them.
+     - minor
+     - The run record of release 2.1 gives the setup slack of
+       ``u_rob.xfer_word[96]``, ``[97]``, ``[256]`` and ``[257]`` against
+       r15's.
+     - sign-off slack check, run record of release 2.1

@@ -1625,7 +1625,8 @@ Instance        Kit cell             Role
 
 The bit's net joins the buffer's input to one tie, and the other tie's output
 net has no load. The buffer is named ``g_high.u_bit`` when the RTL's METAL_REV
-bit is 1. It keeps the bit's net within the three cells, so that the read
+bit is 1. A metal step keeps the names of the base, so after a step the name
+no longer tells the tie, and checks read the tie from the connectivity. It keeps the bit's net within the three cells, so that the read
 path, which may lie anywhere in the configuration unit, keeps its wires when
 the bit steps. ``rtl/ord_revision_cell.sv`` instantiates the three cells with
 the parameter HIGH, which ``ord_config`` takes from METAL_REV in
@@ -1704,6 +1705,15 @@ as follows.
 7. Run the sign-off command's checks that apply to a metal-only change. The
    equivalence and gate-level checks compare with the RTL and testbench at the
    old METAL_REV, and are replaced by step 5.
+
+Because timing takes the ties as constants, the arcs that a 0 masks in the
+read mux are not timed in the base. The rehearsal therefore also steps all
+four bits (METAL_REV F) on a second copy and signs off its timing, so that
+every arc behind a revision bit is timed in one copy or the other.
+
+A step changes the GDS, the DEF, the netlist (one pin on another net) and the
+SPEF of the hand-off package. The LEF, the timing models, the SDC and the pin
+table stay as they are, since no port, pin or registered output changes.
 
 ID then reads 0x4F520102 for METAL_REV 1. Release 2.1 rehearses this step
 from METAL_REV 0 to 1 on a copy of its database and does not release it. The
