@@ -1,17 +1,18 @@
 # ============================================================================
-# release_equivalence.mk : eqcheck of rtl/ against the release 1.3 RTL
+# release_equivalence.mk : eqcheck of rtl/ against the release 2.0 RTL
 # ============================================================================
 
-RELEASE_COMMIT         ?= 62f398d
+RELEASE_COMMIT         ?= a368061
 RELEASE_EQUIV_DIR      ?= $(FLOW_BUILD)/equiv_release
 RELEASE_EQUIV_BAD_DIR  ?= $(RELEASE_EQUIV_DIR)_bad
 RELEASE_EQUIV_WALL_S   ?= 900
-RELEASE_GOLDEN          = $(RELEASE_EQUIV_DIR)/golden
-RELEASE_GOLDEN_DONE     = $(RELEASE_GOLDEN)/done.$(SYNTH_KEY)
+RELEASE_KEY            := $(call stage_key,$(FLOW_SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)/release_equivalence.mk, \
+                            $(TOOL_VERSIONS) $(RELEASE_COMMIT) $(DESIGN_TOP) $(WINDOW_DEPTH))
 
-# The third skid slot of each port is a register of its own in rtl/, the
-# third element of slot_word in release 1.3.
-RELEASE_RENAME          = 'u_port\.last_word\[([0-9]+)\]=u_port.slot_word[2][\1]'
+# ID of release 2.1 at a METAL_REV value, and the golden that reads it
+release_id          = 4F52_0$(1)02
+release_golden      = $(RELEASE_EQUIV_DIR)/golden_$(1)
+release_golden_done = $(call release_golden,$(1))/done.$(RELEASE_KEY)
 
 .PHONY: equiv-release equiv-release-bad
 
@@ -33,54 +34,87 @@ cd $(FLOW_ROOT) && EDA_NO_STAMP=1 gatesyn ref --top $(DESIGN_TOP) -G WINDOW_DEPT
 endef
 
 # ----------------------------------------------------------------------------
-# Release 1.3
+# Release 2.0 with the ID of release 2.1
 # ----------------------------------------------------------------------------
-# The release RTL comes out of git with its own file list. It is read with
-# the window depth of rtl/ and synthesized by the flow's script.
-RELEASE_FILES = $(addprefix $(RELEASE_GOLDEN)/,$(shell git -C $(FLOW_ROOT) show $(RELEASE_COMMIT):design.json | \
+# The release RTL comes out of git with its own file list, and ID_VALUE is
+# set to the ID that rtl/ reads at one METAL_REV value, the stem of the
+# golden's folder (golden_3 reads 0x4F520302). The edit must change that one
+# line and nothing else, or the golden is refused. The RTL is read with the
+# window depth of rtl/ and synthesized by the flow's script.
+release_files = $(addprefix $(1)/source/,$(shell git -C $(FLOW_ROOT) show $(RELEASE_COMMIT):design.json | \
                   python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
 
-$(RELEASE_GOLDEN_DONE): $(SYNTH_DONE)
-	rm -rf $(RELEASE_GOLDEN)
-	mkdir -p $(RELEASE_GOLDEN)
-	git -C $(FLOW_ROOT) archive $(RELEASE_COMMIT) rtl design.json | tar -x -C $(RELEASE_GOLDEN)
-	$(call release_ref,$(RELEASE_GOLDEN)/ref.v,$(RELEASE_FILES))
-	$(call release_synth,$(RELEASE_GOLDEN)/synth,$(RELEASE_FILES))
-	$(call release_ref,$(RELEASE_GOLDEN)/changed_ref.v,$(RTL_FILES))
+release_id_edit = s/^(\s*localparam\s+logic\s+\[31:0\]\s+ID_VALUE\s*=\s*)[^;]*;/$${1}32\x27h$$ENV{RELEASE_ID};/
+
+$(RELEASE_EQUIV_DIR)/golden_%/done.$(RELEASE_KEY):
+	rm -rf $(@D)
+	mkdir -p $(@D)/release
+	git -C $(FLOW_ROOT) archive $(RELEASE_COMMIT) rtl design.json | tar -x -C $(@D)/release
+	cp -r $(@D)/release $(@D)/source
+	RELEASE_ID="$(call release_id,$*)" perl -pi -e '$(release_id_edit)' $(@D)/source/rtl/ord_pkg.sv
+	{ diff -r $(@D)/release $(@D)/source || true; } | grep '^[<>]' > $(@D)/id_edit.txt || true
+	cat $(@D)/id_edit.txt
+	test "$$(grep -c '^<' $(@D)/id_edit.txt)" = 1 && \
+	  test "$$(grep -c '^>' $(@D)/id_edit.txt)" = 1 && \
+	  grep -q "^< *localparam logic \[31:0\] ID_VALUE = " $(@D)/id_edit.txt && \
+	  grep -qx "> *localparam logic \[31:0\] ID_VALUE = 32'h$(call release_id,$*);" $(@D)/id_edit.txt || \
+	  { echo "equiv-release: the ID edit of release $(RELEASE_COMMIT) did not change ID_VALUE alone"; exit 1; }
+	$(call release_ref,$(@D)/ref.v,$(call release_files,$(@D)))
+	$(call release_synth,$(@D)/synth,$(call release_files,$(@D)))
 	touch $@
+
+# ----------------------------------------------------------------------------
+# rtl/ at other METAL_REV values
+# ----------------------------------------------------------------------------
+# At METAL_REV 0 every revision bit reads 0, so a wrong order of the bits or
+# of one lane would pass. At 3 and 5 each bit takes its own pair of values
+# (bit 0 11, bit 1 10, bit 2 01, bit 3 00), and a crossed bit or lane fails
+# one of them. Bit 3 reads 0 at all three values, so a bit 3 tied low would
+# still pass. The RTL is a copy of rtl/ that differs in the METAL_REV line
+# alone. The netlist is that of rtl/ with the revision buffers moved to the
+# ties that the value selects, as a metal step leaves it, so no synthesis
+# is run for it.
+release_revision_edit = s/^(\s*localparam\s+logic\s+\[3:0\]\s+METAL_REV\s*=\s*)[^;]*;/$${1}4\x27h$$ENV{METAL_REV};/
+
+# release_revision_rtl DIR, METAL_REV
+define release_revision_rtl
+mkdir -p $(1)/rtl
+cp $(RTL_FILES) $(1)/rtl/
+METAL_REV=$(2) perl -pi -e '$(release_revision_edit)' $(1)/rtl/ord_pkg.sv
+for file in $(RTL_FILES); do diff $$file $(1)/rtl/$$(basename $$file) || true; done | grep '^[<>]' \
+  > $(1)/metal_rev_edit.txt || true
+cat $(1)/metal_rev_edit.txt
+test "$$(grep -vc "^[<>] *localparam logic \[3:0\] *METAL_REV *= *4'h[0-9A-Fa-f] *;" $(1)/metal_rev_edit.txt)" = 0 && \
+  test "$$(grep -c "^ *localparam logic \[3:0\] *METAL_REV *= *4'h$(2) *;" $(1)/rtl/ord_pkg.sv)" = 1 || \
+  { echo "equiv-release: the copy of rtl/ with METAL_REV $(2) differs in more than that line"; exit 1; }
+endef
+
+# release_revision_netlist DIR, METAL_REV, NETLIST
+define release_revision_netlist
+python3 $(TOOLS_DIR)/revision_ties.py $(3) $(1)/synth.v $(2)
+endef
 
 # ----------------------------------------------------------------------------
 # Proofs
 # ----------------------------------------------------------------------------
 # release_rtl: the release netlist against the release RTL.
 # changed_rtl: the netlist of rtl/ against rtl/.
-# paired: the two netlists register by register, with each clock gate that
-#   release 1.3 lacks modelled by its enable in the changed one.
-# eqcheck finds no partner for a clock gate that release 1.3 lacks, and ends
-# such a paired proof with no answer, so gate_enables.py moves the registers
-# of those gates to the ungated clock with a hold mux on D. A gated SRAM
-# macro takes the ungated clock with ce_in ANDed with the gate's enable, and
-# ce_in of a shut gate comes out on gate_miss, which the release netlist ties
-# low. The proof of gate_miss shows that the gate enables cover the macro
-# enables. The jobs run in the real folder with their inputs one below.
+# paired: the two netlists register by register. Both have the same clock
+#   gates, which are compared as cells. The revision cells of rtl/ are read
+#   by their Liberty functions, so the tie that each buffer takes is proved
+#   against the bits of the ID.
+# All three run at METAL_REV 0 in proof/ and again in metal_rev_3/proof/ and
+# metal_rev_5/proof/. The jobs run in the real folder with their inputs one
+# below.
 
-# release_inputs DIR, CHANGED_NETLIST
+# release_inputs DIR, METAL_REV, CHANGED_NETLIST: the two netlists and the
+# paired job
 define release_inputs
 rm -rf $(1)
 mkdir -p $(1)/in
-cp $(RELEASE_GOLDEN)/ref.v $(RELEASE_GOLDEN)/ref.v.boxes $(1)/in/
-cp $(RELEASE_GOLDEN)/changed_ref.v $(1)/in/changed_ref.v
-cp $(RELEASE_GOLDEN)/changed_ref.v.boxes $(1)/in/changed_ref.v.boxes
-cp -r $(RELEASE_GOLDEN)/synth/stages $(1)/in/release_stages
-cp -r $(dir $(2))stages $(1)/in/changed_stages
-python3 $(TOOLS_DIR)/remove_ports.py $(RELEASE_GOLDEN)/synth/synth.v $(1)/in/release.v scan_out
-python3 $(TOOLS_DIR)/remove_ports.py $(2) $(1)/in/changed.v scan_out
-python3 $(TOOLS_DIR)/gate_enables.py $(1)/in/changed.v $(1)/in/changed_gates.v --keep $(1)/in/release.v \
-  --golden $(1)/in/release.v $(1)/in/release_gates.v --rename $(RELEASE_RENAME) > $(1)/gates.txt
-grep ' gates, ' $(1)/gates.txt
-$(call release_job,$(1),release_rtl,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/release.v'$(comma) 'in/ref.v.boxes'],$(call release_reference,release))
-$(call release_job,$(1),changed_rtl,['in/changed_ref.v'$(comma) 'in/changed_ref.v.boxes'],['in/changed.v'$(comma) 'in/changed_ref.v.boxes'],$(call release_reference,changed))
-$(call release_job,$(1),paired,'in/release_gates.v','in/changed_gates.v',echo "registers: paired")
+python3 $(TOOLS_DIR)/remove_ports.py $(call release_golden,$(2))/synth/synth.v $(1)/in/release.v scan_out
+python3 $(TOOLS_DIR)/remove_ports.py $(3) $(1)/in/changed.v scan_out
+$(call release_job,$(1),paired,'in/release.v','in/changed.v',echo "registers: paired")
 endef
 
 comma := ,
@@ -115,15 +149,50 @@ cd "$$(realpath $(1))" && { eqcheck --config $(2).yaml > $(2).run.log 2>&1 && st
   cat $(2).txt
 endef
 
-equiv-release: $(RELEASE_GOLDEN_DONE)
-	$(call release_inputs,$(RELEASE_EQUIV_DIR)/proof,$(FLOW_BUILD)/synth/synth.v)
-	$(call release_proof,$(RELEASE_EQUIV_DIR)/proof,release_rtl)
-	$(call release_proof,$(RELEASE_EQUIV_DIR)/proof,changed_rtl)
-	$(call release_proof,$(RELEASE_EQUIV_DIR)/proof,paired)
-	cd $(RELEASE_EQUIV_DIR)/proof && \
-	  failed=$$(grep -L '^equiv_points: as expected' release_rtl.txt changed_rtl.txt paired.txt || true); \
+# release_proofs DIR, METAL_REV, CHANGED_NETLIST, CHANGED_STAGES, CHANGED_FILES:
+# the three jobs against the golden of that METAL_REV
+define release_proofs
+$(call release_inputs,$(1),$(2),$(3))
+cp $(call release_golden,$(2))/ref.v $(call release_golden,$(2))/ref.v.boxes $(1)/in/
+$(call release_ref,$(1)/in/changed_ref.v,$(5))
+cp -r $(call release_golden,$(2))/synth/stages $(1)/in/release_stages
+cp -r $(4) $(1)/in/changed_stages
+$(call release_job,$(1),release_rtl,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/release.v'$(comma) 'in/ref.v.boxes'],$(call release_reference,release))
+$(call release_job,$(1),changed_rtl,['in/changed_ref.v'$(comma) 'in/changed_ref.v.boxes'],['in/changed.v'$(comma) 'in/changed_ref.v.boxes'],$(call release_reference,changed))
+$(call release_proof,$(1),release_rtl)
+$(call release_proof,$(1),changed_rtl)
+$(call release_proof,$(1),paired)
+endef
+
+# release_revision DIR, METAL_REV: rtl/ at another METAL_REV, proved
+define release_revision
+rm -rf $(1)
+$(call release_revision_rtl,$(1),$(2))
+$(call release_revision_netlist,$(1),$(2),$(FLOW_BUILD)/synth/synth.v)
+$(call release_proofs,$(1)/proof,$(2),$(1)/synth.v,$(FLOW_BUILD)/synth/stages,$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))))
+endef
+
+RELEASE_PROOF      = $(RELEASE_EQUIV_DIR)/proof
+RELEASE_REVISION   = $(RELEASE_EQUIV_DIR)/metal_rev
+RELEASE_PROOF_JOBS = release_rtl changed_rtl paired
+RELEASE_POINTS     = $(addprefix $(RELEASE_PROOF)/,$(addsuffix .txt,$(RELEASE_PROOF_JOBS))) \
+                     $(foreach value,3 5 8,$(addprefix $(RELEASE_REVISION)_$(value)/proof/,$(addsuffix .txt,$(RELEASE_PROOF_JOBS))))
+
+# METAL_REV 3, 5 and 8 give each bit its own pattern of ones, so a bit wired
+# to another ID bit, to another lane's bit or to a constant fails one proof.
+equiv-release: $(call release_golden_done,0) $(call release_golden_done,3) $(call release_golden_done,5) \
+               $(call release_golden_done,8) $(SYNTH_DONE)
+	$(call release_proofs,$(RELEASE_PROOF),0,$(FLOW_BUILD)/synth/synth.v,$(FLOW_BUILD)/synth/stages,$(RTL_FILES))
+	$(call release_revision,$(RELEASE_REVISION)_3,3)
+	$(call release_revision,$(RELEASE_REVISION)_5,5)
+	$(call release_revision,$(RELEASE_REVISION)_8,8)
+	failed=; \
+	  for points in $(RELEASE_POINTS); do \
+	    grep -q '^equiv_points: as expected' $$points || failed="$$failed $$points"; \
+	  done; \
 	  if [ -n "$$failed" ]; then echo "equiv-release: not proved:" $$failed; exit 1; fi; \
-	  echo "equiv-release: release 1.3 and rtl/ proved equal"
+	  echo "equiv-release: release 2.0 with IDs 0x$(call release_id,0), 0x$(call release_id,3)," \
+	    "0x$(call release_id,5) and 0x$(call release_id,8) proved equal to rtl/ at METAL_REV 0, 3, 5 and 8"
 
 # ----------------------------------------------------------------------------
 # Planted errors
@@ -132,23 +201,47 @@ equiv-release: $(RELEASE_GOLDEN_DONE)
 # must lie at the place planted, as listed in its expect.txt.
 # word: the D pins of request_word bits 17 and 18 of bank 3 are crossed in a
 #   copy of the changed netlist.
-# flop_gate: ENA of the first modelled gate that clocks flip-flops is tied
-#   low in a copy of the changed netlist, so that its registers never load.
-#   The gate is looked up because the gated registers change with the RTL.
+# flop_gate: ENA of the third skid slot's gate of port 3 is tied low in a
+#   copy of the changed netlist, so that the slot never loads.
 # macro_gate: the macro gate enable in a copy of rtl/ord_rob_bank.sv loses
-#   request_valid, and the copy is synthesized. A write that waits for a read
-#   then reaches a shut macro.
-release_plant_word       = my %d; for my $$b (17, 18) { /g_bank\[3\]\.u_bank\.request_word\[$$b\]\S*\s+\([^;]*?\.D\(([^)]*)\)/ and $$d{$$b} = $$1 } \
-                           s/(g_bank\[3\]\.u_bank\.request_word\[(17|18)\]\S*\s+\([^;]*?\.D\()[^)]*(\))/$$1 . $$d{35 - $$2} . $$3/ge
-release_plant_flop_gate  = s/(\Q$$ENV{PLANT_GATE}\E\s+\([^;]*?\.ENA\()[^)]*(\))/$${1}1\x27b0$$2/
-release_plant_macro_gate = s/^(\s*assign clock_enable\s*=\s*sweep) \| request_valid /$$1 /m
+#   request_valid, and the copy is synthesized.
+# revision_net: the buffer of METAL_REV bit 2 takes the other tie's net in a
+#   copy of the changed netlist.
+# revision_rtl: the cell of METAL_REV bit 1 takes the other tie in a copy of
+#   rtl/ord_config.sv, and the copy is synthesized.
+# revision_order: bits 1 and 2 of metal_rev trade places in the ID read value
+#   of a copy of rtl/ord_config.sv, and the copy is synthesized. Both read 0
+#   at METAL_REV 0, where all three jobs must pass. The copy's netlist with
+#   the buffers moved for METAL_REV 3 and 5 must fail the paired job at ID
+#   bits 9 and 10 of both lanes.
+# METAL_REV bit b is read in xfer_word[104 + b] for lane 0 and [264 + b] for
+# lane 1.
+RELEASE_PLANT_GATE = g_port[3].u_port.u_last_gate.u_icg
 
-# release_plant DIR, PLANT, FILE, PLANTED_FILE, ENVIRONMENT
+release_plant_word         = my %d; for my $$b (17, 18) { /g_bank\[3\]\.u_bank\.request_word\[$$b\]\S*\s+\([^;]*?\.D\(([^)]*)\)/ and $$d{$$b} = $$1 } \
+                             s/(g_bank\[3\]\.u_bank\.request_word\[(17|18)\]\S*\s+\([^;]*?\.D\()[^)]*(\))/$$1 . $$d{35 - $$2} . $$3/ge
+release_plant_flop_gate    = s/(\Q$(RELEASE_PLANT_GATE)\E\s+\([^;]*?\.ENA\()[^)]*(\))/$${1}1\x27b0$$2/
+release_plant_macro_gate   = s/^(\s*assign clock_enable\s*=\s*sweep) \| request_valid /$$1 /m
+release_plant_revision_net = my $$cell = qr/g_revision\[2\]\.u_cell/; my ($$side) = /$$cell\.g_(low|high)\.u_bit\s/; \
+                             my $$tie = $$side eq "low" ? "u_high" : "u_low"; my ($$net) = /$$cell\.$$tie\s+\(\s*\.[HL]\(([^)]*)\)/; \
+                             $$net and s/($$cell\.g_$$side\.u_bit\s+\([^;]*?\.A\()[^)]*(\))/$$1$$net$$2/
+release_plant_revision_rtl = s/(\.HIGH\s*\(METAL_REV\[b\])\)/$$1 ^ (b == 1))/
+release_plant_revision_order = s/(\{ID_BLOCK_CODE, 4\x27d0, )metal_rev(, ID_BASE_REVISION\})/$${1}metal_rev[3], metal_rev[1], metal_rev[2], metal_rev[0]$$2/
+
+# release_plant DIR, PLANT, FILE, PLANTED_FILE
 define release_plant
 mkdir -p $(dir $(4))
-$(5) perl -0pe '$(release_plant_$(2))' $(3) > $(4)
+perl -0pe '$(release_plant_$(2))' $(3) > $(4)
 if cmp -s $(3) $(4); then echo "equiv-release-bad: plant $(2) did not apply"; exit 1; fi
 { diff $(3) $(4) || true; } | grep '^>'
+endef
+
+# release_rtl_plant DIR, PLANT, FILE: a planted copy of rtl/, synthesized
+define release_rtl_plant
+mkdir -p $(1)/rtl
+cp $(RTL_FILES) $(1)/rtl/
+$(call release_plant,$(1),$(2),$(FLOW_ROOT)/rtl/$(3),$(1)/rtl/$(3))
+$(call release_synth,$(1)/synth,$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))))
 endef
 
 # release_judge DIR, PLANT
@@ -164,34 +257,54 @@ cd $(1) && \
   echo "equiv-release-bad: plant $(2) failed at" $$differences
 endef
 
-RELEASE_BAD_RTL = $(RELEASE_EQUIV_BAD_DIR)/macro_gate/rtl
+RELEASE_PLANT_ORDER = $(RELEASE_EQUIV_BAD_DIR)/revision_order
 
-equiv-release-bad: $(RELEASE_GOLDEN_DONE)
+equiv-release-bad: $(call release_golden_done,0) $(call release_golden_done,3) $(call release_golden_done,5) $(SYNTH_DONE)
 	rm -rf $(RELEASE_EQUIV_BAD_DIR)
 	$(call release_plant,$(RELEASE_EQUIV_BAD_DIR)/word,word,$(FLOW_BUILD)/synth/synth.v,$(RELEASE_EQUIV_BAD_DIR)/word/synth/synth.v)
 	printf '%s\n' 'g_bank[3].u_bank.request_word[17]' 'g_bank[3].u_bank.request_word[18]' > $(RELEASE_EQUIV_BAD_DIR)/word/expect.txt
-	mkdir -p $(RELEASE_EQUIV_BAD_DIR)/flop_gate
-	python3 $(TOOLS_DIR)/gate_enables.py $(FLOW_BUILD)/synth/synth.v /dev/null --keep $(RELEASE_GOLDEN)/synth/synth.v \
-	  | sed -n 's/^gate_enables: \(\S*\) modelled as an enable, [1-9][0-9]* flip-flops.*/\1/p' | head -1 \
-	  > $(RELEASE_EQUIV_BAD_DIR)/flop_gate/gate.txt
-	test -s $(RELEASE_EQUIV_BAD_DIR)/flop_gate/gate.txt || { echo "equiv-release-bad: no gate clocks flip-flops"; exit 1; }
-	gate=$$(cat $(RELEASE_EQUIV_BAD_DIR)/flop_gate/gate.txt); unit=$${gate%.*}; echo "$${unit%.*}." \
-	  > $(RELEASE_EQUIV_BAD_DIR)/flop_gate/expect.txt
-	$(call release_plant,$(RELEASE_EQUIV_BAD_DIR)/flop_gate,flop_gate,$(FLOW_BUILD)/synth/synth.v,$(RELEASE_EQUIV_BAD_DIR)/flop_gate/synth/synth.v,PLANT_GATE=$$(cat $(RELEASE_EQUIV_BAD_DIR)/flop_gate/gate.txt))
-	cp -r $(FLOW_BUILD)/synth/stages $(RELEASE_EQUIV_BAD_DIR)/word/synth/stages
-	cp -r $(FLOW_BUILD)/synth/stages $(RELEASE_EQUIV_BAD_DIR)/flop_gate/synth/stages
-	mkdir -p $(RELEASE_BAD_RTL)
-	cp $(RTL_FILES) $(RELEASE_BAD_RTL)/
-	$(call release_plant,$(RELEASE_EQUIV_BAD_DIR)/macro_gate,macro_gate,$(FLOW_ROOT)/rtl/ord_rob_bank.sv,$(RELEASE_BAD_RTL)/ord_rob_bank.sv)
-	echo 'gate_miss[' > $(RELEASE_EQUIV_BAD_DIR)/macro_gate/expect.txt
-	$(call release_synth,$(RELEASE_EQUIV_BAD_DIR)/macro_gate/synth,$(addprefix $(RELEASE_BAD_RTL)/,$(notdir $(RTL_FILES))))
-	$(call release_inputs,$(RELEASE_EQUIV_BAD_DIR)/word/proof,$(RELEASE_EQUIV_BAD_DIR)/word/synth/synth.v)
+	$(call release_plant,$(RELEASE_EQUIV_BAD_DIR)/flop_gate,flop_gate,$(FLOW_BUILD)/synth/synth.v,$(RELEASE_EQUIV_BAD_DIR)/flop_gate/synth/synth.v)
+	echo '$(RELEASE_PLANT_GATE):' > $(RELEASE_EQUIV_BAD_DIR)/flop_gate/expect.txt
+	$(call release_rtl_plant,$(RELEASE_EQUIV_BAD_DIR)/macro_gate,macro_gate,ord_rob_bank.sv)
+	printf '%s\n' 'u_bank.u_low.u_gate.u_icg:' 'u_bank.u_high.u_gate.u_icg:' > $(RELEASE_EQUIV_BAD_DIR)/macro_gate/expect.txt
+	$(call release_plant,$(RELEASE_EQUIV_BAD_DIR)/revision_net,revision_net,$(FLOW_BUILD)/synth/synth.v,$(RELEASE_EQUIV_BAD_DIR)/revision_net/synth/synth.v)
+	printf '%s\n' 'u_rob.xfer_word[106]' 'u_rob.xfer_word[266]' > $(RELEASE_EQUIV_BAD_DIR)/revision_net/expect.txt
+	$(call release_rtl_plant,$(RELEASE_EQUIV_BAD_DIR)/revision_rtl,revision_rtl,ord_config.sv)
+	printf '%s\n' 'u_rob.xfer_word[105]' 'u_rob.xfer_word[265]' > $(RELEASE_EQUIV_BAD_DIR)/revision_rtl/expect.txt
+	$(call release_rtl_plant,$(RELEASE_PLANT_ORDER),revision_order,ord_config.sv)
+	for value in 3 5; do \
+	  mkdir -p $(RELEASE_PLANT_ORDER)/metal_rev_$$value && \
+	  printf '%s\n' 'u_rob.xfer_word[105]' 'u_rob.xfer_word[106]' 'u_rob.xfer_word[265]' 'u_rob.xfer_word[266]' \
+	    > $(RELEASE_PLANT_ORDER)/metal_rev_$$value/expect.txt || exit 1; \
+	done
+	$(call release_revision_netlist,$(RELEASE_PLANT_ORDER)/metal_rev_3,3,$(RELEASE_PLANT_ORDER)/synth/synth.v)
+	$(call release_revision_netlist,$(RELEASE_PLANT_ORDER)/metal_rev_5,5,$(RELEASE_PLANT_ORDER)/synth/synth.v)
+	$(call release_inputs,$(RELEASE_EQUIV_BAD_DIR)/word/proof,0,$(RELEASE_EQUIV_BAD_DIR)/word/synth/synth.v)
 	$(call release_proof,$(RELEASE_EQUIV_BAD_DIR)/word/proof,paired)
-	$(call release_inputs,$(RELEASE_EQUIV_BAD_DIR)/flop_gate/proof,$(RELEASE_EQUIV_BAD_DIR)/flop_gate/synth/synth.v)
+	$(call release_inputs,$(RELEASE_EQUIV_BAD_DIR)/flop_gate/proof,0,$(RELEASE_EQUIV_BAD_DIR)/flop_gate/synth/synth.v)
 	$(call release_proof,$(RELEASE_EQUIV_BAD_DIR)/flop_gate/proof,paired)
-	$(call release_inputs,$(RELEASE_EQUIV_BAD_DIR)/macro_gate/proof,$(RELEASE_EQUIV_BAD_DIR)/macro_gate/synth/synth.v)
+	$(call release_inputs,$(RELEASE_EQUIV_BAD_DIR)/macro_gate/proof,0,$(RELEASE_EQUIV_BAD_DIR)/macro_gate/synth/synth.v)
 	$(call release_proof,$(RELEASE_EQUIV_BAD_DIR)/macro_gate/proof,paired)
+	$(call release_inputs,$(RELEASE_EQUIV_BAD_DIR)/revision_net/proof,0,$(RELEASE_EQUIV_BAD_DIR)/revision_net/synth/synth.v)
+	$(call release_proof,$(RELEASE_EQUIV_BAD_DIR)/revision_net/proof,paired)
+	$(call release_inputs,$(RELEASE_EQUIV_BAD_DIR)/revision_rtl/proof,0,$(RELEASE_EQUIV_BAD_DIR)/revision_rtl/synth/synth.v)
+	$(call release_proof,$(RELEASE_EQUIV_BAD_DIR)/revision_rtl/proof,paired)
+	$(call release_proofs,$(RELEASE_PLANT_ORDER)/proof,0,$(RELEASE_PLANT_ORDER)/synth/synth.v,$(RELEASE_PLANT_ORDER)/synth/stages,$(addprefix $(RELEASE_PLANT_ORDER)/rtl/,$(notdir $(RTL_FILES))))
+	$(call release_inputs,$(RELEASE_PLANT_ORDER)/metal_rev_3/proof,3,$(RELEASE_PLANT_ORDER)/metal_rev_3/synth.v)
+	$(call release_proof,$(RELEASE_PLANT_ORDER)/metal_rev_3/proof,paired)
+	$(call release_inputs,$(RELEASE_PLANT_ORDER)/metal_rev_5/proof,5,$(RELEASE_PLANT_ORDER)/metal_rev_5/synth.v)
+	$(call release_proof,$(RELEASE_PLANT_ORDER)/metal_rev_5/proof,paired)
 	$(call release_judge,$(RELEASE_EQUIV_BAD_DIR)/word,word)
 	$(call release_judge,$(RELEASE_EQUIV_BAD_DIR)/flop_gate,flop_gate)
 	$(call release_judge,$(RELEASE_EQUIV_BAD_DIR)/macro_gate,macro_gate)
+	$(call release_judge,$(RELEASE_EQUIV_BAD_DIR)/revision_net,revision_net)
+	$(call release_judge,$(RELEASE_EQUIV_BAD_DIR)/revision_rtl,revision_rtl)
+	failed=; \
+	  for job in release_rtl changed_rtl paired; do \
+	    grep -q '^equiv_points: as expected' $(RELEASE_PLANT_ORDER)/proof/$$job.txt || failed="$$failed $$job"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "equiv-release-bad: plant revision_order failed at METAL_REV 0 in" $$failed; exit 1; fi; \
+	  echo "equiv-release-bad: plant revision_order passed at METAL_REV 0"
+	$(call release_judge,$(RELEASE_PLANT_ORDER)/metal_rev_3,revision_order at METAL_REV 3)
+	$(call release_judge,$(RELEASE_PLANT_ORDER)/metal_rev_5,revision_order at METAL_REV 5)
 	@echo "equiv-release-bad: the paired proof failed at each planted error"
