@@ -14,8 +14,9 @@ RTL is trusted. The message model (``model/murphi/ord_messages.m``) follows
 headers from two links through the reorder buffer, a small window and the
 visibility tracker to a bridge that acknowledges memory writes out of order.
 It checks the ordering table, producer-consumer visibility, the data of every
-header and freedom from deadlock, under GROUP_MAP changes and under ORDER_CTRL
-writes with the STRICT_RO, STRICT_IDO and LOCK bits. The window pipeline model
+header and freedom from deadlock, under GROUP_MAP changes, under ORDER_CTRL
+writes and reads with the STRICT_RO, STRICT_IDO and LOCK bits, and across the
+core reset. The window pipeline model
 (``model/murphi/ord_window_pipeline.m``) steps the window one clock edge at a
 time with its dependency matrix, age matrix, free list, pick of two and
 visibility counts, and checks that these tables stay consistent and release
@@ -66,7 +67,11 @@ completion        RO, IDO, completer 0 or 1      completions of one completer be
 GROUP_MAP write   RO, IDO, at most one per run   executed at the drain and replaced by
                                                  its completion from the block's own ID
 ORDER_CTRL write  RO, IDO, data and byte         executed at the drain and replaced by
-                  enables, at most two per run   its completion from the block's own ID
+                  enables, at most three per     its completion from the block's own ID
+                  run
+ORDER_CTRL read   none, at most one per run      executed at the drain and replaced by
+                                                 its completion from the block's own ID,
+                                                 which carries the register value
 ================  =============================  ======================================
 
 Requester r is in group r until the remap, which moves requester 0 into group
@@ -75,7 +80,7 @@ and two requesters that share one. The block's own ID is in group 0 under both
 maps.
 
 The model holds ORDER_CTRL as the three bits STRICT_RO, STRICT_IDO and LOCK,
-all 0 at the start. An ORDER_CTRL write acts when the drain transfers it. While
+all 0 at reset. An ORDER_CTRL write acts when the drain transfers it. While
 LOCK is clear, byte enable 0 writes bits 1:0, and the write sets LOCK when byte
 enable 3 and data bit 31 are both 1. While LOCK is set, the write changes
 nothing. Every header entering the window is given the RO and IDO under which
@@ -85,6 +90,17 @@ bits, and the released header keeps its own. A header on lane 0 and the
 write's own completion take the value before the write. A header on lane 1
 beside a write on lane 0 takes the bits 1:0 that the write merges when LOCK was
 clear before the cycle, and the unchanged value otherwise.
+
+An ORDER_CTRL read is executed when the drain transfers it, and its completion
+carries STRICT_RO, STRICT_IDO and LOCK in bits 0, 1 and 31 of its data. A read
+on lane 0 returns the value before the cycle, so beside a write on lane 1 it
+returns the value before that write. A read on lane 1 beside a write on lane 0
+returns the bits 1:0 that a header on lane 1 is ordered under, with bit 31 set
+when LOCK was set or the write on lane 0 sets it. Both lanes of a cycle are
+transferred by one rule, which computes the two lane values from the register
+before the cycle as the configuration unit does. The same-cycle rule is
+therefore checked at the granularity of the block, not through an order of
+separate steps.
 
 The data and byte enables of a write are chosen when the drain executes it.
 This is equivalent to a choice at the link, because nothing reads them
@@ -102,47 +118,62 @@ Byte    Choices                                   Purpose
 3       enabled with bit 31 = 1                   the locking write
 ======  ========================================  =================================
 
+The core reset can come in every state in which another rule can fire. The
+root ports and the bridge reset with the block (Emuwren-ORD integration notes,
+section 4), so the reset drops every header and acknowledge in flight and
+returns the whole model to its start state: ORDER_CTRL and LOCK to 0, the
+counts, map and drain head to their reset values, the reference beside them
+and the limits on map writes, ORDER_CTRL writes and reads. Every run after a
+reset is a run from the start, so the reset adds transitions and no states,
+and any number of resets is covered.
+
 2.2 Sizes
 ---------
 
 The sizes are the smallest at which every pair of rules meets. Three headers
 are needed to show a remap hazard (a write, the map write and a later flag), and
-the fourth fills the window while the drain waits. Two ORDER_CTRL writes are
-the fewest that show a write while LOCK is set, and the header count stays at
-four.
+the fourth fills the window while the drain waits. Three ORDER_CTRL writes are
+the fewest that show two writes while LOCK is set, and a read after them
+returns what they left. The header count stays at four.
 
-===================  =====  ===========================================
-Quantity             Value  Note
-===================  =====  ===========================================
-headers per run      4      sequence numbers 0 to 3
-links                2      even and odd sequence numbers
+===================  ===========  ========================================
+Quantity             Value        Note
+===================  ===========  ========================================
+headers per run      4            sequence numbers 0 to 3
+links                2            even and odd sequence numbers
 window entries       3
 groups               2
-requesters           2      and the block's own ID
-near-full level      3      count at which a group's writes are held
-acknowledge size     1, 2   one channel
+requesters           2            and the block's own ID
+near-full level      3            count at which a group's writes are held
+acknowledge size     1, 2         one channel
 map writes           0, 1
-ORDER_CTRL writes    0..2
-write data choices   15     five for byte 0 times three for byte 3
+ORDER_CTRL writes    0..3
+ORDER_CTRL reads     0, 1
+write data choices   15           five for byte 0 times three for byte 3
 drain lanes          1, 2
-===================  =====  ===========================================
+core resets          any number   in any state that is not stuck
+===================  ===========  ========================================
 
 The write data was first carried in the buffer from the link. That run
 passed 11.6 million states in 230 s with the queue still growing and was
-stopped, and the choice was moved to the drain. With ORDER_CTRL writes
-excluded, the model reaches the 4,564,876 states of the release 1.2 model, so
-the second drain lane adds transitions and no states.
+stopped, and the choice was moved to the drain. With ORDER_CTRL writes and
+reads excluded, the model reaches the 4,564,876 states of the release 1.2
+model, so neither the second drain lane nor the reset adds states. The read
+adds 12% to the states of release 1.3. The third write adds 3%, and so does
+the count of writes made while LOCK is set, which only the cover point of a
+second such write reads.
 
 2.3 Checks
 ----------
 
 The checks are made on every release, as the bridge receives it, against the
-headers as the root ports sent them. For a GROUP_MAP or ORDER_CTRL write the
-expected header is its completion. The ORDER_CTRL checks use a reference kept
-beside the model's registers: the register value by sequence order, updated
-at each write as Emuwren-ORD interface, section 9.2 states it, and the RO and
-IDO that each window entry is due under it. The order and visibility checks
-take the RO and IDO of the new header from this reference.
+headers as the root ports sent them. For a configuration access the expected
+header is its completion. The ORDER_CTRL checks use a reference kept beside the
+model's registers: the register value by sequence order, set to 0 by the reset
+and updated at each write as Emuwren-ORD interface, section 9.2 states it, the
+RO and IDO that each window entry is due under it, and the value that each
+read must return. The order and visibility checks take the RO and IDO of the
+new header from this reference. The checks are listed below.
 
 ===========  ==================================================================
 Check        Fails when
@@ -156,47 +187,63 @@ acknowledge  an acknowledge would take a count below zero, or a count differs
              from its released, unacknowledged writes
 tables       a dependency bit joins two entries that are not both in the window,
              or points from an older entry to a younger one
-register     ORDER_CTRL differs from the value that the writes before the
-             drain head give in sequence order
-lock         a write changes STRICT_RO, STRICT_IDO or LOCK while LOCK is set
+register     ORDER_CTRL differs from the value that the writes since the last
+             reset and before the drain head give in sequence order
+lock         a write changes STRICT_RO, STRICT_IDO or LOCK while LOCK is set, or
+             LOCK is cleared by anything but the core reset
 ordering     a header in the window is ordered under other RO or IDO than the
              last ORDER_CTRL write before it gives, more strictly included
 completion   the completion of an ORDER_CTRL write is ordered under other RO
              or IDO than the value before the write gives
+read         the completion of an ORDER_CTRL read leaves with other bits 1:0
+             or bit 31 than the writes before it in sequence order give
 deadlock     no rule can fire and some header is not released and acknowledged
 ===========  ==================================================================
 
-Every rule other than the final one moves a header forward or consumes an
-acknowledge, so the state graph has no cycle, and the checker's test for a
-state with no successor is a complete deadlock check.
+Every rule other than the reset and the final one moves a header forward or
+consumes an acknowledge, so these rules alone form no cycle. The reset is
+enabled exactly where one of the other rules is, so a state with no successor
+is still a deadlock, and the checker's test for such a state is a complete
+deadlock check.
 
 The cover points are listed below. A cover point that is never reached is
 reported as an error, so the run fails.
 
-====================================================  ===================================
-Cover point                                           Reached when
-====================================================  ===================================
-the group map is committed                            a map-commit completion leaves
-a flag waits with its row clear                       any flag waits for its counts
-a group reaches near-full                             a count reaches 3
-the window is full                                    three entries are live
-LOCK is set by a write                                a write sets LOCK
-a write while LOCK is set                             the write would change bits 1:0
-                                                      were LOCK clear
-a write changes the ordering of its own completion    its completion is due other RO or
-                                                      IDO under the new value
-lane 1 takes the strict bits written on lane 0        a lane 1 header beside a write
-                                                      that changes bits 1:0
-lane 1 beside the write that sets LOCK                a lane 1 header beside a write
-                                                      that sets LOCK
-lane 1 beside a locked write                          the write would change bits 1:0
-                                                      were LOCK clear
-STRICT_RO clears the RO of a header                   an entry with RO set is ordered
-                                                      as RO clear
-STRICT_IDO clears the IDO of a header                 the same for IDO
-a flag waits under a strict bit                       a waiting flag has a bit cleared
-                                                      by ORDER_CTRL
-====================================================  ===================================
+=======================================================  ===================================
+Cover point                                              Reached when
+=======================================================  ===================================
+the group map is committed                               a map-commit completion leaves
+a flag waits with its row clear                          any flag waits for its counts
+a group reaches near-full                                a count reaches 3
+the window is full                                       three entries are live
+LOCK is set by a write                                   a write sets LOCK
+a write while LOCK is set                                the write would change bits 1:0
+                                                         were LOCK clear
+a second write while LOCK is set                         two writes after the locking write
+a write changes the ordering of its own completion       its completion is due other RO or
+                                                         IDO under the new value
+lane 1 takes the strict bits written on lane 0           a lane 1 header beside a write
+                                                         that changes bits 1:0
+lane 1 beside the write that sets LOCK                   a lane 1 header beside a write
+                                                         that sets LOCK
+lane 1 beside a locked write                             the write would change bits 1:0
+                                                         were LOCK clear
+STRICT_RO clears the RO of a header                      an entry with RO set is ordered
+                                                         as RO clear
+STRICT_IDO clears the IDO of a header                    the same for IDO
+a flag waits under a strict bit                          a waiting flag has a bit cleared
+                                                         by ORDER_CTRL
+a read of ORDER_CTRL returns LOCK set                    a read's completion leaves with
+                                                         bit 31 set
+a read on lane 1 beside the write that sets LOCK         the same cycle as the locking write
+a read on lane 1 beside a locked write                   the write would change bits 1:0
+                                                         were LOCK clear
+a read on lane 0 beside a write that changes ORDER_CTRL  the write is on lane 1
+a reset while LOCK is set                                LOCK is set before the reset
+a reset with a write not yet acknowledged                a released memory write waits for
+                                                         its acknowledge
+a reset with headers in the buffer and the window        both hold a header
+=======================================================  ===================================
 
 2.4 Left out
 ------------
@@ -207,16 +254,21 @@ configuration register other than GROUP_MAP and ORDER_CTRL, TC and NS, IDO on
 messages and RO on reads. Two acknowledges in one cycle and the timing of the
 pick are left to the window pipeline model.
 
-The model has no reset. Every run starts from the reset value, and LOCK once
-set stays set to the end of the run, so the clearing of LOCK by the block's
-reset is not checked. ORDER_CTRL is never read, so the read-back of bit 31 and
-of bits 1:0 on either lane is left to the testbench. Byte 3 disabled with bit
-31 clear is not tried, because it acts as byte 3 enabled with bit 31 clear,
-and byte 0 disabled is tried with bits 1:0 = 11 only. Writes come from
-requester 0 alone and at most two per run, so no run has a second write while
-LOCK is set. The window pipeline model has no ORDER_CTRL, because the strict bits
-only change the class and scope that an entry is inserted with, and that model
-already inserts every class and scope.
+The reset is one step. Its length, the sweep of the reorder buffer after it
+and the low readys during the sweep are not modelled, because no header or
+acknowledge is accepted until the sweep ends. A reset of the block alone,
+without the root ports and the bridge, is not allowed by the integration
+notes and is not tried.
+
+An ORDER_CTRL read carries neither RO nor IDO, because its completion is
+ordered like the completion of a write, whose attributes are varied. At most
+one read is made per run, so two reads in one cycle are not tried. Byte 3
+disabled with bit 31 clear is not tried, because it acts as byte 3 enabled
+with bit 31 clear, and byte 0 disabled is tried with bits 1:0 = 11 only.
+Configuration accesses come from requester 0 alone, and at most three writes
+are made per run. The window pipeline model has no ORDER_CTRL, because the
+strict bits only change the class and scope that an entry is inserted with,
+and that model already inserts every class and scope.
 
 3 Window pipeline model
 =======================
@@ -355,13 +407,29 @@ ord_messages, release 1.2           4,564,876   17,732,098   61 s   pass
 ord_messages, release 1.3           21,557,468  122,210,786  468 s  pass
 ord_messages, 1.3 with no writes    4,564,876   19,365,922   83 s   nine ORDER_CTRL
                                                                     covers missed
+ord_messages, release 2.1           25,619,381  169,681,844  573 s  pass
+ord_messages, 2.1 with no           4,564,876   23,930,798   157 s  15 ORDER_CTRL
+ORDER_CTRL writes or reads                                          covers missed
 ord_window_pipeline                 896,411     9,524,884    59 s   pass
 ==================================  ==========  ===========  =====  ===============
 
 Every cover point of both models is reached in the passing runs. The third
 row is the release 1.3 model with its limit of ORDER_CTRL writes set to 0. It
 reaches the states of release 1.2, and it fails as it must, because the
-ORDER_CTRL cover points are missed.
+ORDER_CTRL cover points are missed. The fifth row is the release 2.1 model
+with both its limits of ORDER_CTRL writes and reads set to 0, run on two
+threads. It also reaches the states of release 1.2, so the reset adds none.
+Its rules fired exceed those of the third row by exactly its state count,
+which is one reset from every state.
+
+The release 2.1 run was made by ``model/murphi/run.sh`` with a load of 8 to 11
+on the 15 cores, and the message model used 2.4 GB of memory. Both models
+took 640 s together, generation and compilation included. The release 1.3
+model took 442 s on the same machine before it, so the release 2.1 model
+takes 30% longer, for 19% more states and 39% more rules fired. To stay within
+the ten minutes, the link rules are split by kind with their guards written
+out, and the drain rules test their cheapest terms first. This leaves the
+states and rules fired as they were and takes about a quarter off the time.
 
 5 Findings
 ==========
@@ -423,6 +491,12 @@ value when LOCK was set before the cycle, and the tracker must read the RO and
 IDO that ORDER_CTRL leaves, not the header's own. Broken, each fails a check
 (section 7).
 
+The release 2.1 model adds ORDER_CTRL reads and the core reset, and it passes
+with the read-back and reset rules of the interface. No fault was found. A
+read on lane 1 must take bit 31 from the locking write on lane 0 as well as
+from LOCK, and the reset must clear LOCK. Broken, each fails a check, as does
+a LOCK cleared by any other event (section 7).
+
 6 Decisions
 ===========
 
@@ -461,7 +535,10 @@ RTL or is a limit of the models.
 Each model was run once on a copy with one rule broken, to show that its
 checks fail. The runs were made on one thread, which gives the shortest trace.
 The ORDER_CTRL rows were run on the release 1.3 model, and the missed cover
-points on three threads, because that run has to search every state.
+points on three threads, because that run has to search every state. The
+rows for the reset and for reads were run on the release 2.1 model, as was a
+second run with messages counted, which shows that the deadlock check still
+holds with the reset in the model.
 
 =================================================  ========  ============================================
 Broken rule                                        Model     Failing check and trace
@@ -508,9 +585,20 @@ the tracker reads the header's own RO and IDO      messages  visibility: a write
                                                              lane 1. The message leaves before W is
                                                              acknowledged.
 no write sets LOCK                                 messages  cover: three LOCK cover points missed
+the reset leaves LOCK set                          messages  register: a locking write, then the reset,
+                                                             after which LOCK is set and the reference
+                                                             is 0
+a lane 1 read misses the locking write on lane 0   messages  read: a locking write on lane 0 and a read
+                                                             on lane 1, which returns bit 31 clear
+the map commit clears LOCK                         messages  lock: a locking write and a GROUP_MAP
+                                                             write, then the map-commit completion
+                                                             leaves and LOCK is clear
+messages counted, release 2.1                      messages  deadlock: the same trace as on release
+                                                             1.3, and the reset is not enabled in the
+                                                             stuck state
 =================================================  ========  ============================================
 
-The figures of the ORDER_CTRL rows are listed below.
+The figures of the ORDER_CTRL, reset and read rows are listed below.
 
 =================================================  ==========  ======  =======
 Broken rule                                        States      Time    Trace
@@ -521,4 +609,8 @@ lane 1 takes lane 0's merged bits while locked     4,149,390   136 s   5 steps
 a write's completion ordered under its new value   1,993       0 s     2 steps
 the tracker reads the header's own RO and IDO      11,449,317  675 s   7 steps
 no write sets LOCK                                 13,739,248  403 s   none
+the reset leaves LOCK set                          76,196      1 s     3 steps
+a lane 1 read misses the locking write on lane 0   6,049,241   207 s   5 steps
+the map commit clears LOCK                         12,068,336  677 s   6 steps
+messages counted, release 2.1                      20,841,949  1277 s  6 steps
 =================================================  ==========  ======  =======

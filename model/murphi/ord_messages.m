@@ -10,7 +10,8 @@ const
   WINDOW       : 3;
   NEAR_FULL    : 3;
   SELF         : 2;
-  ORDER_WRITES : 2;
+  ORDER_WRITES : 3;
+  ORDER_READS  : 1;
 
   -- The map-commit completion waits for every older posted entry, whatever
   -- its RO and IDO. Set false, it follows the ordering table like any other
@@ -24,7 +25,8 @@ type
   Group   : 0..1;
   AckSize : 0..2;
 
-  Kind  : enum { MEM_WRITE, MESSAGE, READ, COMPLETION, MAP_WRITE, ORDER_WRITE };
+  Kind  : enum { MEM_WRITE, MESSAGE, READ, COMPLETION, MAP_WRITE, ORDER_WRITE,
+                 ORDER_READ };
   Requester : 0..1;
   Id        : 0..2;
   Stage : enum { UNSENT, IN_BUFFER, IN_WINDOW, UNACKED, DONE };
@@ -57,13 +59,15 @@ type
   HighChoice : 0..2;
 
   -- ordered is the header with the RO and IDO that the window and the tracker
-  -- use.
+  -- use, and data is the register value that an ORDER_CTRL read returns.
   Entry : record
     header      : Header;
     ordered     : Header;
     group       : Group;
     map_commit  : boolean;
     order_write : boolean;
+    order_read  : boolean;
+    data        : Control;
   end;
 
   Ack : record
@@ -88,11 +92,16 @@ var
   underflow   : boolean;
   order_ctrl  : Control;
   order_sent  : 0..ORDER_WRITES;
+  reads_sent  : 0..ORDER_READS;
 
-  -- ORDER_CTRL by sequence order and the ordering that each window entry is
-  -- due, kept for the checks only
-  sequence_ctrl : Control;
-  reference     : array [Seq] of Header;
+  -- ORDER_CTRL by sequence order, the ordering that each window entry is due,
+  -- the value that each read must return, whether LOCK has been set since the
+  -- last reset and the writes made while it was set, kept for the checks only
+  sequence_ctrl  : Control;
+  reference      : array [Seq] of Header;
+  read_reference : array [Seq] of Control;
+  locked         : boolean;
+  locked_writes  : 0..ORDER_WRITES;
 
 -- -----------------------------------------------------------------------------
 -- Classes and the ordering table
@@ -104,7 +113,8 @@ end;
 
 function NonPosted(h : Header) : boolean;
 begin
-  return h.kind = READ | h.kind = MAP_WRITE | h.kind = ORDER_WRITE;
+  return h.kind = READ | h.kind = MAP_WRITE | h.kind = ORDER_WRITE
+       | h.kind = ORDER_READ;
 end;
 
 function IsCompletion(h : Header) : boolean;
@@ -313,6 +323,16 @@ begin
     error "data: a header is released in another form than sent";
   end;
 
+  -- read data
+  if word[s].order_read then
+    if word[s].data != read_reference[s] then
+      error "read: ORDER_CTRL returns another value than the writes before it give";
+    end;
+    cover "a read of ORDER_CTRL returns LOCK set"
+      word[s].data.lock;
+    undefine read_reference[s];
+  end;
+
   for n : Seq do
     dep[n][s] := false;
   end;
@@ -348,14 +368,18 @@ begin
 end;
 
 -- -----------------------------------------------------------------------------
--- Start
+-- Reset
 -- -----------------------------------------------------------------------------
-startstate "reset"
+-- The root ports and the bridge reset with the block, so the model returns
+-- to its start state.
+procedure ResetAll();
 begin
   for s : Seq do
     stage[s] := UNSENT;
     undefine expected[s];
     undefine word[s];
+    undefine reference[s];
+    undefine read_reference[s];
     for o : Seq do
       dep[s][o] := false;
     end;
@@ -374,60 +398,139 @@ begin
   order_ctrl.strict_ro  := false;
   order_ctrl.strict_ido := false;
   order_ctrl.lock       := false;
-  order_sent    := 0;
-  sequence_ctrl := order_ctrl;
+  order_sent := 0;
+  reads_sent := 0;
+
+  sequence_ctrl.strict_ro  := false;
+  sequence_ctrl.strict_ido := false;
+  sequence_ctrl.lock       := false;
+  locked        := false;
+  locked_writes := 0;
+end;
+
+startstate "reset"
+begin
+  ResetAll();
 end;
 
 -- -----------------------------------------------------------------------------
 -- Root ports and links
 -- -----------------------------------------------------------------------------
 -- Link l carries the sequence numbers with s % 2 = l, in order, and the two
--- links race each other. Reads carry no RO because it has no effect on a
--- non-posted request, and messages carry no IDO. Configuration writes come
--- from requester 0 only, because their completions carry the block's own ID.
-ruleset s : Seq; kind : Kind; ro : boolean; ido : boolean; id : Requester do
-  rule "link delivers a header to the reorder buffer"
-    stage[s] = UNSENT
-    & (forall o : Seq do o >= s | o % 2 != s % 2 | stage[o] != UNSENT end)
-    & (kind != READ | !ro)
-    & (kind != MESSAGE | !ido)
-    & (kind != MAP_WRITE | (!map_sent & id = 0))
-    & (kind != ORDER_WRITE | (order_sent < ORDER_WRITES & id = 0))
+-- links race each other. The link rules write this test out in their guards,
+-- because a function call there costs the checker more than the test.
+function LinkNext(s : Seq) : boolean;
+begin
+  return stage[s] = UNSENT & (s < 2 | stage[s - 2] != UNSENT);
+end;
+
+procedure Deliver(s : Seq; kind : Kind; ro : boolean; ido : boolean; id : Requester);
+var
+  h : Header;
+begin
+  h.kind := kind;
+  h.ro   := ro;
+  h.ido  := ido;
+  h.id   := id;
+
+  if kind = MAP_WRITE then
+    expected[s] := CompletionOf(h);
+    map_sent := true;
+  elsif kind = ORDER_WRITE then
+    expected[s] := CompletionOf(h);
+    order_sent := order_sent + 1;
+  elsif kind = ORDER_READ then
+    expected[s] := CompletionOf(h);
+    reads_sent := reads_sent + 1;
+  else
+    expected[s] := h;
+  end;
+
+  word[s].header := h;
+  stage[s] := IN_BUFFER;
+end;
+
+-- Each kind has a rule over the attributes that it varies, because the checker
+-- copies the state for every rule instance, varied or not.
+ruleset s : Seq; completion : boolean; ro : boolean; ido : boolean; id : Requester do
+  rule "link delivers a memory write or a completion"
+    stage[s] = UNSENT & (s < 2 | stage[s - 2] != UNSENT)
   ==>
-  var
-    h : Header;
   begin
-    h.kind := kind;
-    h.ro   := ro;
-    h.ido  := ido;
-    h.id   := id;
-
-    if kind = MAP_WRITE then
-      expected[s] := CompletionOf(h);
-      map_sent := true;
-    elsif kind = ORDER_WRITE then
-      expected[s] := CompletionOf(h);
-      order_sent := order_sent + 1;
+    if completion then
+      Deliver(s, COMPLETION, ro, ido, id);
     else
-      expected[s] := h;
+      Deliver(s, MEM_WRITE, ro, ido, id);
     end;
+  end;
+end;
 
-    word[s].header := h;
-    stage[s] := IN_BUFFER;
+-- Messages carry no IDO, and reads no RO because it has no effect on a
+-- non-posted request.
+ruleset s : Seq; ro : boolean; id : Requester do
+  rule "link delivers a message"
+    stage[s] = UNSENT & (s < 2 | stage[s - 2] != UNSENT)
+  ==>
+  begin
+    Deliver(s, MESSAGE, ro, false, id);
+  end;
+end;
+
+ruleset s : Seq; ido : boolean; id : Requester do
+  rule "link delivers a read"
+    stage[s] = UNSENT & (s < 2 | stage[s - 2] != UNSENT)
+  ==>
+  begin
+    Deliver(s, READ, false, ido, id);
+  end;
+end;
+
+-- Configuration accesses come from requester 0 only, because their completions
+-- carry the block's own ID. ORDER_CTRL reads carry neither RO nor IDO, since
+-- the completions of the writes already try every attribute.
+ruleset s : Seq; ro : boolean; ido : boolean do
+  rule "link delivers a GROUP_MAP write"
+    stage[s] = UNSENT & (s < 2 | stage[s - 2] != UNSENT) & !map_sent
+  ==>
+  begin
+    Deliver(s, MAP_WRITE, ro, ido, 0);
+  end;
+end;
+
+ruleset s : Seq; ro : boolean; ido : boolean do
+  rule "link delivers an ORDER_CTRL write"
+    stage[s] = UNSENT & (s < 2 | stage[s - 2] != UNSENT) & order_sent < ORDER_WRITES
+  ==>
+  begin
+    Deliver(s, ORDER_WRITE, ro, ido, 0);
+  end;
+end;
+
+ruleset s : Seq do
+  rule "link delivers an ORDER_CTRL read"
+    stage[s] = UNSENT & (s < 2 | stage[s - 2] != UNSENT) & reads_sent < ORDER_READS
+  ==>
+  begin
+    Deliver(s, ORDER_READ, false, false, 0);
   end;
 end;
 
 -- -----------------------------------------------------------------------------
 -- Drain into the window
 -- -----------------------------------------------------------------------------
--- The buffer executes a configuration write as it transfers it, and p is the
+-- The buffer executes a configuration access as it transfers it, and p is the
 -- data of an ORDER_CTRL write. The header is ordered under the control value c
--- of its lane.
-procedure Transfer(s : Seq; c : Control; p : Payload);
+-- of its lane, and a read on the lane returns seen.
+procedure Transfer(s : Seq; c : Control; seen : Control; p : Payload);
 begin
   alias e : word[s] do
     reference[s] := Effective(expected[s], sequence_ctrl);
     e.order_write := e.header.kind = ORDER_WRITE;
+    e.order_read  := e.header.kind = ORDER_READ;
+    if e.order_read then
+      read_reference[s] := sequence_ctrl;
+      e.data := seen;
+    end;
     if e.order_write then
       sequence_ctrl := AfterWrite(sequence_ctrl, p);
     end;
@@ -436,7 +539,7 @@ begin
     if e.map_commit then
       drain_stall := true;
     end;
-    if e.map_commit | e.order_write then
+    if e.map_commit | e.order_write | e.order_read then
       e.header := CompletionOf(e.header);
     end;
     e.ordered := Effective(e.header, c);
@@ -463,6 +566,8 @@ begin
     !before.lock & p.lock_enable & p.lock;
   cover "a write while LOCK is set would change the strict bits if unlocked"
     before.lock & LowMerged(before, p) != before;
+  cover "a second write while LOCK is set"
+    before.lock & locked_writes = 1;
 
   if !order_ctrl.lock then
     order_ctrl := LowMerged(order_ctrl, p);
@@ -474,6 +579,12 @@ begin
   if before.lock & order_ctrl != before then
     error "lock: a write changes ORDER_CTRL while LOCK is set";
   end;
+  if order_ctrl.lock then
+    locked := true;
+  end;
+  if before.lock then
+    locked_writes := locked_writes + 1;
+  end;
 end;
 
 -- What a write changes for its own completion shows whether the completion is
@@ -484,13 +595,19 @@ begin
     Effective(expected[s], before) != Effective(expected[s], order_ctrl);
 end;
 
+function DrainOpen() : boolean;
+begin
+  return head < HEADERS & !drain_stall & Occupancy() < WINDOW
+       & stage[head] = IN_BUFFER;
+end;
+
 -- The data and byte enables of an ORDER_CTRL write are chosen when the buffer
 -- executes it, because nothing reads them earlier. Other headers take choice 0.
 ruleset low : LowChoice; high : HighChoice do
   rule "drain transfers the head to the window"
-    head < HEADERS & !drain_stall & Occupancy() < WINDOW
-    & stage[head] = IN_BUFFER
-    & (word[head].header.kind = ORDER_WRITE | (low = 0 & high = 0))
+    ((low = 0 & high = 0)
+     | (head < HEADERS & stage[head] = IN_BUFFER & word[head].header.kind = ORDER_WRITE))
+    & DrainOpen()
   ==>
   var
     p      : Payload;
@@ -499,7 +616,7 @@ ruleset low : LowChoice; high : HighChoice do
     alias s : head do
       p      := PayloadOf(low, high);
       before := order_ctrl;
-      Transfer(s, order_ctrl, p);
+      Transfer(s, order_ctrl, order_ctrl, p);
       if word[s].order_write then
         ExecuteOrderWrite(p);
         CoverOwnCompletion(s, before);
@@ -513,18 +630,20 @@ end;
 -- leaves the buffer beside a GROUP_MAP write.
 ruleset low : LowChoice; high : HighChoice do
   rule "drain transfers two headers"
-    head + 1 < HEADERS & !drain_stall & Occupancy() + 2 <= WINDOW
+    head + 1 < HEADERS
     & stage[head] = IN_BUFFER & stage[head + 1] = IN_BUFFER
+    & (word[head].header.kind = ORDER_WRITE | word[head + 1].header.kind = ORDER_WRITE
+       | (low = 0 & high = 0))
     & word[head].header.kind != MAP_WRITE
     & !(word[head].header.kind = ORDER_WRITE
         & (word[head + 1].header.kind = ORDER_WRITE | word[head + 1].header.kind = MAP_WRITE))
-    & (word[head].header.kind = ORDER_WRITE | word[head + 1].header.kind = ORDER_WRITE
-       | (low = 0 & high = 0))
+    & !drain_stall & Occupancy() + 2 <= WINDOW
   ==>
   var
     p      : Payload;
     before : Control;
     lane1  : Control;
+    seen1  : Control;
   begin
     alias s : head; t : head + 1 do
       p      := PayloadOf(low, high);
@@ -534,8 +653,26 @@ ruleset low : LowChoice; high : HighChoice do
         lane1 := LowMerged(order_ctrl, p);
       end;
 
-      Transfer(s, order_ctrl, p);
-      Transfer(t, lane1, p);
+      -- A read on lane 1 takes bit 31 from LOCK or from the locking write on
+      -- lane 0, beside bits 1:0 of the lane.
+      seen1 := lane1;
+      if word[s].header.kind = ORDER_WRITE & p.lock_enable & p.lock then
+        seen1.lock := true;
+      end;
+
+      -- reads beside a write
+      cover "a read on lane 1 beside the write that sets LOCK"
+        word[t].header.kind = ORDER_READ & word[s].header.kind = ORDER_WRITE
+        & !before.lock & p.lock_enable & p.lock;
+      cover "a read on lane 1 beside a locked write"
+        word[t].header.kind = ORDER_READ & word[s].header.kind = ORDER_WRITE
+        & before.lock & LowMerged(before, p) != before;
+      cover "a read on lane 0 beside a write that changes ORDER_CTRL"
+        word[s].header.kind = ORDER_READ & word[t].header.kind = ORDER_WRITE
+        & AfterWrite(before, p) != before;
+
+      Transfer(s, order_ctrl, order_ctrl, p);
+      Transfer(t, lane1, seen1, p);
 
       if word[s].order_write then
         cover "lane 1 takes the strict bits written on lane 0"
@@ -583,9 +720,14 @@ end;
 -- Bridge acknowledges, in any order
 -- -----------------------------------------------------------------------------
 -- The bridge acknowledges memory writes alone, by the group in the release word.
+function Acknowledgeable(s : Seq) : boolean;
+begin
+  return stage[s] = UNACKED & expected[s].kind = MEM_WRITE & ack.size = 0;
+end;
+
 ruleset s : Seq do
   rule "bridge acknowledges one write"
-    stage[s] = UNACKED & expected[s].kind = MEM_WRITE & ack.size = 0
+    Acknowledgeable(s)
   ==>
   begin
     BridgeSends(1, word[s].group);
@@ -623,13 +765,44 @@ end;
 -- -----------------------------------------------------------------------------
 -- Drained
 -- -----------------------------------------------------------------------------
--- Every other rule moves a header on or consumes an acknowledge, so the state
--- graph has no cycle and a stuck state is the only way not to drain.
+function Drained() : boolean;
+begin
+  return ack.size = 0 & forall s : Seq do stage[s] = DONE end;
+end;
+
 rule "everything released and acknowledged"
-  ack.size = 0
-  & forall s : Seq do stage[s] = DONE end
+  Drained()
 ==>
 begin
+end;
+
+-- -----------------------------------------------------------------------------
+-- Core reset
+-- -----------------------------------------------------------------------------
+-- Every rule but the reset and the one above moves a header on or consumes an
+-- acknowledge, so those rules alone form no cycle. The reset is enabled
+-- exactly where another rule is, which keeps a stuck state the only way not
+-- to drain.
+function Progress() : boolean;
+begin
+  return (exists s : Seq do LinkNext(s) | Ready(s) | Acknowledgeable(s) end)
+       | DrainOpen()
+       | ack.size != 0
+       | Drained();
+end;
+
+rule "core reset"
+  Progress()
+==>
+begin
+  cover "a reset while LOCK is set"
+    order_ctrl.lock;
+  cover "a reset with a write not yet acknowledged"
+    exists s : Seq do stage[s] = UNACKED end;
+  cover "a reset with headers in the buffer and the window"
+    (exists s : Seq do stage[s] = IN_BUFFER end)
+    & (exists s : Seq do stage[s] = IN_WINDOW end);
+  ResetAll();
 end;
 
 -- -----------------------------------------------------------------------------
@@ -661,6 +834,9 @@ invariant "dependency bits only between live window entries, new on old"
   forall s : Seq do forall o : Seq do
     dep[s][o] -> (stage[s] = IN_WINDOW & stage[o] = IN_WINDOW & o < s)
   end end;
+
+invariant "LOCK is cleared only by reset"
+  locked -> order_ctrl.lock;
 
 invariant "ORDER_CTRL holds the value of the writes before the drain head"
   order_ctrl = sequence_ctrl;

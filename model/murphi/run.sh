@@ -6,7 +6,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=$root/build/murphi
+out=${MODEL_BUILD:-$root/build/murphi}
 threads=4
 
 if ! command -v rumur > /dev/null; then
