@@ -177,9 +177,9 @@ def test_identification_read():
 
 
 def test_identification_metal_revision():
-    assert ID_VALUE == 0x4F520101
+    assert ID_VALUE == 0x4F520002
     word = cfg_read(0, 0)
-    for value, legal in ((0x4F520101, True), (0x4F520001, False), (0x4F520201, False)):
+    for value, legal in ((0x4F520002, True), (0x4F520101, False), (0x4F520102, False), (0x4F520001, False)):
         expected = released(completion_word(word, SELF_ID, 0, value))
         assert (run([(0, 0, word)], in_order([expected])) == []) == legal, hex(value)
 

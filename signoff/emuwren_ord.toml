@@ -157,7 +157,7 @@ fails = "bench"
 
 
 # ----------------------------------------------------------------------------
-# Faults of LOCK and the metal revision
+# Faults of LOCK and ID
 # ----------------------------------------------------------------------------
 [[fault]]
 patch = "tests/faults/order_lock_lane1_ignored.patch"
@@ -201,4 +201,31 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/order_id_revision_next.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Faults of the revision cells
+# ----------------------------------------------------------------------------
+[[fault]]
+patch = "tests/faults/order_id_revision_tie.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_id_lane0_revision.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_id_lane1_revision.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_id_revision_tie.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_id_lane0_revision.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_id_lane1_revision.patch"
 fails = "bench"

@@ -659,6 +659,7 @@
     foreach (unused[k])
       cfg_check(unused[k], 32'h0);
     settle();
+    id_both_lanes();
 
     // window limit clamps, byte enables, unsupported writes
     cfg_write(REG_WINDOW_LIM, 32'd0);
@@ -779,6 +780,22 @@
     remap_then_write();
     shared_group_flags();
     cancel_arrival_remap();
+  endtask
+
+  // A GROUP_MAP write stops the drain until its commit is picked, and the
+  // drain then takes the headers behind it in pairs. Four reads of ID behind
+  // it fill both lanes twice, and a completion ahead of them moves each read
+  // to the other lane.
+  task automatic id_both_lanes();
+    for (int lead = 0; lead < 2; lead++) begin
+      settle();
+      cfg_write(REG_GROUP_MAP, 32'd8, 4'h1);
+      if (lead == 1)
+        send(unique_completion(1'b1, 1'b0, 16'h0D41));
+      repeat (4)
+        cfg_read(REG_ID);
+    end
+    settle();
   endtask
 
   // The data of a CfgWr0 is header dword 3 with the inline bit set. Without

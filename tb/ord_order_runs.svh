@@ -750,23 +750,63 @@
   // ==========================================================================
   // order_random: the bits set and cleared in random traffic
   // ==========================================================================
-  task automatic random_order_access();
+  // Most writes have reads of ORDER_CTRL right behind them and some have one
+  // ahead, so that the drain takes a read beside the write on either lane.
+  // A GROUP_MAP write in front stops the drain until its commit is picked,
+  // and the drain then starts a pair with the next header, so the first read
+  // or write behind it goes on lane 0. A write that sets LOCK always has a
+  // read behind it and mostly changes bits 1:0 as well, and its index is
+  // returned. Before may_lock, bit 31 goes with byte enable 3 clear and never
+  // locks.
+  task automatic random_order_access(bit may_lock, output int lock_index);
     int          pick;
     logic [31:0] data;
-    pick = rng.below(100);
-    data = rng.next();
-    data[ORDER_LOCK] = rng.chance(8);
-    if (pick < 60)
-      add_write(REG_ORDER_CTRL, data, rng.chance(80) ? 4'hF : 4'(rng.next()), !rng.chance(10));
-    else if (pick < 85)
+    logic [3:0]  enables;
+    bit          inline_data;
+    bit          locking;
+    int          behind;
+
+    pick        = rng.below(100);
+    data        = rng.next();
+    data[ORDER_LOCK] = rng.chance(may_lock ? 40 : 50);
+    enables     = rng.chance(80) ? 4'hF : 4'(rng.next());
+    inline_data = !rng.chance(10);
+    if (!may_lock && data[ORDER_LOCK])
+      enables[3] = 1'b0;
+    locking = inline_data && enables[3] && data[ORDER_LOCK] && !board.order_lock;
+    behind  = 0;
+    if (locking && rng.chance(70)) begin
+      enables[0] = 1'b1;
+      if (data[1:0] == board.order_ctrl)
+        data[1:0] = ~data[1:0];
+    end
+
+    if (pick < 70) begin
+      if (rng.chance(locking ? 90 : 30))
+        add_write(REG_GROUP_MAP, rng.chance(50) ? 32'd8 : 32'd9, 4'h1);
+      if (pick < 20)
+        add_read(REG_ORDER_CTRL);
+      add_write(REG_ORDER_CTRL, data, enables, inline_data);
+      behind = rng.between((locking || pick < 40) ? 1 : 0, 2);
+      repeat (behind)
+        add_read(REG_ORDER_CTRL);
+    end else if (pick < 85) begin
       add_read(REG_ORDER_CTRL);
-    else
+    end else begin
       add_write(REG_GROUP_MAP, rng.chance(50) ? 32'd8 : 32'd9, 4'h1);
-    accesses[0].ro  = rng.chance(50);
-    accesses[0].ido = rng.chance(50);
+    end
+    foreach (accesses[k]) begin
+      accesses[k].ro  = rng.chance(50);
+      accesses[k].ido = rng.chance(50);
+    end
     send_accesses();
+    lock_index = (pick < 70 && locking) ? last_index - behind : -1;
   endtask
 
+  // Each phase is split into sessions. LOCK may be set from a third of the
+  // way into a session, and accesses come twice as often once it is set.
+  // rst_n clears LOCK in the traffic at the session's end, after the last
+  // access has left, so that every locked access has met the block.
   task automatic run_order_random();
     int gaps [$];
     int ready_modes [$];
@@ -774,8 +814,10 @@
     int ack_percents [$];
     int ack_chunks [$];
     int counts [$];
+    int sessions [$];
     int access_percents [$];
     int locks;
+    int total;
 
     gaps            = '{20, 5, 0};
     ready_modes     = '{ord_bridge::READY_APART, ord_bridge::READY_TOGETHER,
@@ -783,41 +825,60 @@
     ready_percents  = '{70, 90, 85};
     ack_percents    = '{40, 4, 15};
     ack_chunks      = '{6, 20, 40};
-    counts          = '{1500, 1500, 1000};
-    access_percents = '{3, 2, 6};
+    counts          = '{300, 300, 250};
+    sessions        = '{5, 5, 4};
+    access_percents = '{4, 3, 8};
 
     port_policy      = PORTS_RANDOM;
     reserved_percent = 25;
     locks            = 0;
+    total            = 0;
     foreach (gaps[phase]) begin
-      set_port_gaps(gaps[phase]);
-      bridge.ready_mode    = ready_modes[phase];
-      bridge.ready_percent = ready_percents[phase];
-      bridge.ack_mode      = ord_bridge::ACK_RANDOM;
-      bridge.ack_percent   = ack_percents[phase];
-      bridge.ack_chunk     = ack_chunks[phase];
-      for (int k = 0; k < counts[phase]; k++) begin
-        keep_fed(32);
-        if (rng.chance(access_percents[phase]))
-          random_order_access();
-        else
-          send(ordering_header());
-      end
+      for (int session = 0; session < sessions[phase]; session++) begin
+        int locking_write;
+        int last_access;
+        int index;
 
-      // only rst_n clears LOCK, so it is pulsed in the traffic
-      if (board.order_lock) begin
-        locks++;
-        bridge.ack_mode = ord_bridge::ACK_HOLD;
-        cycles(20);
-        pulse_reset(1'b0, 1'b1, 20.0 * period_ns, 8.0 * period_ns, 0.67 * period_ns);
-        first_access();
-        check_after_reset($sformatf("rst_n with LOCK set in random phase %0d", phase));
-        port_policy = PORTS_RANDOM;
+        set_port_gaps(gaps[phase]);
+        bridge.ready_mode    = ready_modes[phase];
+        bridge.ready_percent = ready_percents[phase];
+        bridge.ack_mode      = ord_bridge::ACK_RANDOM;
+        bridge.ack_percent   = ack_percents[phase];
+        bridge.ack_chunk     = ack_chunks[phase];
+        locking_write = -1;
+        last_access   = -1;
+        for (int k = 0; k < counts[phase]; k++) begin
+          keep_fed(32);
+          if (rng.chance(access_percents[phase] * (board.order_lock ? 2 : 1))) begin
+            random_order_access(k >= counts[phase] / 3, index);
+            if (index >= 0)
+              locking_write = index;
+            last_access = last_index;
+          end else begin
+            send(ordering_header());
+          end
+        end
+
+        // only rst_n clears LOCK, so it is pulsed in the traffic
+        total++;
+        if (board.order_lock) begin
+          locks++;
+          wait_released(last_access, 10000,
+                        $sformatf("last access after the locking write seq 0x%03h",
+                                  locking_write % SEQ_SPAN));
+          bridge.ack_mode = ord_bridge::ACK_HOLD;
+          cycles(20);
+          pulse_reset(1'b0, 1'b1, 20.0 * period_ns, 8.0 * period_ns, 0.67 * period_ns);
+          first_access();
+          check_after_reset($sformatf("rst_n with LOCK set in random phase %0d, session %0d",
+                                      phase, session));
+          port_policy = PORTS_RANDOM;
+        end
       end
       settle();
     end
 
-    $display("NOTE order_random: LOCK set in %0d of %0d phases", locks, gaps.size());
+    $display("NOTE order_random: LOCK set in %0d of %0d sessions", locks, total);
     add_write(REG_GROUP_MAP, 32'd8, 4'h1);
     add_order_ctrl(2'b00);
     add_read(REG_ORDER_CTRL);

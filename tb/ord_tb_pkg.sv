@@ -16,7 +16,7 @@ package ord_tb_pkg;
   localparam int NEAR_FULL   = 1020;
   localparam int COUNT_LIMIT = 1023;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F52_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4F52_0002;
 
   // header classes
   localparam int POSTED     = 0;
