@@ -217,15 +217,3 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/order_id_lane1_revision.patch"
 fails = "bench"
-
-[[fault]]
-patch = "tests/faults/order_id_revision_tie.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/order_id_lane0_revision.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/order_id_lane1_revision.patch"
-fails = "bench"
