@@ -15,4 +15,8 @@ TOOLS_ORFS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROUTER_HOOK  = $(TOOLS_ORFS_DIR)/hooks/router_options.tcl
 ORFS_TOOLS = OPENROAD_EXE=$(shell command -v laypnr) CTS_HOOK=$(TOOLS_ORFS_DIR)/hooks/cts_tree.tcl ROUTER_HOOK=$(ROUTER_HOOK)
 
+# The revision step routes its nets first with laypnr's own options, kept
+# apart from the router hook, whose content keys the layout stages.
+FIRST_NETS_HOOK = $(TOOLS_ORFS_DIR)/hooks/first_nets.tcl
+
 endif
