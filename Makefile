@@ -19,6 +19,7 @@ include flow/orfs.mk
 include flow/metal.mk
 include flow/revision.mk
 include tools/release_equivalence.mk
+include tools/revision_equivalence.mk
 
 .PHONY: all ci check-rtl early-orfs model census power-split signoff clean
 
@@ -55,7 +56,7 @@ early-orfs: orfs-place
 # Sign-off
 # ----------------------------------------------------------------------------
 # The command judges the routed layout after the ECO stage. The project's
-# own checks, the hand-off views and the proof against the RTL of release 1.3
+# own checks, the hand-off views and the proof against the RTL of release 2.0
 # follow, and each one that fails fails the target, after all have run.
 # SIGNOFF_RELEASE=1 applies the release bars, and SIGNOFF_RECORD=1 writes the
 # run's figures to runs/signoff.csv. The output folder is removed first, since
@@ -237,7 +238,7 @@ pictures: orfs-eco
 	  $(PICTURE) $(FLOW_ROOT)/flow/picture.tcl > $(PICTURES_DIR)/picture.log 2>&1
 	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight gates revision \
 	  --out $(PICTURES_DIR)/final_placement.png > $(PICTURES_DIR)/picture_units.log 2>&1
-	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight spare \
+	python3 $(FLOW_ROOT)/flow/picture_units.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --highlight spare --dim \
 	  --out $(PICTURES_DIR)/final_spares.png > $(PICTURES_DIR)/picture_spares.log 2>&1
 	ls -l $(PICTURES_DIR)
 

@@ -8,7 +8,10 @@ Polygons are compared by their merged geometry (tiled boolean XOR), so a
 shape written twice, split differently or carrying another cell name is no
 change, and neither are header dates. Layer names come from the PDK's
 KLayout files. Exits 2 on a file, cell or layer that cannot be read or
-named, and 1 when --metal-only is given and a base layer changed."""
+named, 1 when --metal-only is given and a base layer changed, and 1 when
+--allowed is given and a layer outside that list changed, its pin and label
+layers included. --plant LAYER adds a shape on that layer to the changed
+layout in memory, to see the check fail."""
 
 import argparse
 import os
@@ -224,6 +227,16 @@ def texts(layout, cell, key):
     return found
 
 
+def plant(layout, names, label):
+    """A 1 um square on the named drawing layer, at the middle of the top cell."""
+    keys = [key for key, name in names.items() if name.label == label]
+    if not keys:
+        raise CompareError(f"no layer {label} to plant a shape on")
+    box = layout[1].bbox().center()
+    size = round(1.0 / layout[0].dbu)
+    layout[1].shapes(layout[0].layer(*keys[0])).insert(db.Box(box.x, box.y, box.x + size, box.y + size))
+
+
 # ----------------------------------------------------------------------------
 # Compare
 # ----------------------------------------------------------------------------
@@ -328,6 +341,8 @@ def main():
                         default=os.environ.get("PLATFORM_DIR") or (
                             os.environ.get("FLOW_HOME") and Path(os.environ["FLOW_HOME"], "platforms", "asap7")))
     parser.add_argument("--metal-only", action="store_true")
+    parser.add_argument("--allowed", nargs="+", metavar="LAYER", help="the only layers that may change")
+    parser.add_argument("--plant", metavar="LAYER", help="add a shape on this drawing layer to the changed layout")
     arguments = parser.parse_args()
 
     start = time.monotonic()
@@ -335,6 +350,8 @@ def main():
         names = read_names(arguments.layers or default_layer_files(arguments.platform))
         base = load(arguments.base, arguments.top)
         changed = load(arguments.changed, arguments.top)
+        if arguments.plant:
+            plant(changed, names, arguments.plant)
         rows = compare(base, changed, names)
     except CompareError as error:
         print(f"compare_layers: {error}", file=sys.stderr)
@@ -346,6 +363,12 @@ def main():
         lines.append(f"layers without a name in the layer files: {' '.join(unnamed)}")
     if arguments.metal_only:
         lines.append(f"metal-only change: {'FAIL' if base_changed or unnamed else 'PASS'}")
+    outside = []
+    if arguments.allowed:
+        outside = [row["layer"] for row in rows if row["changed"] == "yes"
+                   and row["layer"].split(".")[0] not in arguments.allowed]
+        lines.append(f"layers outside {' '.join(arguments.allowed)} changed: {' '.join(outside) or 'none'}")
+        lines.append(f"change within {' '.join(arguments.allowed)}: {'FAIL' if outside or unnamed else 'PASS'}")
 
     header = [f"base:    {arguments.base}", f"changed: {arguments.changed}", f"top:     {arguments.top}", ""]
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
@@ -356,7 +379,7 @@ def main():
     if unnamed:
         print(f"compare_layers: no name for layer {' '.join(unnamed)}", file=sys.stderr)
         return 2
-    if arguments.metal_only and base_changed:
+    if arguments.metal_only and base_changed or outside:
         return 1
     return 0
 

@@ -6,13 +6,14 @@
 that hold a wire changed between two DEFs or a spare that a change list
 uses, and which of them each DRC draw checked.
 
-usage: drc_windows.py --base-def DEF --changed-def DEF --changes TSV --draws DIR...
+usage: drc_windows.py --base-def DEF --changed-def DEF [--changes TSV] --draws DIR... [--all]
 
 A draw is a folder of window clips (window*.gds) that the sign-off command's
 drc check wrote. A clip keeps whole the wires that cross its window, so it is
 placed by the span of its vertical M5 wires in x and of its horizontal M4
 wires in y, which are one window wide; a window over a macro has no cell
-shapes to go by."""
+shapes to go by. With --all, a changed window that no draw checked fails
+the run."""
 
 import argparse
 import collections
@@ -83,10 +84,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base-def", required=True)
     parser.add_argument("--changed-def", required=True)
-    parser.add_argument("--changes", required=True, help="change list whose spare rows name the spares used")
+    parser.add_argument("--changes", help="change list whose spare rows name the spares used")
     parser.add_argument("--draws", nargs="+", required=True)
     parser.add_argument("--size", type=float, default=10.0)
     parser.add_argument("--list", action="store_true", help="also list the changed windows")
+    parser.add_argument("--all", action="store_true", help="fail unless every changed window was drawn")
     args = parser.parse_args()
 
     base, _, units = read_wiring(args.base_def)
@@ -104,7 +106,7 @@ def main():
             if path_points:
                 wanted |= windows_along(path_points, units, args.size)
     used = set()
-    for line in Path(args.changes).read_text().splitlines()[1:]:
+    for line in (Path(args.changes).read_text().splitlines()[1:] if args.changes else []):
         fields = line.split("\t")
         if len(fields) != 7:
             fail(f"{args.changes}: line not understood: {line}")
@@ -148,6 +150,8 @@ def main():
         print(f"{folder}: {len(clips)} windows, {len(hit)} changed, {len(new)} new, {len(seen)} of {len(wanted)}")
     missing = sorted(wanted - seen)
     print("not drawn: " + (" ".join(f"column {c} row {r}" for c, r in missing) if missing else "none"))
+    if args.all and missing:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
