@@ -345,6 +345,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=2000)
+    parser.add_argument("--dim", action="store_true", help="grey out every group that is not highlighted")
     parser.add_argument("--highlight", nargs="*", default=[],
                         help="groups drawn framed, with every other cell grey")
     parser.add_argument("--used", help="change list whose spare rows name the spares drawn as used")
@@ -385,7 +386,7 @@ def main():
     if len(row_site) != 1 or row_site & sites.keys() != row_site:
         fail(f"rows of one known site expected, found {sorted(row_site)}")
     site = sites[row_site.pop()]
-    colours = [colour if not args.highlight or key in args.highlight else DIMMED for key, _, colour in GROUPS]
+    colours = [colour if not args.dim or key in args.highlight else DIMMED for key, _, colour in GROUPS]
     cell_map = CellMap(design["die"], site, colours)
     framed = []
     unmatched = {}
