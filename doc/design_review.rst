@@ -599,11 +599,12 @@ none, and the testbench run or flow record that covers it.
        rehearsal of bit 0 alone says nothing of bits 1 to 3.
      - serious
      - The final DEF is held to the shape that a step needs: each bit's net
-       on M1, M2 and V1 alone, inside its row of three cells. The rehearsal
-       steps bit 0 (METAL_REV 1) and all four bits (METAL_REV F), compares
-       every layer and every other net's wiring with the base, and fails on
-       a change outside M1, V1 and M2. A fixed pre-route was not made,
-       because the router's own route already has that shape.
+       on M1, M2 and V1 alone, inside its row of three cells, for all four
+       bits. The rehearsal steps bit 0 (METAL_REV 1), compares every layer
+       and every other net's wiring with the base, and fails on a change
+       outside M1, V1 and M2; it changed M2 and V1 alone. Bits 1 to 3 were
+       not stepped. A fixed pre-route was not made, because the router's
+       own route already has that shape.
      - make check-revision-cells (with a planted M3 branch), make
        revision-step
    * - Y2
@@ -613,11 +614,12 @@ none, and the testbench run or flow record that covers it.
        A step enables them on a layout where no cell may be sized. Timing
        the stepped net alone times a constant.
      - serious
-     - The rehearsal signs off timing, at SS and FF in every mode on the
-       sign-off extraction, of a copy stepped to METAL_REV F as well as of
-       the METAL_REV 1 copy, so that every arc behind a revision bit is
-       timed in some copy.
-     - make revision-step (sign-off slack check on both copies)
+     - The rehearsal times every path through the stepped bit's read-mux
+       cells at SS and FF in every mode on the sign-off extraction, and
+       runs the sign-off slack check on the stepped copy. A copy stepped to
+       METAL_REV F, which would time all four bits' arcs before a step is
+       needed, was not made in release 2.1 and is listed open.
+     - make revision-step (revision-timing, sign-off slack check)
    * - Y3
      - At METAL_REV 0 the four buffers all drive 0, so a bit wired to
        another ID bit or another lane's bit passes every run and proof at 0,

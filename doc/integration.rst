@@ -84,43 +84,45 @@ with the slow Liberty and the final parasitics loaded, so at TT and FF the
 budgets still count from that register, whose arrival may then differ from the
 mean. The reference register is given below.
 
-In run r15, the layout of release 2.0, the reference register is
-``u_window.g_entry[11].word[109]`` in mode_a, mode_b and shift. Run r12 had
+In run r17, the layout of release 2.1, the reference register is
+``u_window.g_entry[5].word[104]`` in mode_a and mode_b and
+``u_window.g_entry[14].word[94]`` in shift. Run r15 (release 2.0) had
+``u_window.g_entry[11].word[109]`` in all three modes, run r12
 ``u_rob.g_bank[4].u_bank.request_word[28]`` in mode_a and mode_b and
 ``u_window.g_entry[19].attr[5]`` in shift, run r11
 ``u_arbiter.lane_word[132]`` in mode_a and mode_b, and run r10
 ``u_window.g_entry[30].word[22]`` and ``u_window.g_entry[28].word[18]``.
 The choice moves because the registers nearest the mean lie within a
-fraction of a picosecond of each other. Release 2.0 places every cell anew,
-so its mean moved too, by about 6 ps (below).
+fraction of a picosecond of each other. Releases 2.0 and 2.1 place every cell
+anew, so their means moved too (below).
 
 The parent balances its own clock tree to the block's mean ``ck_core``
-arrival, listed below from the sign-off command's clocks check of run r15
-(from the source pin, sign-off extraction), with run r12's for release 1.3.
-The latest register is 313.4 ps from ``pclk_g6`` at SS, and every register
-lies within 56 ps of the others (``make check-clock-tree-signoff``).
+arrival, listed below from the sign-off command's clocks check of run r17
+(from the source pin, sign-off extraction), with run r15's for release 2.0.
+The latest register is 323.5 ps from ``pclk_g6`` at SS, and every register
+lies within 68 ps of the others (``make check-clock-tree-signoff``).
 
 =======  ==========  ==========  ==========  ============================
-Mode     SS          TT          FF          r12 (release 1.3), SS TT FF
+Mode     SS          TT          FF          r15 (release 2.0), SS TT FF
 =======  ==========  ==========  ==========  ============================
-mode_a   265.5 ps    204.8 ps    172.8 ps    271.6, 210.4, 178.2 ps
-mode_b   264.5 ps    204.0 ps    172.0 ps    270.6, 209.5, 177.4 ps
-shift    239.2 ps    185.5 ps    157.5 ps    245.2, 191.0, 162.8 ps
+mode_a   270.7 ps    209.2 ps    176.9 ps    265.5, 204.8, 172.8 ps
+mode_b   269.6 ps    208.4 ps    176.1 ps    264.5, 204.0, 172.0 ps
+shift    244.3 ps    189.8 ps    161.5 ps    239.2, 185.5, 157.5 ps
 =======  ==========  ==========  ==========  ============================
 
 The clock-to-output of the block at its release, acknowledge and root-port
-output pins, from the timing models of run r15 at the tables' sharpest clock
+output pins, from the timing models of run r17 at the tables' sharpest clock
 transition and a 10 fF load (``scripts/clock_to_output.py``), is given below.
-Release 1.3 (runs r10 to r12) had 570 and 388 ps at SS and 318 and 229 ps at
-FF in mode_a.
+Release 2.0 (run r15) had 539 and 376 ps at SS and 306 and 223 ps at FF in
+mode_a.
 
 =======  ======  ===================================================  ===================================================
 Mode     Corner  Longest clock-to-output                              Shortest clock-to-output
 =======  ======  ===================================================  ===================================================
-mode_a   SS      539 ps (``rp0_ready``)                                376 ps (``rel0_data[68]``)
-mode_a   FF      306 ps (``rp0_ready``)                                223 ps (``rel0_data[68]``)
-mode_b   SS      538 ps (``rp0_ready``)                                375 ps (``rel0_data[68]``)
-mode_b   FF      305 ps (``rp0_ready``)                                222 ps (``rel0_data[68]``)
+mode_a   SS      538 ps (``rel1_data[74]``)                           391 ps (``rel0_data[112]``)
+mode_a   FF      308 ps (``rp1_ready``)                               231 ps (``rel0_data[112]``)
+mode_b   SS      537 ps (``rel1_data[74]``)                           390 ps (``rel0_data[112]``)
+mode_b   FF      307 ps (``rp1_ready``)                               230 ps (``rel0_data[112]``)
 =======  ======  ===================================================  ===================================================
 
 ``clk_sel``, ``por_n`` and ``rst_n`` are asynchronous and each enters a
@@ -132,7 +134,7 @@ plain timer session with only the package netlist and the kit's slow Liberty.
 It fails on any error, on any warning while the netlist, the link or the SDC
 is read, on a file that the SDC sources or reads, and on a missing clock, case
 value or path of ``ck_core``. Such a session finds no unconstrained endpoint
-in any of the three modes of run r15, the registers behind the 42 register gates
+in any of the three modes of run r17, the registers behind the 42 register gates
 in shift included.
 
 4 Resets
@@ -216,14 +218,15 @@ verdict            pass when no phase is shorter than 475 ps, no pause is
                    runs on the selected source after every switch and reset
 =================  ==============================================================
 
-The results of the routed switch in run r15 (four seeds a corner) are given
-below, with the same phases as in runs r10 to r12 and a longest switch of
-9.03 ns at SS where release 1.3 had 9.01 ns,, against the limits of Emuwren-ORD interface, section 5.1.
+The results of the routed switch in run r17 (four seeds a corner) are given
+below, with the same phases as in runs r10 to r15 and a longest switch of
+9.01 ns at SS where release 2.0 had 9.03 ns, against the limits of
+Emuwren-ORD interface, section 5.1.
 
 ======  ==============================================  ==============================================  ===============================================
 Corner  Shortest high phase (limit 475 ps)              Shortest low phase (limit 475 ps)               Longest switch (limit 15 ns)
 ======  ==============================================  ==============================================  ===============================================
-SS      502 ps                                          498 ps                                          9.03 ns
+SS      502 ps                                          498 ps                                          9.01 ns
 FF      499 ps                                          501 ps                                          9.01 ns
 ======  ==============================================  ==============================================  ===============================================
 
@@ -241,11 +244,12 @@ Quantity                    Value
 ==========================  ======================================================
 M8 strap pitch              50 um
 M8 strap positions          y = 20, 70 and 120 um, across the whole width
-worst static drop per rail  8.6 mV on VDD (1.23%) and 8.3 mV on VSS (1.18%), estimate, run r15
+worst static drop per rail  8.7 mV on VDD (1.24%) and 8.6 mV on VSS (1.22%), estimate, run r17
 ==========================  ======================================================
 
-The block draws 89.5 mW at TT on the workload (run r15, release 2.0; 110.0 mW
-in release 1.3), an estimate because 59.4 mW of it is the SRAMs' typical view,
+The block draws 88.6 mW at TT on the workload (run r17, release 2.1; 89.5 mW
+in release 2.0 and 110.0 mW in release 1.3), an estimate because 59.4 mW of it
+is the SRAMs' typical view,
 and its budget is 91.3 mW, about 130 mA per rail at 0.7 V. The static IR limit is 3% per rail (21 mV),
 and it is the block's whole share because the block is flat (Emuwren-ORD specification, section 11.1). A parent
 grid with wider spacing than assumed above leaves the drop unchecked.
@@ -447,3 +451,43 @@ spare cells                 630 in 63 clusters over every unit (Emuwren-ORD
 The ID is left as in release 1.3 because the testbench that signs both
 releases off checks it. A parent that must tell the releases apart needs
 another means, such as the hand-off package's revision, until ID changes.
+
+14 Release 2.1
+==============
+
+Release 2.1 gives the block an ID of its own, 0x4F520002, and makes the four
+METAL_REV bits changeable in metal alone (Emuwren-ORD specification, section
+15). It is laid out anew from the RTL as run r17. Pins, port budgets, modes,
+registers and function are those of release 2.0, and the RTL is proved equal
+to release 2.0's with only the ID changed. The items below are what it
+changes for the parent.
+
+==========================  =============================================================
+Item                        Release 2.1 against release 2.0
+==========================  =============================================================
+outline and pins            unchanged, die 339.12 x 136.08 um; pin sides, pin order and
+                            the M7 supply straps as before
+port budgets and modes      unchanged
+LEF                         new file from the new layout, same pins and outline
+timing models, SDC          new timing models from the new layout (section 2); the SDC
+                            of each mode is unchanged in content
+netlist, SPEF, GDS          new; every cell is placed anew
+reference register          ``u_window.g_entry[5].word[104]`` in mode_a and mode_b,
+                            ``u_window.g_entry[14].word[94]`` in shift (section 3)
+function and registers      unchanged, ORDER_CTRL and LOCK included
+ID                          0x4F520002: base revision 2, METAL_REV 0
+revision cells              twelve kit cells of the configuration unit at x = 132.3 um,
+                            y = 18.9 to 20.0 um, fixed; a later metal revision moves one
+                            net on M1, V1 and M2 for each bit it sets
+scan                        32 chains, 12,880 flops, reordered by the new clock leaves
+spare cells                 640 in 64 clusters over every unit
+power and IR                section 6
+==========================  =============================================================
+
+Software that identifies the block should compare ID bits 31:16 with 0x4F52
+and read the base revision in bits 7:0 and METAL_REV in bits 11:8. Software
+written to the advice of section 12, which compares bits 7:0 with 1, rejects
+release 2.1. The values by release are in Emuwren-ORD interface, section 9.2.
+A later metal revision of this base would change the GDS, the DEF, the
+netlist and the SPEF, and leave the LEF, the timing models, the SDC and the
+pin table as they are.

@@ -739,20 +739,21 @@ in the macros, whose typical Liberty charges every clock edge whether the
 macro is enabled or not. Release 2.0 gates the macro clocks with their
 accesses (section 11.5): run r13 draws 88.7 mW and run r15, the layout of
 the release, 89.5 mW. The budget is r15's figure with 2% for glitch power,
-which the check leaves out. The macro
-figures rest on a typical-only view and are estimates.
+which the check leaves out, and release 2.1 keeps it: run r17, its layout,
+draws 88.6 mW. The macro figures rest on a typical-only view and are
+estimates.
 
-====================  ======================================  ========  ========  ========  ========
-Part                  Basis                                   r11       r12       r13       r15
-====================  ======================================  ========  ========  ========  ========
-SRAM macros           16 macros, typical Liberty and the      79.9 mW   79.9 mW   59.4 mW   59.4 mW
+====================  ======================================  ========  ========  ========  ========  ========
+Part                  Basis                                   r11       r12       r13       r15       r17
+====================  ======================================  ========  ========  ========  ========  ========
+SRAM macros           16 macros, typical Liberty and the      79.9 mW   79.9 mW   59.4 mW   59.4 mW   59.4 mW
                       limits' fixed figures, workload
-sequential cells      12,899 flops, workload                  12.5 mW   12.5 mW   11.8 mW   11.8 mW
-combinational cells   workload                                12.7 mW   12.6 mW   12.9 mW   12.8 mW
-clock tree            buffers and gates of ck_core            5.0 mW    5.0 mW    4.6 mW    5.5 mW
-total                 measured                                110.0 mW  110.0 mW  88.7 mW   89.5 mW
-budget                r15 measured plus 2%                                                  91.3 mW
-====================  ======================================  ========  ========  ========  ========
+sequential cells      12,899 flops, workload                  12.5 mW   12.5 mW   11.8 mW   11.8 mW   11.6 mW
+combinational cells   workload                                12.7 mW   12.6 mW   12.9 mW   12.8 mW   13.1 mW
+clock tree            buffers and gates of ck_core            5.0 mW    5.0 mW    4.6 mW    5.5 mW    4.6 mW
+total                 measured                                110.0 mW  110.0 mW  88.7 mW   89.5 mW   88.6 mW
+budget                r15 measured plus 2%                                                  91.3 mW   91.3 mW
+====================  ======================================  ========  ========  ========  ========  ========
 
 The macros of r15 draw 20.5 mW less than r12's and the flops 0.7 mW less. The
 combinational cells draw 0.2 mW more, in the hold buffers of a layout that
@@ -828,7 +829,12 @@ mode difference of 0.7 ps. On that of run r15, the release layout, it has
 311.8 ps of insertion, 57.8 ps of skew (55.3 ps on the sign-off extraction),
 60.6 ps of transition at most and 0.7 ps of mode difference at SS. The latest sinks are window entries, whose 165
 flops the placement spreads over the bit-sliced window, so that a gated
-subtree reaches up to nine leaves.
+subtree reaches up to nine leaves. On that of run r17, release 2.1, it has
+320.7 ps of insertion, 66.4 ps of skew (68.0 ps on the sign-off extraction),
+74.7 ps of transition at most and 0.8 ps of mode difference at SS. Its latest
+sinks are bank 2's request words, and its largest transition is at the clock
+pin of bank 7's 256x128 macro gate, whose tree driver the ECO stage
+strengthened to a BUFx16f (run record r16, section 6).
 
 11.3 Threshold mix
 ------------------
@@ -836,8 +842,9 @@ subtree reaches up to nine leaves.
 SLVT cells stay under 25% of cells by synthesising with RVT and LVT and
 admitting SLVT only in setup repair and in the clock tree. The placed design
 has none. The layout of run r12 has 7.0% (4,790 of 68,801 cells), and that of
-run r13 6.5% (4,457 of 68,634) and that of run r15 8.9% (6,132 of 68,977),
-most of them tree buffers, clock gates and setup repair.
+run r13 6.5% (4,457 of 68,634), that of run r15 8.9% (6,132 of 68,977) and
+that of run r17 9.2% (6,303 of 68,528), most of them tree buffers, clock
+gates and setup repair.
 
 11.4 Hold
 ---------
@@ -1004,20 +1011,21 @@ The ordering protocol is model-checked with two small Murphi models, run by
 ``make model`` outside CI and described in Emuwren-ORD protocol models. The
 message model follows four headers from two links through the reorder buffer,
 a three-entry window and the tracker to a bridge that acknowledges out of
-order, with one group-map change and up to two ORDER_CTRL writes whose
+order, with one group-map change, up to three ORDER_CTRL writes whose
 STRICT_RO, STRICT_IDO and LOCK data are chosen freely under their byte
-enables, and with two headers a step moving into the window. The window
-pipeline model steps a three-entry window one edge at a time with its
-matrices, free vector, pick of two and counts. Both pass (21.6 and 0.9
-million states, 8 minutes and one minute on four threads).
+enables, one ORDER_CTRL read on either lane, a core reset at any step, and
+two headers a step moving into the window. The window pipeline model steps a
+three-entry window one edge at a time with its matrices, free vector, pick of
+two and counts. Both pass (25.6 and 0.9 million states, 10 minutes and one
+minute on four threads, release 2.1).
 A four-entry pipeline model did not finish in 14 minutes and was cut to three
 entries, so the headroom above the near-full level is checked to two counts
 and the third rests on the arithmetic of section 5.1.
 
 The models leave out the sequence wrap and the ahead and behind ranges, the
 banks, the window limit register, every configuration register but GROUP_MAP
-and ORDER_CTRL, reads of ORDER_CTRL, resets (so LOCK is never cleared), TC
-and NS. The message model has one acknowledge channel,
+and ORDER_CTRL, the length of a reset and the buffer's sweep after it, TC and
+NS. The message model has one acknowledge channel,
 and the pipeline model has no remap or messages, a one-stage drain and an
 egress room that may be low in any cycle.
 
@@ -1148,7 +1156,9 @@ order_ctrl        ORDER_CTRL reset value, bits above 1, byte 0 disabled, writes 
                   next to a GROUP_MAP write, and rst_n with both bits set.
 order_random      ORDER_CTRL writes with random data, byte enables, inline bit and
                   attributes, reads of ORDER_CTRL and GROUP_MAP writes at random points
-                  in the ordering mix, with stalls and slow acknowledges
+                  in the ordering mix, with stalls and slow acknowledges; from release
+                  2.1 in 14 sessions, each ended by a reset, with LOCK set in the later
+                  part of a session and locking and locked writes beside lane 1 reads
 ================  ========================================================================
 
 The sign-off command accepts twelve runs, so the two runs above share a
@@ -1159,16 +1169,18 @@ selects ``cfg_self_id``, so config_remap and ordering_stalls keep their
 stimulus. The check that follows every reset in the resets, reset_random and
 mode_switch runs also reads ORDER_CTRL as 0.
 
-The processor times of the runs on the RTL are listed below, 0.96 s in all.
+The processor times of the runs on the RTL are listed below, 1.49 s in all.
+The two runs that release 2.1 changed were measured on its testbench, and the
+others are those of release 2.0.
 
 =================================  ==========  ==============
 Run                                Time (s)    Simulated (us)
 =================================  ==========  ==============
 workload                           0.08        4
-ordering_stalls, order_random      0.24        15
+ordering_stalls, order_random      0.58        24
 flags_messages                     0.05        5
 ack_withheld                       0.03        2
-config_remap, order_ctrl           0.16        16
+config_remap, order_ctrl           0.33        27
 reorder_wrap                       0.16        12
 window_full                        0.05        4
 completion_chain                   0.02        1
@@ -1255,10 +1267,11 @@ their own, which stay in those releases' commits.
 12.5 Status
 -----------
 
-The state of each check on the layout of run r15, release 2.0 laid out from
-the RTL, is listed below, from the whole sign-off run of commit a47d727
-(SIGNOFF PASS, 29 checks) and the project checks of the same run. Run
-records are kept in ``runs/``, and the README gives the sign-off verdict.
+The state of each check on the layout of run r17, release 2.1 laid out from
+the RTL, is listed below, from its record run (28 checks passed, the faults
+check stopped on a duplicated configuration entry and then passed in a run of
+its own) and the project checks of the same run. Run records are kept in
+``runs/``, and the README gives the sign-off verdict.
 
 =========================================  ====================================================
 Check                                      State
@@ -1268,17 +1281,20 @@ reference model self-test                  33 cases pass
 testbench, twelve runs on the RTL          all pass, 2.00 headers per cycle, unblocked
                                            latency 10 edges (11 at most over all runs)
 mutants of the sign-off command            30 of 30, and 19 of 20 in control logic
-faults of the ORDER_CTRL and LOCK logic    19 of 19 caught
+faults of ORDER_CTRL, LOCK and ID          22 patches, each caught
 clock-gate assertions                      pass on four runs, no antecedent vacuous
-equivalence against release 1.3            every point equal, three planted errors fail
+equivalence against release 2.0            every point equal at METAL_REV 0, 3, 5 and 8,
+                                           six planted errors fail
+revision cells                             kept as planned through floorplan, placement and
+                                           the ECO stage, each bit's net on M1, V1 and M2
 clock-switch simulation                    pass on the RTL and on the routed switch at SS
                                            and FF
-clock tree at SS                           insertion 311.8 ps, skew 57.8 ps, largest
-                                           transition 60.6 ps
+clock tree at SS                           insertion 320.7 ps, skew 66.4 ps, largest
+                                           transition 74.7 ps
 clock gate enables                         met in every mode at SS and FF
-hold buffers                               2,353, limit 4,000
-setup and hold, SS and FF, every mode      met, +24.3 ps setup and +8.0 ps hold at worst
-power on the workload                      89.5 mW, goal 104.5 mW
+hold buffers                               1,904, limit 4,000
+setup and hold, SS and FF, every mode      met, +25.5 ps setup and +8.0 ps hold at worst
+power on the workload                      88.6 mW, goal 104.5 mW, budget 91.3 mW
 =========================================  ====================================================
 
 13 Ordering control change
@@ -1707,14 +1723,28 @@ as follows.
    old METAL_REV, and are replaced by step 5.
 
 Because timing takes the ties as constants, the arcs that a 0 masks in the
-read mux are not timed in the base. The rehearsal therefore also steps all
-four bits (METAL_REV F) on a second copy and signs off its timing, so that
-every arc behind a revision bit is timed in one copy or the other.
+read mux are not timed in the base. A step must therefore time every path
+through the stepped bits' read-mux cells at SS and FF in every mode, as the
+rehearsal does for bit 0. A copy with all four bits stepped (METAL_REV F)
+would time every bit's arcs before a step is needed; release 2.1 did not make
+it.
 
 A step changes the GDS, the DEF, the netlist (one pin on another net) and the
 SPEF of the hand-off package. The LEF, the timing models, the SDC and the pin
 table stay as they are, since no port, pin or registered output changes.
 
 ID then reads 0x4F520102 for METAL_REV 1. Release 2.1 rehearses this step
-from METAL_REV 0 to 1 on a copy of its database and does not release it. The
-run record of release 2.1 gives the result.
+from METAL_REV 0 to 1 on a copy of its database and does not release it.
+
+15.6 Result
+-----------
+
+On the layout of run r17 the router joined each tie to its buffer with one
+M2 wire and two V1 vias inside the row. The rehearsed step moved bit 0's
+buffer input to the tie-high net, added and removed no cell, and changed two
+masks, M2 and V1, with every other layer equal to the base's and no other
+net's wiring changed. The stepped netlist is equal to ``rtl/`` at METAL_REV 1,
+the paths that the step opens through the read mux of ID bit 8 have +365.0
+ps of setup at SS and +56.2 ps of hold at FF at worst, and the sign-off
+command's checks of a metal-only change pass on the stepped copy. Run record
+r16, section 9, gives the figures.
