@@ -177,6 +177,8 @@ revision-timing: revision-views
 # run to see it fail. The function checks and size judge the RTL and the
 # synthesis alone, which the step leaves as they are. ASAP7 has no antenna
 # rules, and a run of the antenna check alone judges nothing, which fails.
+# The frozen check holds the cells, the clock tree and every layer but M1,
+# V1 and M2 to the base, from a configuration of its own.
 REVISION_SIGNOFF_CHECKS ?= placement macros grid routing structure crossings lvs drc \
                            corners slack electrical clocks sdc constrained exceptions power ir
 REVISION_SIGNOFF_FAILS  ?= equiv
@@ -184,8 +186,7 @@ REVISION_FROZEN          = signoff/emuwren_ord_revision.toml
 
 # The drc check draws 96 of the die's 476 windows of 10 um, and its default
 # draw misses the one window that the step changes (column 13, row 1). Seed
-# 168 draws it. The frozen check holds the cells, the clock tree and every
-# layer but M1, V1 and M2 to the base, from a configuration of its own.
+# 168 draws it.
 REVISION_DRC_SEEDS ?= 168
 
 revision-signoff: revision-timing
