@@ -58,6 +58,7 @@ cd $(1) && { eqcheck --config $(2).yaml > $(2).run.log 2>&1 && status=0 || statu
   cat $(2).txt
 endef
 
+comma := ,
 revision_reference = echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; echo "hints: ['in/stages']"
 
 # revision_inputs DIR, NETLIST: the netlist against the reference of the
