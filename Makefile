@@ -99,10 +99,11 @@ CELL_LEFS           = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef 
                         fakeram_256x128.lef fakeram7_256x32.lef)
 
 .PHONY: check-gate-enables project-checks check-clock-tree check-clock-tree-signoff check-cell-mix check-hold-buffers check-scan-shift check-reset \
-        check-clock-switch check-pin-order check-power-sources check-gate-timing
+        check-clock-switch check-pin-order check-power-sources check-gate-timing check-gate-timing-bad
 
 project-checks: check-clock-tree check-cell-mix check-hold-buffers check-scan-shift check-reset \
-                check-clock-switch check-pin-order check-power-sources check-gate-timing check-revision-cells
+                check-clock-switch check-pin-order check-power-sources check-gate-timing check-gate-timing-bad \
+                check-revision-cells
 
 # The revision cells must stand where the floorplan put them, on the ties
 # that METAL_REV gives, after the floorplan, placement and the ECO stage, and
@@ -167,7 +168,8 @@ check-clock-tree-signoff: orfs-eco
 	$(call clock_tree_check,$(CHECKS_DIR)/clock_signoff,$(SIGNOFF_OUT)/parasitics/SS.spef,slow,slow)
 
 # Every clock gate's enable is timed in every mode at SS and FF, one corner
-# loaded a session. The switch's gates are held by case analysis in shift.
+# loaded a session. The switch's gates are held by case analysis in shift
+# alone.
 check-gate-timing: orfs-eco
 	rm -rf $(CHECKS_DIR)/gates
 	mkdir -p $(CHECKS_DIR)/gates
@@ -181,8 +183,23 @@ check-gate-timing: orfs-eco
 	  wait; \
 	done
 	python3 scripts/gate_check.py --dumps $(CHECKS_DIR)/gates --modes $(SLEW_MODES) --corners $(TREE_CORNERS) \
-	  --constant 'shift:u_clock_switch.*' 'mode_a:u_clock_switch.*' 'mode_b:u_clock_switch.*' \
-	  --out $(CHECKS_DIR)/gates/gate_check.txt
+	  --constant 'shift:u_clock_switch.*' --out $(CHECKS_DIR)/gates/gate_check.txt
+
+# The same dumps with the switch's gates untimed in mode_a at SS must fail.
+GATE_PLANT_DIR = $(CHECKS_DIR)/gates/untimed
+
+check-gate-timing-bad: check-gate-timing
+	rm -rf $(GATE_PLANT_DIR)
+	mkdir -p $(GATE_PLANT_DIR)
+	cp $(CHECKS_DIR)/gates/gates_*.csv $(GATE_PLANT_DIR)/
+	awk -F, -v OFS=, '$$1 ~ /^u_clock_switch[.]/ { $$5 = "none"; $$6 = "none" } { print }' \
+	  $(CHECKS_DIR)/gates/gates_mode_a_slow.csv > $(GATE_PLANT_DIR)/gates_mode_a_slow.csv
+	grep -c '^u_clock_switch[.].*,none,none,' $(GATE_PLANT_DIR)/gates_mode_a_slow.csv
+	if python3 scripts/gate_check.py --dumps $(GATE_PLANT_DIR) --modes $(SLEW_MODES) --corners $(TREE_CORNERS) \
+	  --constant 'shift:u_clock_switch.*' --out $(GATE_PLANT_DIR)/gate_check.txt > $(GATE_PLANT_DIR)/gate_check.log; then \
+	  echo "check-gate-timing-bad: untimed switch gates in mode_a passed"; exit 1; \
+	fi
+	grep 'FAIL u_clock_switch[.].* setup is untimed in mode_a at slow' $(GATE_PLANT_DIR)/gate_check.txt
 
 check-cell-mix: orfs-eco
 	mkdir -p $(CHECKS_DIR)
