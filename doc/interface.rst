@@ -30,8 +30,7 @@ All data ports are synchronous to ``ck_core``, the clock that the block selects
 from its two sources. The neighbours run from the same source in each mode, so
 the interfaces are synchronous in both modes. The reset value is the value
 held while the block is in reset or in the initialisation sweep (section 5).
-Port delays are given in the Emuwren-ORD specification, Clocks, modes and
-resets.
+Port delays are given in the Emuwren-ORD specification, Port budgets.
 
 The ports of the block are listed below.
 
@@ -71,9 +70,15 @@ may change only while a reset is asserted or while no configuration request is
 in the block. ``clk_sel`` must hold every new value for at least 20 ns while
 ``por_n`` is high (section 5.1).
 
-Every output is driven from a register. Every input except ``rel0_ready`` and
-``rel1_ready`` is captured in a register before it is used. The release readys
-act in the cycle in which they are presented (section 4.2).
+Every output is driven from a register. Each data input and ``cfg_self_id``
+reaches a register within its port budget, and all except the release readys,
+``rpN_valid`` and ``rpN_data`` are captured before they are used. The release
+readys drive the load enables of the release registers, so they act in the
+cycle in which they are presented (section 4.2). ``rpN_valid`` enables the
+loads of its port's three header slots and the clock gate of the third slot.
+``rpN_data`` passes the decode of Fmt and Type and the 16-bit compare of the
+target ID with ``cfg_self_id`` that decide a claim (section 9.1) before it
+reaches those slots.
 
 2.1 Pin order
 -------------
@@ -655,16 +660,19 @@ the reorder buffer can add up to two edges.
 A header is unblocked when all of the following hold from its ingress transfer
 until its release:
 
-* every header with a lower sequence number since the last reset was
-  transferred at an ingress port no later than it,
+* every header k places before it in sequence order since the last reset was
+  transferred at an ingress port at least k/2 edges (rounded down) before it,
 * every older header of its bank (sequence numbers equal in bits 2:0) was
   transferred at an ingress port at least three edges earlier,
 * every older header that it waits for (section 7) was transferred at least
   one edge earlier and was itself unblocked,
 * if it is a flag, every count in its scope is zero as seen at the bridge,
+* if it is a counted write, no flag whose scope includes its group waits, and
+  its group's count is below 1,020,
+* the completion of every GROUP_MAP write before it in sequence order was
+  transferred at the release ports before the header was taken,
 * ``rel0_ready`` and ``rel1_ready`` are high,
-* the window holds fewer headers than its limit,
-* no more than two headers per cycle are offered over the four ports.
+* the window holds fewer headers than its limit.
 
 With unblocked headers offered at two per cycle and both release readys high,
 two headers leave per cycle. A sustained run must measure at least 1.95

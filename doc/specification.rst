@@ -611,12 +611,19 @@ ack and rel inputs      550 ps  685 ps
 every output            500 ps  625 ps
 ======================  ======  ======
 
-Every input except the release readys passes one buffer into a register, and
-every output leaves a register through one buffer. The release readys drive
-the load enables of the release registers and their skid directly, because a
-registered ready would either duplicate a header or halve the rate. That path
-has 1,000 - 550 - 30 = 420 ps in mode_a and 1,250 - 685 - 30 = 535 ps in
-mode_b. Drivers are BUFx2 (clocks BUFx4) and loads 10 fF.
+Every input of the table reaches a register within its budget, and every
+output leaves a register through one buffer. ``cfg_self_id`` and the
+acknowledge inputs pass one buffer into a register, each ``ackN_valid``
+through an AND with its ready register. The other inputs pass logic first.
+The release readys drive the load enables of the release registers and their
+skid directly, because a registered ready would either duplicate a header or
+halve the rate. That path has 1,000 - 550 - 30 = 420 ps in mode_a and
+1,250 - 685 - 30 = 535 ps in mode_b. ``rpN_valid`` enables the loads of the
+port register and its skid and the clock gate of the third slot
+(section 3.1). ``rpN_data`` passes the Fmt and Type decode and the 16-bit
+compare of the target ID with the registered ``cfg_self_id`` (the
+configuration hit) before the same registers. Drivers are BUFx2 (clocks
+BUFx4) and loads 10 fF.
 
 9.2 Pin placement
 -----------------
