@@ -1638,13 +1638,13 @@ with few masks. Release 1.3 changed 12 masks for its metal revision and LOCK
 A revision cell is three kit cells, abutted west to east in one row. They are
 listed below for bit b, instance ``u_config.g_revision[b].u_cell``.
 
-==============  ===================  ===============================================
-Instance        Kit cell             Role
-==============  ===================  ===============================================
-``u_low``       TIELOx1_ASAP7_75t_R  tie low
-``u_high``      TIEHIx1_ASAP7_75t_R  tie high
-``g_low.u_bit`` BUFx2_ASAP7_75t_R    drives ID bit 8+b of both lanes' read muxes
-==============  ===================  ===============================================
+===============  ===================  ===============================================
+Instance         Kit cell             Role
+===============  ===================  ===============================================
+``u_low``        TIELOx1_ASAP7_75t_R  tie low
+``u_high``       TIEHIx1_ASAP7_75t_R  tie high
+``g_low.u_bit``  BUFx2_ASAP7_75t_R    drives ID bit 8+b of both lanes' read muxes
+===============  ===================  ===============================================
 
 The bit's net joins the buffer's input to one tie, and the other tie's output
 net has no load. The buffer is named ``g_high.u_bit`` when the RTL's METAL_REV
