@@ -42,7 +42,8 @@ links race each other into the reorder buffer. The drain moves the head of the
 buffer into the window in sequence order when the window has room and no map
 write stalls it. It transfers one header, or two on lanes 0 and 1 when the
 window has room for both. Nothing is transferred beside a GROUP_MAP write on
-lane 0, and two claimed configuration writes are never transferred together.
+lane 0. Every other pair of kinds can be transferred together, two ORDER_CTRL
+writes and an ORDER_CTRL write beside a GROUP_MAP write on lane 1 included.
 The attributes of a header are chosen when its link delivers it. A window
 entry gets its dependency row from the ordering table against every older
 entry in the window and its group from the map in force at the transfer. Any
@@ -91,6 +92,13 @@ write's own completion take the value before the write. A header on lane 1
 beside a write on lane 0 takes the bits 1:0 that the write merges when LOCK was
 clear before the cycle, and the unchanged value otherwise.
 
+Two ORDER_CTRL writes in one cycle are executed in lane order. Lane 1's write
+acts on the value that lane 0's write left. It merges its bits 1:0 into that
+value unless LOCK is set after lane 0's write, whether LOCK was set before the
+cycle or by lane 0's write, and it sets LOCK under its own byte enable 3 and bit
+31. Lane 1's completion is ordered under the value after lane 0's write, like
+any other header on lane 1.
+
 An ORDER_CTRL read is executed when the drain transfers it, and its completion
 carries STRICT_RO, STRICT_IDO and LOCK in bits 0, 1 and 31 of its data. A read
 on lane 0 returns the value before the cycle, so beside a write on lane 1 it
@@ -100,13 +108,15 @@ when LOCK was set or the write on lane 0 sets it. Both lanes of a cycle are
 transferred by one rule, which computes the two lane values from the register
 before the cycle as the configuration unit does. The same-cycle rule is
 therefore checked at the granularity of the block, not through an order of
-separate steps.
+separate steps. Two writes in one cycle have a rule of their own, which
+executes lane 0's write and then lane 1's within the one step.
 
 The data and byte enables of a write are chosen when the drain executes it.
 This is equivalent to a choice at the link, because nothing reads them
-earlier, and it keeps the buffer from holding every combination. The choices
-are listed below. Byte enables 1 and 2 cover bits that read 0 and are not
-varied.
+earlier, and it keeps the buffer from holding every combination. Two writes in
+one cycle each take a choice of their own, which gives 225 combinations. The
+choices for one write are listed below. Byte enables 1 and 2 cover bits that
+read 0 and are not varied.
 
 ======  ========================================  =================================
 Byte    Choices                                   Purpose
@@ -149,7 +159,8 @@ acknowledge size     1, 2         one channel
 map writes           0, 1
 ORDER_CTRL writes    0..3
 ORDER_CTRL reads     0, 1
-write data choices   15           five for byte 0 times three for byte 3
+write data choices   15           five for byte 0 times three for byte 3,
+                                  for each write of a cycle
 drain lanes          1, 2
 core resets          any number   in any state that is not stuck
 ===================  ===========  ========================================
@@ -162,6 +173,12 @@ model, so neither the second drain lane nor the reset adds states. The read
 adds 12% to the states of release 1.3. The third write adds 3%, and so does
 the count of writes made while LOCK is set, which only the cover point of a
 second such write reads.
+
+The current model, called the two-write model below, transfers two
+ORDER_CTRL writes in one cycle and a GROUP_MAP write on lane 1 beside an
+ORDER_CTRL write. Neither adds states to release 2.1, because the same two
+headers transferred in two single steps end in the same state. They add 13% to
+the rules fired.
 
 2.3 Checks
 ----------
@@ -239,6 +256,15 @@ a read on lane 1 beside the write that sets LOCK         the same cycle as the l
 a read on lane 1 beside a locked write                   the write would change bits 1:0
                                                          were LOCK clear
 a read on lane 0 beside a write that changes ORDER_CTRL  the write is on lane 1
+a GROUP_MAP write on lane 1 takes new strict bits        the map completion is ordered under
+                                                         bits 1:0 that lane 0 changed
+two writes in one cycle, each changing ORDER_CTRL        both writes of the cycle change the
+                                                         register
+a lane 1 write after the write on lane 0 sets LOCK       lane 1 would change bits 1:0 were
+                                                         LOCK clear
+lane 1 changes the strict bits written on lane 0         both writes change bits 1:0
+lane 1 with byte 0 disabled keeps lane 0's strict bits   lane 0 changes bits 1:0 and lane 1
+                                                         has byte enable 0 clear
 a reset while LOCK is set                                LOCK is set before the reset
 a reset with a write not yet acknowledged                a released memory write waits for
                                                          its acknowledge
@@ -410,6 +436,8 @@ ord_messages, 1.3 with no writes    4,564,876   19,365,922   83 s   nine ORDER_C
 ord_messages, release 2.1           25,619,381  169,681,844  573 s  pass
 ord_messages, 2.1 with no           4,564,876   23,930,798   157 s  15 ORDER_CTRL
 ORDER_CTRL writes or reads                                          covers missed
+ord_messages, release 2.1, again    25,619,381  169,681,844  616 s  pass
+ord_messages, two writes per cycle  25,619,381  191,218,964  832 s  pass
 ord_window_pipeline                 896,411     9,524,884    59 s   pass
 ==================================  ==========  ===========  =====  ===============
 
@@ -430,6 +458,18 @@ takes 30% longer, for 19% more states and 39% more rules fired. To stay within
 the ten minutes, the link rules are split by kind with their guards written
 out, and the drain rules test their cheapest terms first. This leaves the
 states and rules fired as they were and takes about a quarter off the time.
+
+The two-write row was run by ``model/murphi/run.sh`` with ``MODEL_BUILD``
+pointing to a build folder outside the tree, under a load that rose from 2 to
+8 on the 15 cores. The message model took 832 s in 2.5 GB of memory, and both
+models took 907 s together, generation and compilation included. The release
+2.1 message model, run on its own shortly before under a load of 4 to 7, took
+616 s (the row marked again). The two-write rule therefore adds about 35% to
+the time and 13% to the rules fired at the same states, and a full run no
+longer stays within the ten minutes. The likely main cost is the 225
+instances of the two-write rule, because the checker copies the state for
+every instance before it evaluates the guard. This was not measured
+separately, and nothing was cut from the model to recover the time.
 
 5 Findings
 ==========
@@ -497,6 +537,12 @@ read on lane 1 must take bit 31 from the locking write on lane 0 as well as
 from LOCK, and the reset must clear LOCK. Broken, each fails a check, as does
 a LOCK cleared by any other event (section 7).
 
+The two-write model passes with lane 1's write executed over the value that
+lane 0's write left. No fault was found. Lane 1's write must be blocked by a
+LOCK that lane 0 sets in the same cycle, and its bits 1:0 must merge into lane
+0's result, not into the value before the cycle. Broken, each fails a check
+(section 7).
+
 6 Decisions
 ===========
 
@@ -526,7 +572,10 @@ RTL or is a limit of the models.
 9   An ORDER_CTRL write acts when the drain transfers it. A header on lane 1
     beside it takes the merged bits 1:0 only when LOCK was clear before the
     cycle, and the write's own completion takes the value before it.
-10  Two claimed configuration writes are never transferred in one cycle.
+10  Two ORDER_CTRL writes in one cycle execute in lane order, with lane 1's
+    write acting on and gated by the value after lane 0's write. A GROUP_MAP
+    write on lane 1 can be transferred beside a write on lane 0, and nothing is
+    transferred beside a GROUP_MAP write on lane 0.
 ==  ==============================================================================
 
 7 Counterexamples
@@ -538,7 +587,8 @@ The ORDER_CTRL rows were run on the release 1.3 model, and the missed cover
 points on three threads, because that run has to search every state. The
 rows for the reset and for reads were run on the release 2.1 model, as was a
 second run with messages counted, which shows that the deadlock check still
-holds with the reset in the model.
+holds with the reset in the model. The two rows for writes in one cycle were run
+on the two-write model.
 
 =================================================  ========  ============================================
 Broken rule                                        Model     Failing check and trace
@@ -596,9 +646,16 @@ the map commit clears LOCK                         messages  lock: a locking wri
 messages counted, release 2.1                      messages  deadlock: the same trace as on release
                                                              1.3, and the reset is not enabled in the
                                                              stuck state
+lane 1 ignores a LOCK set by lane 0's write        messages  lock: one cycle with a locking write of 00
+                                                             on lane 0 and a write of 01 on lane 1,
+                                                             which sets STRICT_RO
+lane 1 merges into the value before the cycle      messages  register: one cycle with a write of 01 on
+                                                             lane 0 and a write with byte 0 disabled on
+                                                             lane 1, after which STRICT_RO is clear
 =================================================  ========  ============================================
 
-The figures of the ORDER_CTRL, reset and read rows are listed below.
+The figures of the ORDER_CTRL, reset, read and two-write rows are listed
+below.
 
 =================================================  ==========  ======  =======
 Broken rule                                        States      Time    Trace
@@ -613,4 +670,6 @@ the reset leaves LOCK set                          76,196      1 s     3 steps
 a lane 1 read misses the locking write on lane 0   6,049,241   207 s   5 steps
 the map commit clears LOCK                         12,068,336  677 s   6 steps
 messages counted, release 2.1                      20,841,949  1277 s  6 steps
+lane 1 ignores a LOCK set by lane 0's write        76,101      1 s     3 steps
+lane 1 merges into the value before the cycle      76,101      1 s     3 steps
 =================================================  ==========  ======  =======

@@ -626,8 +626,8 @@ ruleset low : LowChoice; high : HighChoice do
   end;
 end;
 
--- Two claimed configuration writes never execute in one cycle, and nothing
--- leaves the buffer beside a GROUP_MAP write.
+-- Nothing leaves the buffer beside a GROUP_MAP write on lane 0. Two ORDER_CTRL
+-- writes take the rule after this one, which gives each lane its own payload.
 ruleset low : LowChoice; high : HighChoice do
   rule "drain transfers two headers"
     head + 1 < HEADERS
@@ -635,8 +635,7 @@ ruleset low : LowChoice; high : HighChoice do
     & (word[head].header.kind = ORDER_WRITE | word[head + 1].header.kind = ORDER_WRITE
        | (low = 0 & high = 0))
     & word[head].header.kind != MAP_WRITE
-    & !(word[head].header.kind = ORDER_WRITE
-        & (word[head + 1].header.kind = ORDER_WRITE | word[head + 1].header.kind = MAP_WRITE))
+    & !(word[head].header.kind = ORDER_WRITE & word[head + 1].header.kind = ORDER_WRITE)
     & !drain_stall & Occupancy() + 2 <= WINDOW
   ==>
   var
@@ -681,6 +680,8 @@ ruleset low : LowChoice; high : HighChoice do
           !before.lock & p.lock_enable & p.lock;
         cover "lane 1 beside a locked write"
           before.lock & LowMerged(before, p) != before;
+        cover "a GROUP_MAP write on lane 1 takes new strict bits"
+          word[t].map_commit & lane1 != before;
         ExecuteOrderWrite(p);
         CoverOwnCompletion(s, before);
       end;
@@ -688,6 +689,51 @@ ruleset low : LowChoice; high : HighChoice do
         ExecuteOrderWrite(p);
         CoverOwnCompletion(t, lane1);
       end;
+    end;
+    head := head + 2;
+  end;
+end;
+
+-- The configuration unit executes lane 0's write and then lane 1's over the
+-- value that lane 0 left, so a LOCK set on lane 0 already blocks lane 1. Lane
+-- 1's completion is ordered under the value between the two writes.
+ruleset low : LowChoice; high : HighChoice; low1 : LowChoice; high1 : HighChoice do
+  rule "drain transfers two ORDER_CTRL writes"
+    head + 1 < HEADERS
+    & stage[head] = IN_BUFFER & stage[head + 1] = IN_BUFFER
+    & word[head].header.kind = ORDER_WRITE & word[head + 1].header.kind = ORDER_WRITE
+    & !drain_stall & Occupancy() + 2 <= WINDOW
+  ==>
+  var
+    first  : Payload;
+    second : Payload;
+    before : Control;
+    lane1  : Control;
+  begin
+    alias s : head; t : head + 1 do
+      first  := PayloadOf(low, high);
+      second := PayloadOf(low1, high1);
+      before := order_ctrl;
+      lane1  := AfterWrite(before, first);
+
+      -- two writes in one cycle
+      cover "two writes in one cycle, each changing ORDER_CTRL"
+        lane1 != before & AfterWrite(lane1, second) != lane1;
+      cover "a lane 1 write after the write on lane 0 sets LOCK"
+        !before.lock & lane1.lock & LowMerged(lane1, second) != lane1;
+      cover "lane 1 changes the strict bits written on lane 0"
+        !lane1.lock & LowMerged(before, first) != before
+        & LowMerged(lane1, second) != lane1;
+      cover "lane 1 with byte 0 disabled keeps lane 0's strict bits"
+        !before.lock & LowMerged(before, first) != before & !second.low_enable;
+
+      Transfer(s, before, before, first);
+      Transfer(t, lane1, lane1, second);
+
+      ExecuteOrderWrite(first);
+      CoverOwnCompletion(s, before);
+      ExecuteOrderWrite(second);
+      CoverOwnCompletion(t, lane1);
     end;
     head := head + 2;
   end;
