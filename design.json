@@ -68,9 +68,9 @@
       "+test=flags_messages",
       "+test=ack_withheld",
       "+test=config_remap,order_ctrl",
-      "+test=reorder_wrap",
-      "+test=window_full",
-      "+test=completion_chain",
+      "+test=reorder_wrap,latency_ports",
+      "+test=window_full,latency_claimed_pairs",
+      "+test=completion_chain,latency_two_ports",
       "+test=mode_switch",
       "+test=resets",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",

@@ -133,6 +133,7 @@ module emuwren_ord_tb;
   int           skip_period;
   int           skip_phase;
   int           port_policy;
+  bit           in_order;
   int           reserved_percent;
   int           span_limit;
   int           transfers;
@@ -204,14 +205,10 @@ module emuwren_ord_tb;
     bit transfer;
     bit taken [2];
     bit readys_high;
-    int offered;
 
     board.now_edge = edge_count;
     board.now_ns   = $realtime / 1ns;
     readys_high = rel0_ready && rel1_ready;
-    offered = 0;
-    for (int p = 0; p < 4; p++)
-      offered += int'(rp_valid[p]);
 
     if (phase == PHASE_RUN) begin
       // ingress
@@ -247,7 +244,7 @@ module emuwren_ord_tb;
       end
       bridge.taken(taken[0], taken[1]);
 
-      board.end_edge(readys_high, offered);
+      board.end_edge(readys_high);
       if (measuring) begin
         measure_cycles++;
         if (readys_high)
@@ -360,8 +357,23 @@ module emuwren_ord_tb;
     for (int p = 0; p < 4; p++)
       count += int'(ports[p].valid);
     skip = skip_period > 0 && (edge_count % skip_period) == skip_phase;
+
+    // In sequence order, each header only into a port whose ready is high
+    // for the coming edge, so that no younger header is taken before it.
+    while (in_order && !skip && count < offer_limit) begin
+      int best;
+      best = -1;
+      for (int p = 0; p < 4; p++)
+        if (ports[p].words.size() > 0 && (best < 0 || ports[p].tags[0] < ports[best].tags[0]))
+          best = p;
+      if (best < 0 || !ports[best].can_offer() || rp_ready[best] !== 1'b1)
+        break;
+      ports[best].offer();
+      count++;
+    end
+
     // offer the oldest waiting headers first, as the root ports would
-    for (int k = 0; k < 4 && !skip && count < offer_limit; k++) begin
+    for (int k = 0; k < 4 && !in_order && !skip && count < offer_limit; k++) begin
       int best;
       best = -1;
       for (int p = 0; p < 4; p++)
@@ -777,6 +789,7 @@ module emuwren_ord_tb;
   `include "emuwren_ord_tb_runs.svh"
   `include "ord_review_runs.svh"
   `include "ord_order_runs.svh"
+  `include "ord_latency_runs.svh"
 
   // ==========================================================================
   // Start
@@ -820,6 +833,7 @@ module emuwren_ord_tb;
     skip_period        = 0;
     skip_phase         = 0;
     port_policy        = PORTS_ROUND;
+    in_order           = 1'b0;
     reserved_percent   = 0;
     span_limit         = 3000;
     transfers          = 0;

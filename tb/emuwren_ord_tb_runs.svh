@@ -1045,33 +1045,32 @@
   endtask
 
   // Three ports offer heads of three banks at one edge, right after a single
-  // pick on one of them. Round robin passes the turn to the port after the
-  // last one taken, so the two ports after the single pick go at once and take
-  // the 10 edges of the pipeline. The head on the port of the single pick goes
-  // one cycle later (11 edges). Its header is the youngest of the three, so it
-  // holds back no other. The port of the single pick moves on by one each
-  // round.
+  // pick on one of them. The two oldest meet the conditions of an unblocked
+  // header and must reach the release register within 12 edges, whichever
+  // ports the arbiter takes first. The youngest is the third taken at that
+  // edge, so the interface sets it no bound. The port of the single pick
+  // moves on by one each round, and every fourth round the oldest head moves
+  // to the next of the three ports.
   task automatic turn_after_single_pick();
     int    single;
     int    order [3];
     int    heads [3];
-    int    limit;
-    int    latency;
     string what;
 
     settle();
     offer_limit = 4;
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 12; round++) begin
       single = round % 4;
-      what   = $sformatf("three heads after a single pick on port %0d", single);
+      for (int k = 0; k < 3; k++)
+        order[k] = (single + 1 + (k + round / 4) % 3) % 4;
+      what = $sformatf("three heads after a single pick on port %0d, the oldest on port %0d", single,
+                       order[0]);
       send(unique_completion(1'b1, 1'b0, 16'h0F00), 1'b0, single);
       wait_released(last_index, 40, $sformatf("single pick on port %0d", single));
       cycles(4);
 
-      // oldest on the port after the single pick, youngest on its own port
       for (int p = 0; p < 4; p++)
         ports[p].enabled = 1'b0;
-      order = '{(single + 1) % 4, (single + 2) % 4, single};
       for (int k = 0; k < 3; k++) begin
         send(unique_completion(1'b1, 1'b0, 16'h0F01), 1'b0, order[k]);
         heads[k] = last_index;
@@ -1089,13 +1088,7 @@
                              board.capture_edge_of(heads[2])));
         continue;
       end
-      foreach (heads[k]) begin
-        limit   = (k == 2) ? 11 : 10;
-        latency = board.load_edge_of(heads[k]) - board.capture_edge_of(heads[k]);
-        if (latency > limit)
-          board.fail($sformatf("%s: %s took %0d edges to the release register, expected at most %0d",
-                               what, board.describe(heads[k]), latency, limit));
-      end
+      expect_unblocked(heads[0], heads[1], 12, 100, what);
       cycles(4);
     end
     settle();
@@ -1103,13 +1096,12 @@
 
   // The head waits on port 1 while port 0 offers ten later headers of the
   // same bank, so only one of the two can be taken each time the bank opens.
-  // A double pick of ports 2 and 3 first puts port 0 ahead of port 1 in the
-  // turn. Round robin takes port 1 at the second opening of the bank, so the
-  // head leaves within 24 edges of its capture. A turn that stays put after a
-  // single pick would let port 0 take all ten first.
+  // A double pick of ports 2 and 3 goes first. The head and every header
+  // behind it on port 1 meet the conditions of an unblocked header and must
+  // reach the release register within 12 edges, whatever order the arbiter
+  // takes the ports in.
   task automatic round_robin_case();
     int head;
-    int latency;
 
     settle();
     offer_limit = 4;
@@ -1128,11 +1120,14 @@
       send(free_header(), 1'b0, (k > 0 && k % 8 == 0) ? 0 : 1);
     ports[0].enabled = 1'b1;
     ports[1].enabled = 1'b1;
-    wait_released(head, 100, "head on port 1 beside one bank on port 0");
-    latency = board.transfer_edge_of(head) - board.capture_edge_of(head);
-    if (latency > 24)
-      board.fail($sformatf("%s took %0d edges from ingress to release beside port 0, expected at most 24",
-                           board.describe(head), latency));
+    wait_released(head + 80, 300, "headers on port 1 beside one bank on port 0");
+    for (int k = 0; k < 80; k++) begin
+      string reason;
+      reason = board.unblocked_reason(head + k);
+      if ((k == 0 || k % 8 != 0) && reason != "")
+        board.fail($sformatf("testbench: %s on port 1 beside one bank on port 0 is not unblocked: %s",
+                             board.describe(head + k), reason));
+    end
     settle();
   endtask
 
@@ -1552,6 +1547,7 @@
         settle();
         offer_limit      = 4;
         port_policy      = PORTS_ROUND;
+        in_order         = 1'b0;
         reserved_percent = 0;
         span_limit       = 3000;
         board.run_name   = more_runs[k];
@@ -1577,6 +1573,9 @@
       "range_underflow":  run_range_underflow();
       "order_ctrl":       run_order_ctrl();
       "order_random":     run_order_random();
+      "latency_ports":    run_latency_ports();
+      "latency_two_ports": run_latency_two_ports();
+      "latency_claimed_pairs": run_latency_claimed_pairs();
       default:            board.fail($sformatf("no run named %s", name));
     endcase
   endtask

@@ -36,15 +36,20 @@ typedef struct {
 
   // unblocked-latency bookkeeping
   bit          held;
+  string       why;
+  bit          in_window;
   int          scan_from;
   int          snap_stall;
-  int          snap_over;
   int          snap_full;
-  int          snap_map;
   int          snap_scope;
   int          snap_block;
   int          snap_near;
 } entry_t;
+
+typedef struct {
+  int index;
+  int old_limit;
+} limit_write_t;
 
 class ord_checker;
 
@@ -83,22 +88,29 @@ class ord_checker;
   int          invisible[GROUPS][$];
 
   // conditions that hold a header, counted in cycles
-  int          live_count;
   int          live_flags_all;
   int          live_flags_group[GROUPS];
-  int          live_commits;
   int          cycles_stall;
-  int          cycles_over;
   int          cycles_full;
-  int          cycles_map;
   int          cycles_nonzero_any;
   int          cycles_nonzero[GROUPS];
-  int          cycles_block;
-  int          cycles_near;
+  int          cycles_block[GROUPS];
+  int          cycles_near[GROUPS];
+
+  // ingress rate and bank spacing, folded in sequence order
+  int          rate_front[2];
+  int          bank_last[8];
+
+  // window occupancy, at most, and the limits in force
+  int          window_count;
+  int          window_entering[$];
+  limit_write_t limit_writes[$];
+
+  // GROUP_MAP writes whose completion has not left
+  int          commits_open[$];
 
   // figures
   int          worst_latency;
-  int          shortest_latency;
   int          total_released;
   int          total_flags;
   int          unblocked;
@@ -112,19 +124,17 @@ class ord_checker;
     now_edge          = 0;
     now_ns            = 0.0;
     worst_latency     = 0;
-    shortest_latency  = 1000000;
     total_released    = 0;
     total_flags       = 0;
     unblocked         = 0;
     cycles_stall      = 0;
-    cycles_over       = 0;
     cycles_full       = 0;
-    cycles_map        = 0;
     cycles_nonzero_any = 0;
-    cycles_block      = 0;
-    cycles_near       = 0;
-    foreach (cycles_nonzero[g])
+    for (int g = 0; g < GROUPS; g++) begin
       cycles_nonzero[g] = 0;
+      cycles_block[g]   = 0;
+      cycles_near[g]    = 0;
+    end
     foreach (entries[s]) begin
       entries[s].state = UNUSED;
       entries[s].sent   = '0;
@@ -182,9 +192,15 @@ class ord_checker;
     lane0_transfer  = -1;
     lane0_index     = 0;
     released_total  = 32'h0;
-    live_count      = 0;
     live_flags_all  = 0;
-    live_commits    = 0;
+    window_count    = 0;
+    window_entering.delete();
+    limit_writes.delete();
+    commits_open.delete();
+    foreach (rate_front[p])
+      rate_front[p] = -1000000000;
+    foreach (bank_last[b])
+      bank_last[b] = -1000000000;
     for (int g = 0; g < GROUPS; g++) begin
       written[g] = 0;
       acked[g]   = 0;
@@ -227,6 +243,8 @@ class ord_checker;
     e.transfer     = -1;
     e.transfer_edge = -1;
     e.held         = 1'b0;
+    e.why          = "";
+    e.in_window    = 1'b0;
     e.scan_from    = index;
     e.claimed      = (kind == TYPE_CFG0) && (fmt == FMT_3DW || fmt == FMT_3DW_DATA) &&
                      (header[95:80] == self_id);
@@ -275,6 +293,7 @@ class ord_checker;
         case (register)
           REG_WINDOW_LIM: begin
             logic [31:0] merged;
+            limit_writes.push_back('{index: index, old_limit: limit});
             merged = 32'(limit);
             for (int b = 0; b < 4; b++)
               if (enables[b])
@@ -343,6 +362,8 @@ class ord_checker;
 
     entries[slot] = e;
     by_seq[seq]   = index;
+    if (e.commit)
+      commits_open.push_back(index);
     next_index++;
     return index;
   endfunction
@@ -404,8 +425,40 @@ class ord_checker;
            (entries[oldest_live % SLOTS].state == RELEASED ||
             entries[oldest_live % SLOTS].state == KILLED))
       oldest_live++;
-    while (next_uncaptured < next_index && entries[next_uncaptured % SLOTS].state != QUEUED)
+    while (next_uncaptured < next_index && entries[next_uncaptured % SLOTS].state != QUEUED) begin
+      fold(next_uncaptured);
       next_uncaptured++;
+    end
+  endfunction
+
+  // The first reason found is the one reported.
+  function void hold(int index, string reason);
+    int slot;
+    slot = index % SLOTS;
+    if (!entries[slot].held)
+      entries[slot].why = reason;
+    entries[slot].held = 1'b1;
+  endfunction
+
+  // Once a header and every older one are taken, its ingress edge is held
+  // against all older ones: the header k places before it at least k/2 edges
+  // (rounded down) earlier, and the last one of its bank at least three.
+  // Each parity keeps the largest 2 * edge - index seen, which bounds every
+  // older header of that parity at once.
+  function void fold(int index);
+    int capture;
+    int bank;
+    capture = entries[index % SLOTS].capture_edge;
+    bank    = index % 8;
+    for (int p = 0; p < 2; p++)
+      if (2 * capture < rate_front[p] + index - (index + p) % 2)
+        hold(index, "an older header was taken at ingress later than two a cycle in sequence order allows");
+    if (capture - bank_last[bank] < 3)
+      hold(index, "an older header of its bank was taken at ingress less than three edges before it");
+    if (2 * capture - index > rate_front[index % 2])
+      rate_front[index % 2] = 2 * capture - index;
+    if (capture > bank_last[bank])
+      bank_last[bank] = capture;
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -430,15 +483,12 @@ class ord_checker;
     entries[slot].capture_edge = at_edge;
     if (entries[slot].read_check == READ_RELEASED)
       entries[slot].read_low = released_total;
-    live_count++;
     if (entries[slot].flag) begin
       if (entries[slot].scope_all)
         live_flags_all++;
       else
         live_flags_group[entries[slot].group]++;
     end
-    if (entries[slot].commit)
-      live_commits++;
     captured_now.push_back(tag);
   endfunction
 
@@ -449,17 +499,18 @@ class ord_checker;
       int slot;
       index = captured_now[k];
       slot  = index % SLOTS;
-      if (next_uncaptured < index || entries[slot].commit)
-        entries[slot].held = 1'b1;
+      // A completion released at this edge is recorded after the captures,
+      // so it still counts as open here.
+      if (commits_open.size() > 0 && commits_open[0] < index)
+        hold(index, "the completion of an older GROUP_MAP write had not left when it was taken");
       entries[slot].scan_from  = oldest_live;
       entries[slot].snap_stall = cycles_stall;
-      entries[slot].snap_over  = cycles_over;
       entries[slot].snap_full  = cycles_full;
-      entries[slot].snap_map   = cycles_map;
       entries[slot].snap_scope = entries[slot].scope_all ? cycles_nonzero_any
                                                          : cycles_nonzero[entries[slot].group];
-      entries[slot].snap_block = cycles_block;
-      entries[slot].snap_near  = cycles_near;
+      entries[slot].snap_block = cycles_block[entries[slot].group];
+      entries[slot].snap_near  = cycles_near[entries[slot].group];
+      window_entering.push_back(index);
     end
     captured_now.delete();
   endfunction
@@ -479,42 +530,50 @@ class ord_checker;
     if (e.state != TAKEN || e.load_edge >= 0)
       return;
     entries[slot].load_edge = at_edge;
-    live_count--;
+    if (e.in_window) begin
+      entries[slot].in_window = 1'b0;
+      window_count--;
+    end
 
-    if (cycles_stall != e.snap_stall || cycles_over != e.snap_over ||
-        cycles_full != e.snap_full || cycles_map != e.snap_map)
-      e.held = 1'b1;
+    advance();
+    if (index >= next_uncaptured)
+      hold(index, "an older header was not yet taken at ingress");
+    if (cycles_stall != e.snap_stall)
+      hold(index, "a release ready was low");
+    if (cycles_full != e.snap_full)
+      hold(index, "the window may have held its limit");
     if (e.flag && (e.scope_all ? cycles_nonzero_any : cycles_nonzero[e.group]) != e.snap_scope)
-      e.held = 1'b1;
-    if (e.counted && (cycles_block != e.snap_block || cycles_near != e.snap_near))
-      e.held = 1'b1;
+      hold(index, "a count in its scope was not zero");
+    if (e.counted && cycles_block[e.group] != e.snap_block)
+      hold(index, "a flag whose scope holds its group may have waited");
+    if (e.counted && cycles_near[e.group] != e.snap_near)
+      hold(index, "its group's count was near 1,020");
 
-    // Any older header that it waits for came at least one edge earlier and
-    // was unblocked. The pick also takes the oldest first, so an older header
-    // that left later than the shortest latency seen marks a backlog that may
-    // have taken its slot.
-    if (at_edge - e.capture_edge < shortest_latency)
-      shortest_latency = at_edge - e.capture_edge;
-    for (int older = e.scan_from; older < index && !e.held; older++) begin
+    // Every older header that it waits for came at least one edge earlier
+    // and was unblocked. One loaded by 9 edges after this header's ingress
+    // was picked no later than this header can enter the window (edge 7),
+    // so it sets no dependency.
+    for (int older = e.scan_from; older < index && !entries[slot].held; older++) begin
       entry_t o;
       bit     waits;
       o = entries[older % SLOTS];
       if (o.state == KILLED || o.state == UNUSED)
         continue;
-      if (o.load_edge >= 0 && o.load_edge < e.capture_edge)
+      if (o.load_edge >= 0 && o.load_edge <= e.capture_edge + 9)
         continue;
       waits = must_wait(e.kind, e.ro, e.ido, e.order_id, e.txn, e.commit,
                         o.kind, o.order_id, o.txn);
+      if (!waits)
+        continue;
       if (o.load_edge < 0)
-        e.held = waits;
-      else if (o.load_edge - o.capture_edge > shortest_latency)
-        e.held = 1'b1;
-      else if (waits && (o.held || o.capture_edge >= e.capture_edge))
-        e.held = 1'b1;
+        hold(index, $sformatf("it waits for older %s, still in the block", describe(older)));
+      else if (o.held)
+        hold(index, $sformatf("it waits for older %s, which was not unblocked", describe(older)));
+      else if (o.capture_edge >= e.capture_edge)
+        hold(index, $sformatf("it waits for older %s, taken at the same edge", describe(older)));
     end
 
-    entries[slot].held = e.held;
-    if (!e.held) begin
+    if (!entries[slot].held) begin
       int latency;
       latency = at_edge - e.capture_edge;
       unblocked++;
@@ -524,6 +583,17 @@ class ord_checker;
         fail($sformatf("unblocked %s took %0d edges from ingress to the release register, more than 12",
                        describe(index), latency));
     end
+  endfunction
+
+  // Empty when the header reached the release register unblocked.
+  function string unblocked_reason(int index);
+    entry_t e;
+    e = entries[index % SLOTS];
+    if (e.state == UNUSED || e.state == QUEUED)
+      return "never taken at ingress";
+    if (e.load_edge < 0)
+      return "never reached the release register";
+    return e.held ? e.why : "";
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -614,16 +684,21 @@ class ord_checker;
     total_released++;
     if (e.flag)
       total_flags++;
-    if (e.load_edge < 0)
-      live_count--;
+    if (entries[slot].in_window) begin
+      entries[slot].in_window = 1'b0;
+      window_count--;
+    end
     if (e.flag) begin
       if (e.scope_all)
         live_flags_all--;
       else
         live_flags_group[e.group]--;
     end
-    if (e.commit)
-      live_commits--;
+    foreach (commits_open[k])
+      if (commits_open[k] == index) begin
+        commits_open.delete(k);
+        break;
+      end
     if (e.counted) begin
       written[e.group]++;
       invisible[e.group].push_back(index);
@@ -703,13 +778,12 @@ class ord_checker;
   // ----------------------------------------------------------------------------
   // End of one edge: visibility points and holding conditions
   // ----------------------------------------------------------------------------
-  function void end_edge(bit readys_high, int offered);
+  function void end_edge(bit readys_high);
     bit any_nonzero;
-    bit block;
-    bit near_full;
+    bit block_all;
+    int window_limit;
+
     any_nonzero = 1'b0;
-    block       = 1'b0;
-    near_full        = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
       int count;
       count = written[g] - acked[g];
@@ -718,29 +792,47 @@ class ord_checker;
       end else begin
         any_nonzero = 1'b1;
         cycles_nonzero[g]++;
-        if (live_flags_group[g] > 0)
-          block = 1'b1;
-        if (count >= NEAR_FULL - 4)
-          near_full = 1'b1;
       end
     end
-    if (any_nonzero) begin
+    if (any_nonzero)
       cycles_nonzero_any++;
-      if (live_flags_all > 0)
-        block = 1'b1;
+
+    // A flag that is in the block with a count of its scope above zero may
+    // wait, and it holds the counted writes of every group in its scope.
+    block_all = any_nonzero && live_flags_all > 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      int count;
+      count = written[g] - acked[g];
+      if (block_all || (count != 0 && live_flags_group[g] > 0))
+        cycles_block[g]++;
+      if (count >= NEAR_FULL - 4)
+        cycles_near[g]++;
     end
-    if (block)
-      cycles_block++;
-    if (near_full)
-      cycles_near++;
     if (!readys_high)
       cycles_stall++;
-    if (offered > 2)
-      cycles_over++;
-    if (live_count >= limit)
+    advance();
+
+    // A header enters the window 7 edges after ingress at the earliest
+    // (Emuwren-ORD specification, Pipeline), so one that has not reached the
+    // release register by then may be there. Until the eighth header after
+    // a WINDOW_LIM write has left, the lower of the two limits is taken.
+    while (window_entering.size() > 0 &&
+           entries[window_entering[0] % SLOTS].capture_edge <= now_edge - 7) begin
+      int index;
+      index = window_entering.pop_front();
+      if (entries[index % SLOTS].state == TAKEN && entries[index % SLOTS].load_edge < 0) begin
+        entries[index % SLOTS].in_window = 1'b1;
+        window_count++;
+      end
+    end
+    while (limit_writes.size() > 0 && limit_writes[0].index + 7 < oldest_live)
+      void'(limit_writes.pop_front());
+    window_limit = limit;
+    foreach (limit_writes[k])
+      if (limit_writes[k].old_limit < window_limit)
+        window_limit = limit_writes[k].old_limit;
+    if (window_count >= window_limit)
       cycles_full++;
-    if (live_commits > 0)
-      cycles_map++;
   endfunction
 
   // ----------------------------------------------------------------------------

@@ -1,0 +1,247 @@
+// ============================================================================
+// ord_latency_runs.svh : unblocked latency at two headers a cycle
+// ============================================================================
+
+  localparam int SPREAD_PATTERN   = 0;
+  localparam int SPREAD_ANY_PORT  = 1;
+  localparam int SPREAD_TWO_PORTS = 2;
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+  function automatic string mode_name();
+    return on_g5 ? "mode B" : "mode A";
+  endfunction
+
+  // Port 0 carries five of every nine sequence numbers in the pattern, and
+  // with two ports one of them often runs eight or more numbers ahead.
+  function automatic int spread_port(int spread, int k);
+    int pattern [9];
+    pattern = '{0, 1, 0, 0, 1, 0, 0, 2, 3};
+    case (spread)
+      SPREAD_PATTERN:   return pattern[k % 9];
+      SPREAD_TWO_PORTS: return rng.chance(50) ? 1 : 3;
+      default:          return rng.below(4);
+    endcase
+  endfunction
+
+  // Posted messages with RO set are neither flags nor counted, and they wait
+  // for no older header.
+  function automatic header_t free_message();
+    return message(attributes(1'b1, rng.chance(50)), rng.chance(50), 3'(rng.below(5)),
+                   16'(rng.next()), 8'(rng.next()), 8'(rng.next()), rng.next());
+  endfunction
+
+  // A CfgWr0 with RO set, so that its completion is no flag. Registers 11 and
+  // above and writes without the inline bit change nothing, and STATUS is
+  // written with 0 unless a pair clears it.
+  task automatic claimed_write(int register, bit inline_data, int port, logic [31:0] data = 32'h0);
+    cfg_write(register, (register == REG_STATUS) ? data : rng.next(), 4'hF, inline_data, port);
+  endtask
+
+  task automatic claimed_any(int port);
+    case (rng.below(6))
+      0:       claimed_write(REG_HIGH_WATER, 1'b1, port);
+      1:       claimed_write(REG_STATUS, 1'b1, port);
+      2:       claimed_write(rng.between(11, 1023), 1'b1, port);
+      3:       claimed_write(rng.chance(50) ? REG_WINDOW_LIM : REG_GROUP_MAP, 1'b0, port);
+      4:       claimed_write(REG_ID, 1'b1, port);
+      default: claimed_write(REG_STATUS, 1'b0, port);
+    endcase
+  endtask
+
+  // The checker holds every unblocked header to 12 edges, and most is a
+  // tighter bound where nothing else is in the way. With share at 100 every
+  // header of the input must meet the conditions of an unblocked header,
+  // otherwise at least that percentage of it.
+  task automatic expect_unblocked(int first, int last, int most, int share, string what);
+    int    worst;
+    int    measured;
+    int    misses;
+    int    latency;
+    string reason;
+    worst    = 0;
+    measured = 0;
+    misses   = 0;
+    for (int index = first; index <= last; index++) begin
+      reason = board.unblocked_reason(index);
+      if (reason != "") begin
+        misses++;
+        if (share == 100 && misses <= 3)
+          board.fail($sformatf("testbench: %s: %s is not unblocked: %s", what,
+                               board.describe(index), reason));
+        continue;
+      end
+      measured++;
+      latency = board.load_edge_of(index) - board.capture_edge_of(index);
+      if (latency > worst)
+        worst = latency;
+      if (latency > most && latency <= 12)
+        board.fail($sformatf("%s: %s took %0d edges from ingress to the release register, expected at most %0d",
+                             what, board.describe(index), latency, most));
+    end
+    if (100 * measured < share * (last + 1 - first))
+      board.fail($sformatf("testbench: %s: %0d of %0d headers unblocked, expected at least %0d%%",
+                           what, measured, last + 1 - first, share));
+    $display("NOTE %s: %0d of %0d headers unblocked, worst %0d edges to the release register",
+             what, measured, last + 1 - first, worst);
+  endtask
+
+  // At most two rpN_valid high a cycle and both release readys high. With
+  // taken_in_order set, headers are offered in sequence order and each only
+  // into a port that will take it at the next edge, so every header is taken
+  // in sequence order.
+  task automatic offers_begin(bit taken_in_order, string what);
+    settle();
+    if (board.order_ctrl != 2'b00)
+      board.fail($sformatf("testbench: %s needs ORDER_CTRL clear", what));
+    in_order    = taken_in_order;
+    offer_limit = 2;
+  endtask
+
+  task automatic offers_end();
+    settle();
+    in_order    = 1'b0;
+    offer_limit = 4;
+  endtask
+
+  // Each port holds a header until it is taken, and a free port offers its
+  // oldest header as soon as it is the oldest of the free ports. The ports
+  // that run ahead hand over headers before older ones, so only the headers
+  // of the port that falls behind meet the conditions. Those are the ones
+  // that an arbiter blind to age, or a bank closed by a younger header,
+  // keeps waiting.
+  task automatic spread_stream(int spread, int count, int share, string what);
+    int first;
+    offers_begin(1'b0, what);
+    first = board.next_index;
+    for (int k = 0; k < count; k++) begin
+      keep_fed(16);
+      send(free_message(), 1'b0, spread_port(spread, k));
+    end
+    offers_end();
+    expect_unblocked(first, board.next_index - 1, 12, share, {what, " in ", mode_name()});
+  endtask
+
+  // Messages with one claimed write in about every seven headers, on any
+  // port, every header taken in sequence order.
+  task automatic claimed_stream(int count, string what);
+    int first;
+    offers_begin(1'b1, what);
+    first = board.next_index;
+    for (int k = 0; k < count; k++) begin
+      keep_fed(16);
+      if (rng.chance(15))
+        claimed_any(rng.below(4));
+      else
+        send(free_message(), 1'b0, rng.below(4));
+    end
+    offers_end();
+    expect_unblocked(first, board.next_index - 1, 12, 100, {what, " in ", mode_name()});
+  endtask
+
+  task automatic in_both_modes(int step);
+    for (int mode = 0; mode < 2; mode++) begin
+      if (mode == 1)
+        switch_clock(1'b1);
+      case (step)
+        0: begin
+          spread_stream(SPREAD_PATTERN, 900, 5, "ports 0, 1, 0, 0, 1, 0, 0, 2, 3 in turn");
+          spread_stream(SPREAD_ANY_PORT, 900, 1, "any port");
+        end
+        1: repeat (4)
+             spread_stream(SPREAD_TWO_PORTS, 900, 5, "port 1 or 3");
+        default: begin
+          claimed_pairs();
+          claimed_stream(900, "claimed writes among messages");
+        end
+      endcase
+    end
+    switch_clock(1'b0);
+  endtask
+
+  // ==========================================================================
+  // latency_ports: one port carries most consecutive numbers
+  // ==========================================================================
+  task automatic run_latency_ports();
+    in_both_modes(0);
+  endtask
+
+  // ==========================================================================
+  // latency_two_ports: a younger header closes a bank ahead of an older one
+  // ==========================================================================
+  task automatic run_latency_two_ports();
+    in_both_modes(1);
+  endtask
+
+  // ==========================================================================
+  // latency_claimed_pairs: two claimed writes in one drain cycle
+  // ==========================================================================
+  // Two claimed writes taken at one edge on ports 0 and 1 with nothing else
+  // in the block, and in every other round a memory read one edge later.
+  // Nothing competes for the arbiter or a bank, so each takes 10 edges. Both
+  // STATUS bits are set beforehand and each write to STATUS clears one or
+  // both of them, so a read after the pair shows that both writes acted.
+  task automatic claimed_pair(int first_register, bit first_inline, int second_register,
+                              bit second_inline, bit read_after);
+    int          heads [$];
+    logic [31:0] first_clear;
+    logic [31:0] second_clear;
+    logic [31:0] status_after;
+    string first_data;
+    string second_data;
+    string read;
+    string what;
+
+    first_data  = first_inline ? "" : " (no data)";
+    second_data = second_inline ? "" : " (no data)";
+    read        = read_after ? " and a read" : "";
+    what = $sformatf("claimed writes to registers %0d%s and %0d%s%s in %s", first_register,
+                     first_data, second_register, second_data, read, mode_name());
+    first_clear  = (second_register == REG_STATUS) ? 32'h1 : 32'h3;
+    second_clear = (first_register == REG_STATUS) ? 32'h2 : 32'h3;
+    status_after = 32'h3;
+    if (first_register == REG_STATUS && first_inline)
+      status_after &= ~first_clear;
+    if (second_register == REG_STATUS && second_inline)
+      status_after &= ~second_clear;
+    if (first_register == REG_STATUS || second_register == REG_STATUS)
+      set_status_bits();
+    offers_begin(1'b1, what);
+    claimed_write(first_register, first_inline, 0, first_clear);
+    heads.push_back(last_index);
+    claimed_write(second_register, second_inline, 1, second_clear);
+    heads.push_back(last_index);
+    if (read_after) begin
+      send(mem_read(attributes(rng.chance(50), 1'b0), id_in_group(9), 8'h5D, address(), 10'd1),
+           1'b0, 2);
+      heads.push_back(last_index);
+    end
+    offers_end();
+
+    if (board.capture_edge_of(heads[1]) != board.capture_edge_of(heads[0]) ||
+        (read_after && board.capture_edge_of(heads[2]) != board.capture_edge_of(heads[0]) + 1))
+      board.fail($sformatf("testbench: %s taken at edges %0d, %0d and %0d", what,
+                           board.capture_edge_of(heads[0]), board.capture_edge_of(heads[1]),
+                           board.capture_edge_of(heads[heads.size() - 1])));
+    expect_unblocked(heads[0], heads[heads.size() - 1], 10, 100, what);
+    if (first_register == REG_STATUS || second_register == REG_STATUS)
+      cfg_check(REG_STATUS, status_after);
+  endtask
+
+  task automatic claimed_pairs();
+    for (int read_after = 0; read_after < 2; read_after++) begin
+      claimed_pair(REG_HIGH_WATER, 1'b1, REG_STATUS, 1'b1, read_after);
+      claimed_pair(REG_STATUS, 1'b1, REG_HIGH_WATER, 1'b1, read_after);
+      claimed_pair(REG_HIGH_WATER, 1'b0, REG_STATUS, 1'b0, read_after);
+      claimed_pair(REG_STATUS, 1'b0, REG_HIGH_WATER, 1'b1, read_after);
+      claimed_pair(11, 1'b1, 1023, 1'b1, read_after);
+      claimed_pair(REG_STATUS, 1'b1, 17, 1'b1, read_after);
+      claimed_pair(REG_STATUS, 1'b1, REG_STATUS, 1'b1, read_after);
+      claimed_pair(REG_ID, 1'b0, REG_HIGH_WATER, 1'b1, read_after);
+    end
+  endtask
+
+  task automatic run_latency_claimed_pairs();
+    in_both_modes(2);
+  endtask
