@@ -82,17 +82,18 @@ module emuwren_ord
   // ----------------------------------------------------------------------------
   // Ingress ports and arbiter
   // ----------------------------------------------------------------------------
-  logic [PORTS-1:0]                rp_valid;
-  logic [PORTS-1:0][WORD_BITS-1:0] rp_data;
-  logic [PORTS-1:0]                rp_ready;
-  logic [ID_BITS-1:0]              self_id;
-  logic                            sweep;
-  logic [SEQ_BITS-1:0]             head_seq;
-  logic [PORTS-1:0]                offer_valid;
-  logic [PORTS-1:0][WORD_BITS-1:0] offer_word;
-  logic [PORTS-1:0]                take;
-  logic [PORTS-1:0]                port_dropped;
-  logic [PORTS-1:0]                port_ahead;
+  logic [PORTS-1:0]                    rp_valid;
+  logic [PORTS-1:0][WORD_BITS-1:0]     rp_data;
+  logic [PORTS-1:0]                    rp_ready;
+  logic [ID_BITS-1:0]                  self_id;
+  logic                                sweep;
+  logic [SEQ_BITS-1:0]                 head_seq;
+  logic [PORTS-1:0]                    offer_valid;
+  logic [PORTS-1:0][WORD_BITS-1:0]     offer_word;
+  logic [PORTS-1:0]                    take;
+  logic [PORTS-1:0][SEQ_BITS-1:0]      offer_distance;
+  logic [PORTS-1:0]                    port_dropped;
+  logic [PORTS-1:0]                    port_ahead;
 
   assign rp_valid  = {rp3_valid, rp2_valid, rp1_valid, rp0_valid};
   assign rp_data   = {rp3_data, rp2_data, rp1_data, rp0_data};
@@ -103,20 +104,21 @@ module emuwren_ord
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     ord_ingress_port u_port (
-      .clk         (ck_core),
-      .rst         (rst),
-      .scan_en     (scan_en),
-      .rp_valid    (rp_valid[p]),
-      .rp_data     (rp_data[p]),
-      .rp_ready    (rp_ready[p]),
-      .self_id     (self_id),
-      .sweep       (sweep),
-      .head_seq    (head_seq),
-      .offer_valid (offer_valid[p]),
-      .offer_word  (offer_word[p]),
-      .take        (take[p]),
-      .dropped     (port_dropped[p]),
-      .ahead       (port_ahead[p])
+      .clk            (ck_core),
+      .rst            (rst),
+      .scan_en        (scan_en),
+      .rp_valid       (rp_valid[p]),
+      .rp_data        (rp_data[p]),
+      .rp_ready       (rp_ready[p]),
+      .self_id        (self_id),
+      .sweep          (sweep),
+      .head_seq       (head_seq),
+      .offer_valid    (offer_valid[p]),
+      .offer_word     (offer_word[p]),
+      .take           (take[p]),
+      .offer_distance (offer_distance[p]),
+      .dropped        (port_dropped[p]),
+      .ahead          (port_ahead[p])
     );
   end
 
@@ -126,15 +128,17 @@ module emuwren_ord
   logic [BANKS-1:0]                bank_busy;
 
   ord_ingress_arbiter u_arbiter (
-    .clk         (ck_core),
-    .rst         (rst),
-    .offer_valid (offer_valid),
-    .offer_word  (offer_word),
-    .take        (take),
-    .bank_busy   (bank_busy),
-    .lane_valid  (lane_valid),
-    .lane_bank   (lane_bank),
-    .lane_word   (lane_word)
+    .clk            (ck_core),
+    .rst            (rst),
+    .offer_valid    (offer_valid),
+    .offer_word     (offer_word),
+    .offer_distance (offer_distance),
+    .head_low       (head_seq[5:0]),
+    .take           (take),
+    .bank_busy      (bank_busy),
+    .lane_valid     (lane_valid),
+    .lane_bank      (lane_bank),
+    .lane_word      (lane_word)
   );
 
   // ----------------------------------------------------------------------------

@@ -67,20 +67,17 @@ module ord_config
   // ----------------------------------------------------------------------------
   // Request fields
   // ----------------------------------------------------------------------------
-  // Both lanes execute in one cycle. A write on one lane and a read on the
-  // other is the most that can meet, because two claimed writes are never
-  // taken together.
-  logic [LANES-1:0][9:0] register_number;
-  logic [LANES-1:0]      register_exists;
-  logic [LANES-1:0]      is_write;
-  logic [LANES-1:0]      has_data;
-  logic [LANES-1:0]      lane_writes;
-  logic                  write_lane;
-  logic [3:0]            write_index;
-  logic [31:0]           write_value;
-  logic [31:0]           byte_mask;
-  logic [15:0]           write_hit;
-  logic                  map_write;
+  // Both lanes execute in one cycle, lane 0 first. Where both write one
+  // register, lane 1 writes over what lane 0 left.
+  logic [LANES-1:0][9:0]  register_number;
+  logic [LANES-1:0]       register_exists;
+  logic [LANES-1:0]       is_write;
+  logic [LANES-1:0]       has_data;
+  logic [LANES-1:0]       lane_writes;
+  logic [LANES-1:0][31:0] write_value;
+  logic [LANES-1:0][31:0] byte_mask;
+  logic [LANES-1:0][15:0] write_hit;
+  logic [LANES-1:0]       map_lane;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -89,20 +86,14 @@ module ord_config
       is_write[l]        = request_word[l][FMT_LSB +: 3] == 3'b010;
       has_data[l]        = request_word[l][INLINE_BIT];
       lane_writes[l]     = request_execute[l] & is_write[l] & has_data[l] & register_exists[l];
-    end
-  end
-
-  assign write_lane  = ~lane_writes[0];
-  assign write_index = register_number[write_lane][3:0];
-  assign write_value = request_word[write_lane][DW3_LSB +: 32];
-  assign map_write   = |(request_execute & request_map_write);
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      byte_mask[8*i +: 8] = {8{request_word[write_lane][32+i]}};
-    end
-    for (int r = 0; r < CFG_REGS; r++) begin
-      write_hit[r] = (|lane_writes) & (write_index == r[3:0]);
+      write_value[l]     = request_word[l][DW3_LSB +: 32];
+      map_lane[l]        = request_execute[l] & request_map_write[l];
+      for (int i = 0; i < 4; i++) begin
+        byte_mask[l][8*i +: 8] = {8{request_word[l][32+i]}};
+      end
+      for (int r = 0; r < CFG_REGS; r++) begin
+        write_hit[l][r] = lane_writes[l] & (register_number[l][3:0] == r[3:0]);
+      end
     end
   end
 
@@ -121,23 +112,52 @@ module ord_config
   logic [1:0]  order_ctrl;
   logic        order_lock;
 
-  // merged write data
-  logic [31:0] limit_merged;
-  logic [31:0] map_merged;
-  logic [1:0]  order_merged;
-  logic [5:0]  limit_clamped;
+  function automatic logic [31:0] merged(input logic [31:0] value, input logic [31:0] data, input logic [31:0] mask);
+    return (value & ~mask) | (data & mask);
+  endfunction
 
-  assign limit_merged = ({26'd0, limit} & ~byte_mask) | (write_value & byte_mask);
-  assign map_merged   = ({28'd0, group_shift} & ~byte_mask) | (write_value & byte_mask);
-  assign order_merged = (order_ctrl & ~byte_mask[1:0]) | (write_value[1:0] & byte_mask[1:0]);
+  function automatic logic [5:0] clamped(input logic [31:0] value);
+    if (value < 32'd2) begin
+      return 6'd2;
+    end else if (value > {26'd0, DEPTH}) begin
+      return DEPTH;
+    end else begin
+      return value[5:0];
+    end
+  endfunction
+
+  // window limit after lane 0 and after both lanes
+  logic [5:0] limit_lane0;
+  logic [5:0] limit_next;
+
+  assign limit_lane0 = write_hit[0][REG_WINDOW_LIM] ? clamped(merged({26'd0, limit}, write_value[0], byte_mask[0])) : limit;
+  assign limit_next  = write_hit[1][REG_WINDOW_LIM] ? clamped(merged({26'd0, limit_lane0}, write_value[1], byte_mask[1])) : limit_lane0;
+
+  // ordering control after each lane, frozen once locked
+  logic [1:0] order_lane0;
+  logic [1:0] order_next;
+  logic       lock_lane0;
+  logic       lock_next;
+
+  assign order_lane0 = (write_hit[0][REG_ORDER_CTRL] && !order_lock) ? 2'(merged({30'd0, order_ctrl}, write_value[0], byte_mask[0])) : order_ctrl;
+  assign lock_lane0  = order_lock | (write_hit[0][REG_ORDER_CTRL] & byte_mask[0][ORDER_LOCK_BIT] & write_value[0][ORDER_LOCK_BIT]);
+  assign order_next  = (write_hit[1][REG_ORDER_CTRL] && !lock_lane0) ? 2'(merged({30'd0, order_lane0}, write_value[1], byte_mask[1])) : order_lane0;
+  assign lock_next   = lock_lane0 | (write_hit[1][REG_ORDER_CTRL] & byte_mask[1][ORDER_LOCK_BIT] & write_value[1][ORDER_LOCK_BIT]);
+
+  // group map, from the lane of the map write
+  logic       map_write;
+  logic [3:0] map_merged;
+
+  assign map_write  = |map_lane;
+  assign map_merged = map_lane[0] ? 4'(merged({28'd0, group_shift}, write_value[0], byte_mask[0]))
+                                  : 4'(merged({28'd0, group_shift}, write_value[1], byte_mask[1]));
+
+  // status bits cleared by either lane
+  logic [LANES-1:0][1:0] status_clear;
 
   always_comb begin
-    if (limit_merged < 32'd2) begin
-      limit_clamped = 6'd2;
-    end else if (limit_merged > {26'd0, DEPTH}) begin
-      limit_clamped = DEPTH;
-    end else begin
-      limit_clamped = limit_merged[5:0];
+    for (int l = 0; l < LANES; l++) begin
+      status_clear[l] = {2{write_hit[l][REG_STATUS]}} & byte_mask[l][1:0] & write_value[l][1:0];
     end
   end
 
@@ -175,22 +195,13 @@ module ord_config
       order_ctrl       <= '0;
       order_lock       <= 1'b0;
     end else begin
-      // window limit
-      if (write_hit[REG_WINDOW_LIM]) begin
-        limit <= limit_clamped;
-      end
-
-      // ordering control, frozen once locked
-      if (write_hit[REG_ORDER_CTRL] && !order_lock) begin
-        order_ctrl <= order_merged;
-      end
-      if (write_hit[REG_ORDER_CTRL] && byte_mask[ORDER_LOCK_BIT] && write_value[ORDER_LOCK_BIT]) begin
-        order_lock <= 1'b1;
-      end
+      limit      <= limit_next;
+      order_ctrl <= order_next;
+      order_lock <= lock_next;
 
       // group map, applied after its completion is picked
       if (map_write) begin
-        pending_shift <= map_merged[3:0];
+        pending_shift <= map_merged;
         map_pending   <= 1'b1;
       end else if (map_commit_pick) begin
         group_shift <= pending_shift;
@@ -198,8 +209,8 @@ module ord_config
       end
 
       // status, an event in the cycle of a clear stays set
-      seq_dropped     <= (seq_dropped & ~(write_hit[REG_STATUS] & byte_mask[0] & write_value[0])) | (|port_dropped);
-      ack_underflowed <= (ack_underflowed & ~(write_hit[REG_STATUS] & byte_mask[1] & write_value[1])) | (|underflow_q);
+      seq_dropped     <= (seq_dropped & ~status_clear[0][0] & ~status_clear[1][0]) | (|port_dropped);
+      ack_underflowed <= (ack_underflowed & ~status_clear[0][1] & ~status_clear[1][1]) | (|underflow_q);
 
       // counters
       if (dropped_sum[16]) begin
@@ -208,7 +219,7 @@ module ord_config
         dropped_count <= dropped_sum[15:0];
       end
 
-      if (write_hit[REG_HIGH_WATER]) begin
+      if (write_hit[0][REG_HIGH_WATER] || write_hit[1][REG_HIGH_WATER]) begin
         high_water <= '0;
       end else if (occupancy_q > high_water) begin
         high_water <= occupancy_q;
@@ -241,9 +252,9 @@ module ord_config
   logic [5:0]             high_water_seen;
   logic [LANES-1:0][31:0] read_value;
 
-  assign limit_seen      = write_hit[REG_WINDOW_LIM] ? limit_clamped : limit;
-  assign status_seen     = {ack_underflowed, seq_dropped} & ~({2{write_hit[REG_STATUS]}} & byte_mask[1:0] & write_value[1:0]);
-  assign high_water_seen = write_hit[REG_HIGH_WATER] ? 6'd0 : high_water;
+  assign limit_seen      = limit_lane0;
+  assign status_seen     = {ack_underflowed, seq_dropped} & ~status_clear[0];
+  assign high_water_seen = write_hit[0][REG_HIGH_WATER] ? 6'd0 : high_water;
 
   // Lane 0 is ordered under the value before a write of this cycle. Lane 1
   // takes the new value only when the write is on lane 0, since a write's

@@ -5,28 +5,29 @@
 module ord_ingress_port
   import ord_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  scan_en,
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
 
   // root port
-  input  logic                  rp_valid,
-  input  logic [WORD_BITS-1:0]  rp_data,
-  output logic                  rp_ready,
+  input  logic                   rp_valid,
+  input  logic [WORD_BITS-1:0]   rp_data,
+  output logic                   rp_ready,
 
   // block state
-  input  logic [ID_BITS-1:0]    self_id,
-  input  logic                  sweep,
-  input  logic [SEQ_BITS-1:0]   head_seq,
+  input  logic [ID_BITS-1:0]     self_id,
+  input  logic                   sweep,
+  input  logic [SEQ_BITS-1:0]    head_seq,
 
   // arbiter
-  output logic                  offer_valid,
-  output logic [WORD_BITS-1:0]  offer_word,
-  input  logic                  take,
+  output logic                   offer_valid,
+  output logic [WORD_BITS-1:0]   offer_word,
+  input  logic                   take,
+  output logic [SEQ_BITS-1:0]    offer_distance,
 
   // events
-  output logic                  dropped,
-  output logic                  ahead
+  output logic                   dropped,
+  output logic                   ahead
 );
 
   localparam int SLOTS = 3;
@@ -73,6 +74,7 @@ module ord_ingress_port
 
   assign offer_valid = slot_valid[0] & in_range;
   assign offer_word  = slot_word[0];
+  assign offer_distance = distance;
 
   // ----------------------------------------------------------------------------
   // Skid queue, head always in slot 0

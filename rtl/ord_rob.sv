@@ -68,7 +68,6 @@ module ord_rob
   logic [LANES-1:0]                data_valid;
   logic [SEQ_BITS-1:0]             data_seq;
   logic [LANES-1:0]                data_hit;
-  logic [LANES-1:0]                data_local_write;
   logic [LANES-1:0]                data_map_write;
   logic [LANES-1:0][WORD_BITS-1:0] data_word;
 
@@ -208,9 +207,8 @@ module ord_rob
     data_seq    <= read_seq[0];
     data_word   <= bus[BANKS];
     for (int l = 0; l < LANES; l++) begin
-      data_hit[l]         <= bus[BANKS][l][SEQ_MSB:SEQ_LSB] == read_seq[l];
-      data_local_write[l] <= local_write(bus[BANKS][l]);
-      data_map_write[l]   <= map_write(bus[BANKS][l]);
+      data_hit[l]       <= bus[BANKS][l][SEQ_MSB:SEQ_LSB] == read_seq[l];
+      data_map_write[l] <= map_write(bus[BANKS][l]);
     end
   end
 
@@ -219,8 +217,7 @@ module ord_rob
   // ----------------------------------------------------------------------------
   // Reads carry their sequence number and only the one equal to the commit
   // pointer is taken. Others were launched before a retry and are dropped. Lane 1
-  // is read again behind a group-map write and when both lanes hold claimed
-  // writes.
+  // is read again behind a group-map write.
   logic [LANES-1:0]    is_local;
   logic                in_order;
   logic [LANES-1:0]    accept;
@@ -234,7 +231,7 @@ module ord_rob
   assign in_order    = data_valid[0] & (data_seq == commit_seq);
 
   assign accept[0] = in_order & data_hit[0] & ~map_pending;
-  assign accept[1] = accept[0] & data_valid[1] & data_hit[1] & ~(data_local_write[0] & data_local_write[1]) & ~data_map_write[0];
+  assign accept[1] = accept[0] & data_valid[1] & data_hit[1] & ~data_map_write[0];
 
   assign retry      = (in_order & ~accept[0]) | (accept[0] & data_valid[1] & ~accept[1]);
   assign retry_miss = accept[0] ? ~data_hit[1] : ~data_hit[0];

@@ -217,3 +217,34 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/order_id_lane1_revision.patch"
 fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Faults of the latency bound
+# ----------------------------------------------------------------------------
+# Each puts back one cause of an unblocked header taking more than 12 edges.
+[[fault]]
+patch = "tests/faults/latency_pick_by_port.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/latency_bank_previous.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/latency_claimed_pair.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Faults of two claimed writes in one cycle
+# ----------------------------------------------------------------------------
+[[fault]]
+patch = "tests/faults/pair_lock_lane1_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pair_limit_lane1_old.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pair_status_lane1_ignored.patch"
+fails = "bench"
