@@ -214,6 +214,65 @@ proc add_repeater {pin_name} {
   return 1
 }
 
+# The revision buffers stand fixed beside the configuration unit and are
+# dont_touch, so repair neither sizes nor moves them. Where the read muxes
+# that one drives lie more than ECO_REVISION_REACH away, a repeater halfway
+# to their centre takes them over, since a BUFx2 with 205 um of wire read
+# 417 ps of slew at SS on the sign-off extraction of a trial of r18, against
+# the 320 ps limit, where the ECO's own extraction saw it within its margin.
+# The repeater goes in before the loads, as the buffer's own net is closed.
+proc revision_repeaters {insert} {
+  global block
+  set reach [expr {$::env(ECO_REVISION_REACH) * [$block getDbUnitsPerMicron]}]
+  set found 0
+  set far_buffers 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^u_config\.g_revision\[\d\]\.u_cell\.g_(low|high)\.u_bit$} $name]} {
+      continue
+    }
+    incr found
+    lassign [$inst getLocation] driver_x driver_y
+    set far 0
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match eco_repeater* [$load getName]]} {
+        set far 0
+        break
+      }
+      lassign [$load getLocation] x y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+      lappend loads "[string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]"
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    incr far_buffers
+    if {!$insert} {
+      continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(ECO_REPEATER) -load_pins [get_pins $loads] -location [list $x $y] \
+      -buffer_name eco_repeater -net_name eco_repeater_net
+    puts $::report [format "%s: repeater for %s, %d loads up to %.1f um away, at (%.1f, %.1f) um" \
+                      $::env(SIGNOFF_MODE) $name [llength $loads] [expr {$far / double($dbu)}] $x $y]
+  }
+  if {$found != 4} {
+    error "eco: $found revision buffers found, not 4"
+  }
+  return $far_buffers
+}
+
 proc slack_line {label} {
   set line [format "%-28s" "$::env(SIGNOFF_MODE) $label"]
   foreach corner {slow fast} {
@@ -249,6 +308,12 @@ proc eco_round {round} {
   if {[llength $slewing] > 0} {
     lappend mend slew
   }
+  set far_revision [revision_repeaters 0]
+  puts $::report "$::env(SIGNOFF_MODE) round $round: $far_revision revision buffers with loads beyond\
+    $::env(ECO_REVISION_REACH) um"
+  if {$far_revision > 0} {
+    lappend mend "revision reach"
+  }
   set clock_drivers [clock_slew_drivers]
   puts $::report "$::env(SIGNOFF_MODE) round $round: [dict size $clock_drivers] tree drivers with a load within\
     $::env(ECO_SLEW_MARGIN)% of the clock transition limit"
@@ -276,6 +341,9 @@ proc eco_round {round} {
     foreach pin $slewing {
       add_repeater $pin
     }
+  }
+  if {"revision reach" in $mend} {
+    revision_repeaters 1
   }
   if {"clock slew" in $mend} {
     strengthen_clock_drivers $clock_drivers

@@ -86,16 +86,20 @@ ECO_REPEATER      ?= BUFx12f_ASAP7_75t_R
 
 # clock-path transition limit of the constraints, in ps
 ECO_CLOCK_SLEW_LIMIT ?= 80
+
+# farthest load of a revision buffer without a repeater, in um
+ECO_REVISION_REACH ?= 100
+
 ECO_RESULTS       = $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/$(ECO_VARIANT)
 ECO_LOGS          = $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/$(ECO_VARIANT)
 ECO_SCRIPTS       = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl extract.tcl corners.tcl corner_libraries.tcl vt_budget.tcl) $(FLOW_SDC) \
                     $(ROUTER_HOOK)
 ECO_SETTINGS      = $(ECO_MODES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_ENDS) $(ECO_MAX_HOLD_ENDS) \
-                    $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_REPEATER) $(ECO_CLOCK_SLEW_LIMIT)
+                    $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_REPEATER) $(ECO_CLOCK_SLEW_LIMIT) $(ECO_REVISION_REACH)
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_ENDS=$(ECO_MAX_ENDS) ECO_MAX_HOLD_ENDS=$(ECO_MAX_HOLD_ENDS) \
   ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_REPEATER=$(ECO_REPEATER) ROUTER_HOOK=$(ROUTER_HOOK) \
-  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
+  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_REVISION_REACH=$(ECO_REVISION_REACH) \
   ECO_REPORT=$(ECO_LOGS)/eco_report.txt \
   $(shell $(ORFS_MAKE) print-SLVT_SHARE print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-CLOCK_MIN_LAYER \
             print-CLOCK_MAX_LAYER 2>/dev/null | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1=\2/p') \
