@@ -47,7 +47,7 @@ power-split:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check-rtl check-gate-enables orfs-check-floorplan check-revision-cells-placed equiv-place equiv-release early-orfs
+ci: check-rtl check-gate-enables orfs-check-floorplan check-revision-cells-placed equiv-place early-orfs
 
 early-orfs: orfs-place
 	signoff run $(CONFIG) --early $(ORFS_RESULTS)/3_place.def -j $(SIGNOFF_JOBS)
@@ -56,8 +56,10 @@ early-orfs: orfs-place
 # Sign-off
 # ----------------------------------------------------------------------------
 # The command judges the routed layout after the ECO stage. The project's
-# own checks, the hand-off views and the proof against the RTL of release 2.0
-# follow, and each one that fails fails the target, after all have run.
+# own checks and the hand-off views follow, and each one that fails fails the
+# target, after all have run. The proofs of release 2.1's RTL against release
+# 2.0's (tools/release_equivalence.mk) apply up to commit 5dac933 and are run
+# by hand there.
 # SIGNOFF_RELEASE=1 applies the release bars, and SIGNOFF_RECORD=1 writes the
 # run's figures to runs/signoff.csv. The output folder is removed first, since
 # the command stops on files that an earlier run left there.
@@ -70,7 +72,7 @@ signoff: orfs-eco
 	rm -rf $(SIGNOFF_OUT)
 	signoff run $(CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(RELEASE_FLAG) || status=1; \
 	$(MAKE) --no-print-directory -k project-checks check-clock-tree-signoff views check-package-sdc \
-	  check-package-sdc-bad equiv-release equiv-release-bad || status=1; \
+	  check-package-sdc-bad || status=1; \
 	exit $${status:-0}
 
 # ----------------------------------------------------------------------------
