@@ -707,20 +707,22 @@ ORDER_CTRL write and headers in the window            they keep the ordering the
                                                       keeps its scope (section 7)
 ORDER_CTRL write on lane 1, header on lane 0          the header is older and is ordered under the old value
 ORDER_CTRL write on lane 0, header on lane 1          the header is younger and is ordered under the new value
-ORDER_CTRL and GROUP_MAP writes together              never executed in one cycle. Each acts at its own point
-                                                      in sequence order, and the map-commit completion is
-                                                      ordered as in section 8.5 under any ORDER_CTRL value.
+ORDER_CTRL and GROUP_MAP writes together              each acts at its own point in sequence order, and the
+                                                      map-commit completion is ordered as in section 8.5 under
+                                                      any ORDER_CTRL value.
 locking write on lane 0, ORDER_CTRL read on lane 1    the read returns the new bits 1:0 with bit 31 set
-locking write on lane 0, ORDER_CTRL write on lane 1   never executed in one cycle. The lane 1 write is younger,
-                                                      acts as a locked write and changes nothing.
+locking write on lane 0, ORDER_CTRL write on lane 1   the lane 1 write is younger, acts as a locked write and
+                                                      changes nothing
 locking write on lane 0, header on lane 1             the header is younger and is ordered under the new value
 locked write on lane 0, header on lane 1              the header is ordered under the unchanged value
-locked write and GROUP_MAP write                      never executed in one cycle. The locked write changes
-                                                      nothing, and the map commit acts as in section 8.5.
+locked write and GROUP_MAP write                      the locked write changes nothing, and the map commit acts
+                                                      as in section 8.5
 locked write while a map commit is pending            held with the younger headers until the map-commit
                                                       completion is picked (section 8.5), then changes nothing
 core reset while LOCK is set                          LOCK and bits 1:0 clear with every register. A write
                                                       after the sweep can set LOCK again.
+two claimed writes to one register                    the younger acts on what the older leaves, WINDOW_LIM
+                                                      clamped after each
 STATUS write of 1 and a new event for that bit        the bit stays set
 HIGH_WATER write and a new maximum                    cleared, tracking resumes in the next cycle
 counter read and counter increment                    either value may be returned

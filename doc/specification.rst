@@ -51,7 +51,7 @@ synthesis at a window depth of 32 (run r05).
 Unit                 Instances  Function                                               Planned       Synthesized
 ===================  =========  =====================================================  ============  ===========
 ord_ingress_port     4          port register and skid, configuration hit, range       3,200         7,030
-ord_ingress_arbiter  1          two of four port heads per cycle, round robin          400           1,216
+ord_ingress_arbiter  1          two oldest of four port heads per cycle                400           1,216
 ord_rob              1          bank scheduling, lap check, sweep, drain of two        3,000         8,875
 ord_rob_bank         8          one 256x128 and one 256x32, request flop, read bus     2,600         in ord_rob
 ord_config           1          configuration registers and completions                900           679
@@ -135,17 +135,28 @@ arbiter.
 3.2 Arbitration and banks
 -------------------------
 
-The arbiter takes up to two of the four port heads per cycle and never two
-for one bank. When two offered heads map to one bank, the one nearer the
-commit pointer is taken first, and equal sequence numbers go to the lower
-port. Offered heads lie less than 2,048 ahead of the commit pointer and share
+The arbiter takes the two oldest of the four port heads that may go in each
+cycle, the oldest on lane 0, and never two for one bank. Offered heads lie
+less than 2,048 ahead of the commit pointer, so the sign of the 12-bit
+difference of two sequence numbers orders them, and equal sequence numbers go
+to the lower port. Younger heads of other ports never pass the head that the
+drain needs next, so a port that carries consecutive sequence numbers keeps
+up with its arrivals.
+
+A bank is closed to the arbiter while its request flop or a lane register
+holds a word for it, so one bank takes at most one write every three cycles.
+A head therefore never goes ahead of an older header of its own bank. It
+yields to an older offered head of its bank, and it waits while the previous
+header of its bank (eight sequence numbers before it) lies at or after the
+commit pointer and has not been taken. The arbiter keeps a 64-bit map of the
+sequence numbers taken from the commit pointer on for this, set at the take
+and cleared as the pointer passes. Otherwise a port that runs ahead would
+close a bank for three cycles in front of an older header that arrives a
+cycle later, and every header behind that one would wait too. Each port
+sends in increasing order, so the header waited for is never behind the
+waiting head in its own port. A head more than 71 ahead of the commit
+pointer is beyond the map and does not wait. Words of one bank share
 sequence bits 2:0, so the sign of the difference of bits 11:3 orders them.
-Heads of different banks are taken in round-robin order, so with three or
-more of them offered a younger one can go first. A bank is closed to the
-arbiter while its request flop or a lane register holds a word for it, so
-one bank takes at most one write every three cycles. Taking the older head
-first keeps a younger header from closing the bank in front of it, which
-with round robin alone delayed an unblocked head by three edges (13 in all).
 The bank is sent to the band decoded, so the request flop needs no compare
 after the long wire.
 
@@ -357,19 +368,19 @@ A claimed CfgRd0 or CfgWr0 is written to the reorder buffer like any header,
 so the sequence has no hole. When the drain commits it, ``ord_config``
 executes it and hands the window a completion in its place. Registers are
 written at that point, whatever is waiting in the window. Both lanes execute
-in one cycle, and a read on lane 1 sees a write on lane 0 (WINDOW_LIM, STATUS
-and HIGH_WATER). Lane 1 is re-read when both lanes hold claimed writes and
-behind a GROUP_MAP write. A read returns its value in header dword 3 with the
-inline bit set.
+in one cycle, lane 0 first, so a write on lane 1 acts on what lane 0 leaves
+and a read on lane 1 sees a write on lane 0 (WINDOW_LIM, STATUS, HIGH_WATER
+and ORDER_CTRL). Lane 1 is re-read only behind a GROUP_MAP write. A read
+returns its value in header dword 3 with the inline bit set.
 
-The window limit is clamped to 2 to ``WINDOW_DEPTH`` after the byte enables
-have merged the data into the current value, so software cannot close the
-window on its own completions. The limit register is written at the edge that
-ends the execution cycle, and ``win_free`` takes the new limit one edge later.
-The headers launched in those two cycles keep the credit of the old limit, and
-so do those already in the read pipeline: the lane 1 partner of the write, two
-in the read stage and two launched in each of the two cycles, seven in all.
-Emuwren-ORD interface, Configuration, states this exception.
+The window limit is clamped to 2 to ``WINDOW_DEPTH`` after the byte enables of
+each lane have merged its data into the current value, so software cannot
+close the window on its own completions. The limit register is written at the
+edge that ends the execution cycle, and ``win_free`` takes the new limit one
+edge later. The headers launched in those two cycles keep the credit of the
+old limit, and so do those already in the read pipeline: the lane 1 partner of
+the write, two in the read stage and two launched in each of the two cycles,
+seven in all. Emuwren-ORD interface, Configuration, states this exception.
 
 The port events are registered in the ports, and the window and tracker
 reports in ``ord_config``, so the counters lag their events by one cycle.
