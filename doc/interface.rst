@@ -364,7 +364,9 @@ of the drop must send it while no header of its sequence range is in flight.
 
 Two headers with the same sequence number are a root port error. One of them
 is released and the other is either overwritten in the buffer or dropped as
-behind. Which one survives is free, and no other header is affected.
+behind. Which one survives is free, and no other header is affected, except
+that the headers behind the second copy in its port may wait up to three
+more edges and are then not held to the bound of section 10.
 
 7 Ordering rules
 ================
@@ -666,6 +668,8 @@ until its release:
   transferred at an ingress port at least three edges earlier,
 * every older header that it waits for (section 7) was transferred at least
   one edge earlier and was itself unblocked,
+* every older header still in the block when it is transferred was itself
+  unblocked, so that no backlog of an earlier hold lies ahead of it,
 * if it is a flag, every count in its scope is zero as seen at the bridge,
 * if it is a counted write, no flag whose scope includes its group waits, and
   its group's count is below 1,020,

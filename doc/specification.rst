@@ -144,21 +144,23 @@ drain needs next, so a port that carries consecutive sequence numbers keeps
 up with its arrivals.
 
 A bank is closed to the arbiter while its request flop or a lane register
-holds a word for it, so one bank takes at most one write every three cycles.
-A head therefore never goes ahead of an older header of its own bank. It
-yields to an older offered head of its bank, and it waits while the previous
-header of its bank (eight sequence numbers before it) lies at or after the
-commit pointer and has not been taken. The arbiter keeps a 64-bit map of the
-sequence numbers taken from the commit pointer on for this, set at the take
-and cleared as the pointer passes. Otherwise a port that runs ahead would
-close a bank for three cycles in front of an older header that arrives a
-cycle later, and every header behind that one would wait too. Each port
-sends in increasing order, so the header waited for is never behind the
-waiting head in its own port. A head more than 71 ahead of the commit
-pointer is beyond the map and does not wait. Words of one bank share
-sequence bits 2:0, so the sign of the difference of bits 11:3 orders them.
-The bank is sent to the band decoded, so the request flop needs no compare
-after the long wire.
+holds a word for it, so one bank takes at most one write every three cycles. A
+head therefore never goes ahead of an older header of its own bank. It yields
+to an older offered head of its bank, and it waits while the previous header
+of its bank (eight sequence numbers before it) lies at or after the commit
+pointer and has not been taken. The arbiter keeps a 64-bit map of the sequence
+numbers taken from the commit pointer on for this, indexed by bits 5:0. A take
+less than 62 ahead of the pointer sets its bit, the two bits just behind the
+pointer are cleared in every cycle, since the pointer moves two a cycle at
+most, and a core reset clears the map. A set and a clear never meet on one
+bit. Otherwise a port that runs ahead would close a bank for three cycles in
+front of an older header that arrives a cycle later, and every header behind
+that one would wait too. Each port sends in increasing order, so the header
+waited for is never behind the waiting head in its own port. A head more than
+71 ahead of the commit pointer is beyond the map and does not wait. Words of
+one bank share sequence bits 2:0, so the sign of the difference of bits 11:3
+orders them. The bank is sent to the band decoded, so the request flop needs
+no compare after the long wire.
 
 The reorder buffer holds 2,048 headers in eight banks. Sequence number s is
 stored in bank s[2:0] at row s[10:3], so consecutive sequence numbers never
@@ -1135,54 +1137,62 @@ Together they take under 40 s. Every run prints
 ``FIGURE unblocked_latency_cycles``, and the workload run also prints
 ``FIGURE release_per_cycle``.
 
-================  ========================================================================
-Run               Content
-================  ========================================================================
-workload          sustained unblocked traffic on four ports, prompt acknowledges, mode_a.
-                  Measures release rate (at least 1.95) and latency, gives power activity.
-ordering_stalls   mixed classes and attributes with random independent stalls on every
-                  valid and on each release ready, order checked at the bridge
-flags_messages    flags of every class, messages between flags, IDO scopes, IDO
-                  completions from completers in other groups, writes held by a waiting
-                  flag, a Swap and a read behind writes of three groups, a flag arriving
-                  0 to 5 cycles behind its write
-ack_withheld      acknowledges withheld past 1,024 writes of one group, then a flag
-config_remap      every register, writes without the inline bit, window limit 0 and 63,
-                  group map changes behind an unacknowledged write and behind a write
-                  still waiting in the window
-reorder_wrap      skewed links, sequence wrap at 4,096, headers 2,048 or more ahead
-window_full       blocked entries fill the window, ingress stalls with nothing dropped,
-                  limit written below the occupancy with seven held headers behind it
-completion_chain  chains of completions with one transaction ID, one per cycle, an IDO
-                  completion grouped by its completer
-mode_switch       quiesce, switch A to B and back, traffic before and after, rst_n during
-                  a switch
-resets            rst_n alone and por_n alone in mid-traffic, both together, each at its
-                  minimum length, por_n at each point of a switch, an access at the first
-                  ready after the sweep, flags of all groups with writes left unacknowledged
-                  at the reset
-reset_random      resets at minimum length from random states
-range_underflow   headers behind the head, acknowledge underflow, two acknowledges on one
-                  group in one cycle, STATUS writes with byte 0 disabled
-order_ctrl        ORDER_CTRL reset value, bits above 1, byte 0 disabled, writes without
-                  the inline bit, registers 11 and above and the numbers one bit away
-                  from 10, reads behind a write on both drain lanes. For STRICT_RO,
-                  STRICT_IDO and both, a case that passes with the bit clear and waits
-                  with it set. The point in sequence order with the write on either
-                  lane, and writes that change nothing. Waiting flags keep their scope
-                  and class. Writes under traffic with acknowledges withheld, writes
-                  next to a GROUP_MAP write, and rst_n with both bits set.
-order_random      ORDER_CTRL writes with random data, byte enables, inline bit and
-                  attributes, reads of ORDER_CTRL and GROUP_MAP writes at random points
-                  in the ordering mix, with stalls and slow acknowledges; from release
-                  2.1 in 14 sessions, each ended by a reset, with LOCK set in the later
-                  part of a session and locking and locked writes beside lane 1 reads
-================  ========================================================================
+=====================  ========================================================================
+Run                    Content
+=====================  ========================================================================
+workload               sustained unblocked traffic on four ports, prompt acknowledges, mode_a.
+                       Measures release rate (at least 1.95) and latency, gives power activity.
+ordering_stalls        mixed classes and attributes with random independent stalls on every
+                       valid and on each release ready, order checked at the bridge
+flags_messages         flags of every class, messages between flags, IDO scopes, IDO
+                       completions from completers in other groups, writes held by a waiting
+                       flag, a Swap and a read behind writes of three groups, a flag arriving
+                       0 to 5 cycles behind its write
+ack_withheld           acknowledges withheld past 1,024 writes of one group, then a flag
+config_remap           every register, writes without the inline bit, window limit 0 and 63,
+                       group map changes behind an unacknowledged write and behind a write
+                       still waiting in the window
+reorder_wrap           skewed links, sequence wrap at 4,096, headers 2,048 or more ahead
+window_full            blocked entries fill the window, ingress stalls with nothing dropped,
+                       limit written below the occupancy with seven held headers behind it
+completion_chain       chains of completions with one transaction ID, one per cycle, an IDO
+                       completion grouped by its completer
+mode_switch            quiesce, switch A to B and back, traffic before and after, rst_n during
+                       a switch
+resets                 rst_n alone and por_n alone in mid-traffic, both together, each at its
+                       minimum length, por_n at each point of a switch, an access at the first
+                       ready after the sweep, flags of all groups with writes left unacknowledged
+                       at the reset
+reset_random           resets at minimum length from random states
+range_underflow        headers behind the head, acknowledge underflow, two acknowledges on one
+                       group in one cycle, STATUS writes with byte 0 disabled
+order_ctrl             ORDER_CTRL reset value, bits above 1, byte 0 disabled, writes without
+                       the inline bit, registers 11 and above and the numbers one bit away
+                       from 10, reads behind a write on both drain lanes. For STRICT_RO,
+                       STRICT_IDO and both, a case that passes with the bit clear and waits
+                       with it set. The point in sequence order with the write on either
+                       lane, and writes that change nothing. Waiting flags keep their scope
+                       and class. Writes under traffic with acknowledges withheld, writes
+                       next to a GROUP_MAP write, and rst_n with both bits set.
+order_random           ORDER_CTRL writes with random data, byte enables, inline bit and
+                       attributes, reads of ORDER_CTRL and GROUP_MAP writes at random points
+                       in the ordering mix, with stalls and slow acknowledges; from release
+                       2.1 in 14 sessions, each ended by a reset, with LOCK set in the later
+                       part of a session and locking and locked writes beside lane 1 reads
+latency_ports          RO messages at two a cycle, ports in the order 0, 1, 0, 0, 1, 0, 0, 2,
+                       3 and then any port, in mode A and mode B
+latency_two_ports      the same on port 1 or port 3 at random, so that one port runs eight or
+                       more sequence numbers ahead
+latency_claimed_pairs  pairs of claimed CfgWr0s taken at one edge (HIGH_WATER and STATUS,
+                       without data, registers 11 and above), alone and with a read behind
+=====================  ========================================================================
 
-The sign-off command accepts twelve runs, so the two runs above share a
-simulation with an earlier one. A list given as ``+test=config_remap,order_ctrl``
-runs config_remap and then order_ctrl, and ordering_stalls is followed by
-order_random in the same way. The first run alone seeds the stimulus and
+The sign-off command accepts twelve runs, so the last five runs above share
+a simulation with an earlier one. A list given as
+``+test=config_remap,order_ctrl`` runs config_remap and then order_ctrl.
+ordering_stalls is followed by order_random, reorder_wrap by latency_ports,
+window_full by latency_claimed_pairs and completion_chain by
+latency_two_ports in the same way. The first run alone seeds the stimulus and
 selects ``cfg_self_id``, so config_remap and ordering_stalls keep their
 stimulus. The check that follows every reset in the resets, reset_random and
 mode_switch runs also reads ORDER_CTRL as 0.
@@ -1273,9 +1283,11 @@ command does not measure:
 * the enable of every clock gate timed in every mode at SS and FF,
 * assertions bound to the RTL on the clock gates' enables, and the sweep
   through every macro, on the bench's workload, reset and mode-switch runs,
-* the team's equivalence proof of the RTL against that of release 1.3, with
-  each new gate modelled by its enable (``make equiv-release``), which must
-  fail on three planted errors (``make equiv-release-bad``),
+* up to commit 5dac933, the last with release 2.1's RTL, the team's
+  equivalence proofs of that RTL against release 2.0's (``make
+  equiv-release``, which must fail on its planted errors in ``make
+  equiv-release-bad``). The pick and the claimed-write execution changed
+  after it, so the proofs do not apply to the RTL of run r18,
 * the power of a sign-off run by class, unit and tree cell, and the register
   census and SRAM accesses of the RTL on the workload (section 11.5).
 
@@ -1349,9 +1361,11 @@ The buffer clears ``ro`` and ``ido`` of the decoded attributes with these
 values before they are registered for the window. The word itself is not
 changed, so the released header keeps its own bits. The window stores the
 class and scope of each entry at insert, as in release 1.1, so every entry
-keeps the ordering it entered with. Claimed writes never execute two in one
-cycle (section 6), so at most one ORDER_CTRL or GROUP_MAP write meets the
-table above, and the value changes at exactly one point in sequence order.
+keeps the ordering it entered with. In release 1.2 claimed writes never
+executed two in one cycle, so at most one ORDER_CTRL or GROUP_MAP write met
+the table above. Both lanes' writes now execute in one cycle, lane 0 first
+(section 6), and each value still changes at its own point in sequence
+order.
 A read of register 10 on lane 1 returns the lane 1 value of the table, which
 makes it see a write on lane 0 of the same cycle, as WINDOW_LIM does.
 
