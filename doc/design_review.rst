@@ -33,6 +33,11 @@ that miss a load or take a wrong one. Rows Y1 to Y11 come from a review of
 the ID and revision cells of release 2.1 (Emuwren-ORD specification, section
 15), made from the requirements, the plan, the specification and the
 interface's register map, with the kit's cell views, before the layout.
+Rows Z1 to Z6 come from a review of the latency change (the pick of the two
+oldest heads, the bank order by the previous header of each bank and two
+claimed writes in one cycle), made from the requirements, the specification
+and the interface alone after the RTL was changed and before the layout of
+run r18 was signed off.
 
 The table gives each failing case, its severity, the fix or the reason for
 none, and the testbench run or flow record that covers it.
@@ -707,3 +712,60 @@ none, and the testbench run or flow record that covers it.
        ``u_rob.xfer_word[96]``, ``[97]``, ``[256]`` and ``[257]`` against
        r15's.
      - sign-off slack check, run record of release 2.1
+   * - Z1
+     - Every condition of the latency list held from a header's ingress on,
+       so a hold that ended just before it left a backlog ahead of it. Behind
+       a map commit whose completion waits for an acknowledge, headers arrive
+       two a cycle, and the first taken after the completion leaves about 60
+       edges later; a flag hold that frees 30 writes gives 17.
+     - serious
+     - The interface's list also requires every older header still in the
+       block at the transfer to have been unblocked. The testbench's checker
+       does not apply this item, so it holds more headers to the bound than
+       the list promises, and passes.
+     - testbench, every run
+   * - Z2
+     - Sections 13.1 and 14.3 said that two claimed writes never execute in
+       one cycle, and the LOCK logic of 14.3 rests on it. A locking write on
+       lane 1 beside a write on lane 0, or a write on lane 1 beside a
+       locking one on lane 0, then goes wrong.
+     - serious
+     - The RTL executes lane 0's write and then lane 1's on what lane 0
+       left, with LOCK after lane 0 holding lane 1's bits (section 6).
+       Section 13.1 is corrected; section 14.3 describes release 1.3's spare
+       logic, which kept one write a cycle. The message model steps both
+       lane orders with their own data.
+     - faults pair_lock_lane1_write, order_lock_*, message model
+   * - Z3
+     - Takes outside the 64-bit map were not specified. A take 80 ahead of
+       the pointer would alias a bit 16 ahead, which then lets a later
+       header of that bank go in front of the older one (13 edges).
+     - serious
+     - The specification says that only takes less than 62 ahead set a bit,
+       that the two bits behind the pointer are cleared every cycle and
+       that a core reset clears the map, so a set and a clear never meet.
+       A case with a port more than 64 ahead is not simulated.
+     - sections 3.2, testbench reorder_wrap (headers 2,048 or more ahead only)
+   * - Z4
+     - After a duplicate on two ports, the second copy waits three cycles for
+       its bank, and the next header of its port takes 13 edges although it
+       meets the list.
+     - minor
+     - A duplicate is a root-port error. The interface says that the headers
+       behind the second copy may wait up to three more edges and are then
+       not held to the bound.
+     - document review
+   * - Z5
+     - The unit table gave r05's 1,216 cells for the new arbiter, which adds a
+       64-bit map and its selects.
+     - minor
+     - Section 2.1 gives run r18's synthesis: 1,475 cells for the arbiter,
+       58,482 in all. The outline is unchanged.
+     - run r18
+   * - Z6
+     - The proofs against releases 2.0 and 1.3 cannot pass, since the pick
+       and the claimed-write execution differ.
+     - minor
+     - They apply up to commit 5dac933 and are no longer in CI or sign-off.
+       The placed netlist is still proved equal to rtl/ in CI.
+     - make equiv-place

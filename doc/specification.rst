@@ -64,6 +64,9 @@ top level            1          top level with the clock switch and core reset  
 total                                                                                  48,000        57,044
 ===================  =========  =====================================================  ============  ===========
 
+The arbiter of section 3.2 replaced the round-robin pick after run r05. Run
+r18's synthesis gives it 1,475 cells, and 58,482 in all.
+
 Wrappers hold every library cell that the RTL names: ``ord_sram_256x128`` and
 ``ord_sram_256x32`` (the macros ``fakeram_256x128`` and ``fakeram7_256x32``),
 ``ord_clock_gate`` (an ICG), ``ord_sync`` (two-flop synchroniser),
