@@ -159,11 +159,11 @@ most, and a core reset clears the map. A set and a clear never meet on one
 bit. Otherwise a port that runs ahead would close a bank for three cycles in
 front of an older header that arrives a cycle later, and every header behind
 that one would wait too. Each port sends in increasing order, so the header
-waited for is never behind the waiting head in its own port. A head more than
-71 ahead of the commit pointer is beyond the map and does not wait. Words of
-one bank share sequence bits 2:0, so the sign of the difference of bits 11:3
-orders them. The bank is sent to the band decoded, so the request flop needs
-no compare after the long wire.
+waited for is never behind the waiting head in its own port. A head 70 or more
+ahead of the commit pointer does not wait, since the header eight before it is
+then 62 or more ahead and sets no bit. Words of one bank share sequence bits
+2:0, so the sign of the difference of bits 11:3 orders them. The bank is sent
+to the band decoded, so the request flop needs no compare after the long wire.
 
 The reorder buffer holds 2,048 headers in eight banks. Sequence number s is
 stored in bank s[2:0] at row s[10:3], so consecutive sequence numbers never

@@ -107,7 +107,7 @@ module ord_ingress_arbiter
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      previous_open[p] = offer_distance[p] >= 12'd8 && offer_distance[p] < 12'd72
+      previous_open[p] = offer_distance[p] >= 12'd8 && offer_distance[p] < 12'd70
                          && !taken[offer_seq[p][5:0] - 6'd8];
     end
     yields = previous_open;
