@@ -36,6 +36,8 @@ with the 14,045 um2 of macros.
    "r15", "as r14, ECO stage 70bae74 (release 2.0, a47d727)", "GDS after ECO, sign-off (PASS, record) and release sign-off (PASS, a368061)", "met (+24.3)", "met", "0", "met (+8.0)", "0 short (240 over adjusted)", "0", "57,658", "22,317"
    "r16", "ID and revision cells (11beb1c), flow fb19cfc", "GDS after ECO, partial sign-off (18 checks PASS; setup under r15's, clock transition 80.5 ps)", "met (+16.7)", "met", "0", "met (+8.1)", "0 short (177 over adjusted)", "0", "58,095", "22,327"
    "r17", "as r16, ECO stage 9e14aab (release 2.1, a89feca)", "GDS after ECO, record run (28 PASS, faults stopped on the configuration), faults alone (PASS, 22 of 22), release sign-off (PASS, a89feca)", "met (+25.5)", "met", "0", "met (+8.0)", "0 short (177 over adjusted)", "0", "58,095", "22,327"
+   "r18 trial 1", "first latency mend (skid-queue yield), flow bcd5f94 less the revision repeater", "GDS after ECO, slack 54/54, electrical FAIL (5 pins, revision buffer nets, 417 ps)", "met", "met", "0", "met", "n/r", "0", "59,107", "n/r"
+   "r18", "latency change (a5c173f), flow bcd5f94", "GDS after ECO, record run (24 PASS, bench, gatesim FAIL, coverage, mutants ERROR, faults not completed), clock tree check FAIL (94.0 ps)", "met (+27.5)", "met", "0", "met (+8.1)", "n/r", "0", "58,482", "22,363"
 
 n/r: the run did not reach the stage that measures it. From r06 on, "met"
 means that the sign-off command's slack check passed in every mode at SS and
@@ -59,6 +61,7 @@ alone.
 * ``r11_order_ctrl_eco.rst``: the ORDER_CTRL change on the routed r10 layout, the cone copy and netlist update, the repair on the sign-off extraction, spare cells, the frozen figures, worst paths by class before and after, DRC draws over the changed windows, the release run of release 1.2.
 * ``r12_metal_lock.rst``: LOCK and the ID revision as a metal-only change on the spares of r11, the change list, the trials that failed, the frozen figures, the proofs against r11 and rtl/, layers and masks, worst paths by class before and after, DRC draws over the changed windows, the spares left, the release run of release 1.3.
 * ``r16_revision_cells.rst``: release 2.1, ID 0x4F520002 and the revision cells, the testbench changes line by line, faults, mutants, coverage and the message model, the proofs against release 2.0, r16's setup and clock-transition misses and the ECO stage that mended them, every target against r15 with the worse ones' paths and causes, power by class, the metal-step rehearsal, the record and release runs.
+* ``r18_latency_bound.rst``: the three causes of unblocked headers over 12 edges and their fixes, the testbench's classification and new runs, the message model, the revision-buffer slew of the first trial and the ECO step that mends it, r18 against r17, the clock transition miss and the trial that cloned tree drivers, the record run.
 * ``r13_power_recovery.rst``: release 2.0 from rtl/ in one flow, the measurements of r12 (``power_r12.txt``, ``census_r12.txt``), the plan and its review, the census after (``census_r13.txt``), synthesis with the area goal, the spares, the clock gates in the tree and trials t1 to t3, every target against r12 by class, power by class, r14's register split, r15's ECO stage on the sign-off extraction, its whole sign-off run and the release run.
 
 The pictures are drawn by ``make pictures`` from the final DEF and reduced
@@ -71,9 +74,9 @@ change's cells and the spare cells framed, every other cell grey),
 that r12 uses green), and of r13 ``placement_r13.png`` (placement by unit
 with the clock gates of the core framed), ``routed_r13.png``,
 ``congestion_r13.png`` and ``spares_r13.png``, the same four of r15,
-the layout of release 2.0, and the same four of r17, the layout of release
+the layout of release 2.0, the same four of r17, the layout of release
 2.1, whose placement picture colours every unit and frames the clock gates
-and the revision cells.
+and the revision cells, and the same four of r18.
 
 3 Recorded figures
 ==================
