@@ -139,14 +139,20 @@ Done on main since release 2.1, not signed off:
 
 Open on main:
 
-- Not signed off. The record run of r18 failed the bench, coverage,
+- Not signed off; `signoff/pending` lists the bench run, coverage,
+  mutants, gate-level simulation and faults. The record run of r18 failed the bench, coverage,
   mutants and gate-level simulation on two runs, and the project's clock
   tree check failed (table above). Its faults check and the project checks
   did not complete. No layout of commit 40f6b89 exists yet.
-- reorder_wrap: headers taken on arrival waited three or four edges in the
-  window behind older entries. The interface's list now excludes a backlog
-  ahead of a header, and the testbench's classification does not apply that
-  item yet.
+- reorder_wrap: on the RTL of 40f6b89, 21 headers taken on arrival waited
+  three or four edges in the window behind older entries (13 and 14 edges).
+  The interface's list now excludes a backlog ahead of a header (design
+  review Z1), but the item as written passes a hold on from header to header
+  along a stream that never empties: applied in the checker, it left 2 to 7
+  of 900 headers to measure in the latency runs, which then no longer caught
+  release 2.1, so it was not applied. The item needs narrowing, and the
+  bench run stays a listed miss in `signoff/pending` with the coverage,
+  mutants, gate-level and faults checks that need every run to pass.
 - The r18 tree has three inputs at 94 ps on one BUFx16f net. A trial ECO
   that clones such a driver was run on a copy of r18 and is not in the
   flow (run record r18, section 5).
