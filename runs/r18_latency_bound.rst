@@ -88,8 +88,14 @@ and 71 ahead waited for good. Commit 40f6b89 limits the wait to heads up to
 0x10b was taken at the edge it arrived and committed on time, then waited
 three edges in the window behind older entries; 21 such headers took 13 or
 14 edges. The interface's list (after design review Z1) no longer promises
-the bound behind such a backlog, and the testbench's classification does
-not yet apply that item.
+the bound behind such a backlog. Applied in the checker as written (an older
+header in the block at ingress that is held, or not yet loaded, holds this
+one), the item passed a hold on along streams that never empty: the latency
+runs kept 2 to 7 of 900 headers to measure, failed their floors on the RTL
+of 40f6b89 and on release 2.1 alike, and reorder_wrap's round-robin case
+failed on every port-1 header behind one held port-0 header. The change was
+not committed, the item needs narrowing, and the bench run stays a listed
+miss in ``signoff/pending``.
 
 Six faults were added: three put back one cause each (``latency_pick_by_port``,
 ``latency_bank_previous``, ``latency_claimed_pair``) and three break the
