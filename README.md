@@ -75,8 +75,8 @@ layout yet, and the figures of this run were not recorded into
 | Standard-cell area | not above release 1.3's synthesis | **not met**: 8,318.5 um2 against 8,294.6 um2 (+0.29%), the arbiter's map and pick; 8,281.8 um2 in r17 | r18 |
 | Window depth | 32 to 44, planned 40 | 32 | r01, r05 |
 | Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um, unchanged | r18 |
-| Release rate | 1.95 or more headers a cycle | 2.00, ORDER_CTRL clear (workload run in Verilator) | bench `workload`, RTL of r18 |
-| Unblocked latency | at most 12 edges | **not met in one run**: 10 to 11 in the three latency runs and the workload, but 13 and 14 edges in reorder_wrap, where headers waited in the window behind older entries | bench, RTL of r18 |
+| Release rate | 1.95 or more headers a cycle | 2.00, ORDER_CTRL clear (workload run in Verilator) | bench `workload`, RTL of 40f6b89 |
+| Unblocked latency | at most 12 edges | **not met in one run**: 10 to 11 in the three latency runs and the workload, but 13 and 14 edges in reorder_wrap, where headers waited in the window behind older entries | bench, RTL of 40f6b89 |
 | Setup and hold, SS and FF, mode_a, mode_b, shift | met, and not under r17's +25.5 and +8.0 ps | met, 54 of 54 slack items; worst setup +27.5 ps (mode_a, SS, a reorder-buffer read into ``u_rob.data_word[203]``), worst hold +8.1 ps (FF, a scan hop in the window) | r18 |
 | Lane 1 read data, worst since release 1.2 | met | +92.0 ps on bit 0 and +129.0 ps on bit 1 at SS (+93.6 and +112.9 ps in r17) | r18 |
 | Hold buffers | at most 4,000 (specification, section 11.4) | 2,530 (1,904 in r17) | r18 |
@@ -86,7 +86,7 @@ layout yet, and the figures of this run were not recorded into
 | Clock transition | at most 80 ps at every pin of the tree, SS, built to 75 | **not met**: 94.0 ps (SS), 89.5 ps (TT), 89.8 ps (FF) at three inputs on one BUFx16f net (``clknet_3_0_0__2689_``), every mode; 74.7 ps in r17 | r18 |
 | Mode A/B insertion difference | at most 25 ps a flop | 0.7 ps (SS), 0.6 ps (FF) | r18 |
 | Static IR drop | at most 3% per rail | 8.77 mV (1.25%) on VDD, 8.33 mV (1.19%) on VSS; estimate | r18 |
-| Power | goal 104.5 mW at TT on the workload, budget 91.3 mW, SRAMs at most 79.9 mW | not read from the record run, which was stopped before its report; the power check passed against the budget; estimate | r18 |
+| Power | goal 104.5 mW at TT on the workload, budget 91.3 mW, SRAMs at most 79.9 mW | not read from the record run, which was stopped before its report; its power check (5 of 5) and the power goal passed; estimate | r18 |
 | Utilization | 54% at start | 53.9% planned, 56.0% routed | r18 |
 | Revision cells | kept by every stage, each bit's net on M1, V1 and M2 | 12 cells fixed as planned in the floorplan, placed and final DEFs (trial layout of r18) | r18 trial |
 
