@@ -97,6 +97,14 @@ failed on every port-1 header behind one held port-0 header. The change was
 not committed, the item needs narrowing, and the bench run stays a listed
 miss in ``signoff/pending``.
 
+A CI rehearsal on commit d22fecd (the sign-off command's bench in its own
+build) also failed ordering_stalls with order_random::
+
+   order_random, edge 13095: unblocked seq 0x03f (MsgD ... RO, group 3,
+     port 3) took 13 edges from ingress to the release register
+
+It is not diagnosed and is listed in ``signoff/pending`` as well.
+
 Six faults were added: three put back one cause each (``latency_pick_by_port``,
 ``latency_bank_previous``, ``latency_claimed_pair``) and three break the
 two-write execution (``pair_lock_lane1_write``, ``pair_limit_lane1_old``,

@@ -139,7 +139,7 @@ Done on main since release 2.1, not signed off:
 
 Open on main:
 
-- Not signed off; `signoff/pending` lists the bench run, coverage,
+- Not signed off; `signoff/pending` lists two bench runs, coverage,
   mutants, gate-level simulation and faults. The record run of r18 failed the bench, coverage,
   mutants and gate-level simulation on two runs, and the project's clock
   tree check failed (table above). Its faults check and the project checks
@@ -153,6 +153,9 @@ Open on main:
   release 2.1, so it was not applied. The item needs narrowing, and the
   bench run stays a listed miss in `signoff/pending` with the coverage,
   mutants, gate-level and faults checks that need every run to pass.
+- ordering_stalls with order_random fails in the sign-off command's bench
+  on the RTL of 40f6b89: an MsgD with RO set takes 13 edges in order_random
+  at edge 13095. It is not diagnosed and is listed in `signoff/pending`.
 - The r18 tree has three inputs at 94 ps on one BUFx16f net. A trial ECO
   that clones such a driver was run on a copy of r18 and is not in the
   flow (run record r18, section 5).
