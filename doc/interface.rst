@@ -668,8 +668,8 @@ until its release:
   transferred at an ingress port at least three edges earlier,
 * every older header that it waits for (section 7) was transferred at least
   one edge earlier and was itself unblocked,
-* every older header still in the block when it is transferred was itself
-  unblocked, so that no backlog of an earlier hold lies ahead of it,
+* it is due 10 edges after its ingress (below), so that no backlog of an
+  earlier hold lies ahead of it,
 * if it is a flag, every count in its scope is zero as seen at the bridge,
 * if it is a counted write, no flag whose scope includes its group waits, and
   its group's count is below 1,020,
@@ -677,6 +677,16 @@ until its release:
   transferred at the release ports before the header was taken,
 * ``rel0_ready`` and ``rel1_ready`` are high,
 * the window holds fewer headers than its limit.
+
+Due edges are those of a drain that loads the release register in sequence
+order from the last reset on. At every edge at which the register is empty or
+its headers are transferred, this drain loads the next one or two headers in
+sequence order that may load. A header may load from 10 edges after its
+ingress, and one that fails an item of the list other than the first,
+second and fourth only from the edge at which it reached the release
+register. A header's due edge is the edge at which this drain loads it. A
+hold of the readys, the tracker or the group map thus leaves later headers
+due late until arrivals fall below two a cycle and the drain catches up.
 
 With unblocked headers offered at two per cycle and both release readys high,
 two headers leave per cycle. A sustained run must measure at least 1.95
