@@ -771,6 +771,8 @@ module emuwren_ord_tb;
     board.finish();
     if (board.unblocked == 0)
       board.fail("no unblocked header was measured");
+    $display("NOTE due edges: %0d headers reached the release register before the in-order drain loaded them",
+             board.early_loads);
     $display("SUMMARY run %s seed %0d: %0d resets, %0d headers released (%0d flags), %0d unblocked measured, %0d errors, %0.1f ns",
              run_list, seed, resets_done, board.total_released, board.total_flags, board.unblocked,
              board.errors, $realtime / 1ns);

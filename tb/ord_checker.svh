@@ -36,7 +36,12 @@ typedef struct {
 
   // unblocked-latency bookkeeping
   bit          held;
+  bit          blocked;
   string       why;
+  bit          classified;
+  bit          judged;
+  int          due_edge;
+  int          load_rank;
   bit          in_window;
   int          scan_from;
   int          snap_stall;
@@ -109,11 +114,21 @@ class ord_checker;
   // GROUP_MAP writes whose completion has not left
   int          commits_open[$];
 
+  // in-order drain that gives each header its due edge
+  int          drain_edge;
+  bit          drain_open;
+  int          drain_next;
+  int          drain_count;
+  int          drain_slots;
+  bit          drain_readys[int];
+  int          loads;
+
   // figures
   int          worst_latency;
   int          total_released;
   int          total_flags;
   int          unblocked;
+  int          early_loads;
 
   function new(string run_name, logic [15:0] self_id);
     this.run_name     = run_name;
@@ -127,6 +142,8 @@ class ord_checker;
     total_released    = 0;
     total_flags       = 0;
     unblocked         = 0;
+    early_loads       = 0;
+    drain_edge        = -1;
     cycles_stall      = 0;
     cycles_full       = 0;
     cycles_nonzero_any = 0;
@@ -173,6 +190,7 @@ class ord_checker;
   // Reset: everything in flight is discarded by the block and its neighbours
   // ----------------------------------------------------------------------------
   function void reset_model();
+    judge_pending();
     for (int s = 0; s < SLOTS; s++)
       entries[s].state = UNUSED;
     foreach (by_seq[s])
@@ -197,6 +215,13 @@ class ord_checker;
     window_entering.delete();
     limit_writes.delete();
     commits_open.delete();
+    drain_edge      = -1;
+    drain_open      = 1'b0;
+    drain_next      = 0;
+    drain_count     = 0;
+    drain_slots     = 0;
+    drain_readys.delete();
+    loads           = 0;
     foreach (rate_front[p])
       rate_front[p] = -1000000000;
     foreach (bank_last[b])
@@ -231,6 +256,9 @@ class ord_checker;
     seq   = index % SEQ_SPAN;
     if (by_seq[seq] >= 0)
       fail($sformatf("testbench: sequence 0x%03h is still in flight at index %0d", seq, index));
+    if (index - drain_next >= SLOTS)
+      fail($sformatf("testbench: the due-edge drain is %0d headers behind at index %0d",
+                     index - drain_next, index));
     fmt  = header[31:29];
     kind = header[28:24];
 
@@ -243,7 +271,12 @@ class ord_checker;
     e.transfer     = -1;
     e.transfer_edge = -1;
     e.held         = 1'b0;
+    e.blocked      = 1'b0;
     e.why          = "";
+    e.classified   = 1'b0;
+    e.judged       = 1'b0;
+    e.due_edge     = -1;
+    e.load_rank    = -1;
     e.in_window    = 1'b0;
     e.scan_from    = index;
     e.claimed      = (kind == TYPE_CFG0) && (fmt == FMT_3DW || fmt == FMT_3DW_DATA) &&
@@ -440,6 +473,12 @@ class ord_checker;
     entries[slot].held = 1'b1;
   endfunction
 
+  // Held from the block's side: it may load only from its own load edge.
+  function void hold_block(int index, string reason);
+    hold(index, reason);
+    entries[index % SLOTS].blocked = 1'b1;
+  endfunction
+
   // Once a header and every older one are taken, its ingress edge is held
   // against all older ones: the header k places before it at least k/2 edges
   // (rounded down) earlier, and the last one of its bank at least three.
@@ -502,7 +541,7 @@ class ord_checker;
       // A completion released at this edge is recorded after the captures,
       // so it still counts as open here.
       if (commits_open.size() > 0 && commits_open[0] < index)
-        hold(index, "the completion of an older GROUP_MAP write had not left when it was taken");
+        hold_block(index, "the completion of an older GROUP_MAP write had not left when it was taken");
       entries[slot].scan_from  = oldest_live;
       entries[slot].snap_stall = cycles_stall;
       entries[slot].snap_full  = cycles_full;
@@ -530,6 +569,8 @@ class ord_checker;
     if (e.state != TAKEN || e.load_edge >= 0)
       return;
     entries[slot].load_edge = at_edge;
+    entries[slot].load_rank = loads;
+    loads++;
     if (e.in_window) begin
       entries[slot].in_window = 1'b0;
       window_count--;
@@ -539,60 +580,159 @@ class ord_checker;
     if (index >= next_uncaptured)
       hold(index, "an older header was not yet taken at ingress");
     if (cycles_stall != e.snap_stall)
-      hold(index, "a release ready was low");
+      hold_block(index, "a release ready was low");
     if (cycles_full != e.snap_full)
-      hold(index, "the window may have held its limit");
+      hold_block(index, "the window may have held its limit");
     if (e.flag && (e.scope_all ? cycles_nonzero_any : cycles_nonzero[e.group]) != e.snap_scope)
-      hold(index, "a count in its scope was not zero");
+      hold_block(index, "a count in its scope was not zero");
     if (e.counted && cycles_block[e.group] != e.snap_block)
-      hold(index, "a flag whose scope holds its group may have waited");
+      hold_block(index, "a flag whose scope holds its group may have waited");
     if (e.counted && cycles_near[e.group] != e.snap_near)
-      hold(index, "its group's count was near 1,020");
+      hold_block(index, "its group's count was near 1,020");
 
-    // Every older header that it waits for came at least one edge earlier
-    // and was unblocked. One loaded by 9 edges after this header's ingress
-    // was picked no later than this header can enter the window (edge 7),
-    // so it sets no dependency.
-    for (int older = e.scan_from; older < index && !entries[slot].held; older++) begin
+    drain();
+  endfunction
+
+  // Every older header that it waits for came at least one edge earlier
+  // and was unblocked. One loaded by 9 edges after this header's ingress
+  // was picked no later than this header can enter the window (edge 7),
+  // so it sets no dependency. Every older header must be judged first.
+  function void classify(int index);
+    int     slot;
+    entry_t e;
+    slot = index % SLOTS;
+    if (entries[slot].classified)
+      return;
+    entries[slot].classified = 1'b1;
+    e = entries[slot];
+    for (int older = e.scan_from; older < index && !entries[slot].blocked; older++) begin
       entry_t o;
-      bit     waits;
       o = entries[older % SLOTS];
       if (o.state == KILLED || o.state == UNUSED)
         continue;
       if (o.load_edge >= 0 && o.load_edge <= e.capture_edge + 9)
         continue;
-      waits = must_wait(e.kind, e.ro, e.ido, e.order_id, e.txn, e.commit,
-                        o.kind, o.order_id, o.txn);
-      if (!waits)
+      if (!must_wait(e.kind, e.ro, e.ido, e.order_id, e.txn, e.commit,
+                     o.kind, o.order_id, o.txn))
         continue;
-      if (o.load_edge < 0)
-        hold(index, $sformatf("it waits for older %s, still in the block", describe(older)));
+      if (o.load_edge < 0 || o.load_rank > e.load_rank)
+        hold_block(index, $sformatf("it waits for older %s, still in the block", describe(older)));
       else if (o.held)
-        hold(index, $sformatf("it waits for older %s, which was not unblocked", describe(older)));
+        hold_block(index, $sformatf("it waits for older %s, which was not unblocked", describe(older)));
       else if (o.capture_edge >= e.capture_edge)
-        hold(index, $sformatf("it waits for older %s, taken at the same edge", describe(older)));
+        hold_block(index, $sformatf("it waits for older %s, taken at the same edge", describe(older)));
     end
+  endfunction
 
-    if (!entries[slot].held) begin
-      int latency;
-      latency = at_edge - e.capture_edge;
-      unblocked++;
-      if (latency > worst_latency)
-        worst_latency = latency;
-      if (latency > 12)
-        fail($sformatf("unblocked %s took %0d edges from ingress to the release register, more than 12",
-                       describe(index), latency));
+  // ----------------------------------------------------------------------------
+  // Due edges: the in-order drain, one step per edge, replayed from the edge
+  // at which it last stopped
+  // ----------------------------------------------------------------------------
+  // The drain stops at a header that may load by its ingress edge but has
+  // not reached the release register yet, because only then is it known
+  // whether it is held from the block's side. It goes on from that edge once
+  // the header is loaded.
+  function void drain();
+    if (drain_edge < 0)
+      return;
+    advance();
+    while (drain_edge <= now_edge) begin
+      if (!drain_open) begin
+        if (drain_count > 0 && drain_readys.exists(drain_edge) && drain_readys[drain_edge])
+          drain_count = 0;
+        drain_slots = (drain_count == 0) ? 2 : 0;
+        drain_open  = 1'b1;
+      end
+      while (drain_slots > 0 && drain_next < next_index) begin
+        int     slot;
+        entry_t e;
+        slot = drain_next % SLOTS;
+        e    = entries[slot];
+        if (e.state == UNUSED || e.state == KILLED) begin
+          drain_next++;
+          continue;
+        end
+        if (e.state == QUEUED || drain_edge < e.capture_edge + 10)
+          break;
+        if (e.load_edge < 0)
+          return;
+        classify(drain_next);
+        if (entries[slot].blocked && drain_edge < e.load_edge)
+          break;
+        judge(drain_next, drain_edge);
+        drain_next++;
+        drain_slots--;
+        drain_count++;
+      end
+      drain_readys.delete(drain_edge);
+      drain_open = 1'b0;
+      drain_edge++;
+    end
+  endfunction
+
+  // Final judgement once the drain loads the header: the due-edge item,
+  // then the 12-edge bound on what is left unblocked.
+  function void judge(int index, int due);
+    int     slot;
+    int     latency;
+    entry_t e;
+    slot = index % SLOTS;
+    entries[slot].due_edge = due;
+    if (entries[slot].judged)
+      return;
+    entries[slot].judged = 1'b1;
+    e = entries[slot];
+    if (e.load_edge < due)
+      early_loads++;
+    if (due > e.capture_edge + 10)
+      hold(index, $sformatf("it was due %0d edges after its ingress, behind older headers",
+                            due - e.capture_edge));
+    if (entries[slot].held)
+      return;
+    latency = e.load_edge - e.capture_edge;
+    unblocked++;
+    if (latency > worst_latency)
+      worst_latency = latency;
+    if (latency > 12)
+      fail($sformatf("unblocked %s took %0d edges from ingress to the release register, more than 12",
+                     describe(index), latency));
+  endfunction
+
+  // A header that the drain has not loaded by now is due after now. Where
+  // that is already more than 10 edges after its ingress, the item fails
+  // whatever the readys do later, so it is judged held without waiting.
+  function void judge_pending();
+    drain();
+    for (int index = drain_next; index < next_index; index++) begin
+      int     slot;
+      entry_t e;
+      slot = index % SLOTS;
+      e    = entries[slot];
+      if (e.state == UNUSED || e.state == KILLED || e.judged)
+        continue;
+      if (e.state == QUEUED || e.load_edge < 0 || drain_edge <= e.capture_edge + 10)
+        break;
+      classify(index);
+      entries[slot].judged = 1'b1;
+      early_loads++;
+      hold(index, $sformatf("it was due no sooner than %0d edges after its ingress, behind older headers",
+                            drain_edge - e.capture_edge));
     end
   endfunction
 
   // Empty when the header reached the release register unblocked.
   function string unblocked_reason(int index);
     entry_t e;
+    judge_pending();
     e = entries[index % SLOTS];
     if (e.state == UNUSED || e.state == QUEUED)
       return "never taken at ingress";
     if (e.load_edge < 0)
       return "never reached the release register";
+    if (!e.judged) begin
+      fail($sformatf("testbench: %s is not yet judged against its due edge", describe(index)));
+      return "not yet judged against its due edge";
+    end
     return e.held ? e.why : "";
   endfunction
 
@@ -833,6 +973,11 @@ class ord_checker;
         window_limit = limit_writes[k].old_limit;
     if (window_count >= window_limit)
       cycles_full++;
+
+    if (drain_edge < 0)
+      drain_edge = now_edge;
+    drain_readys[now_edge] = readys_high;
+    drain();
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -840,7 +985,16 @@ class ord_checker;
   // ----------------------------------------------------------------------------
   function void finish();
     int missing;
+    int unjudged;
     advance();
+    judge_pending();
+    unjudged = 0;
+    for (int index = drain_next; index < next_index; index++)
+      if (entries[index % SLOTS].load_edge >= 0 && !entries[index % SLOTS].judged)
+        unjudged++;
+    if (unjudged > 0)
+      fail($sformatf("testbench: %0d headers that reached the release register are not judged against their due edge",
+                     unjudged));
     missing = 0;
     for (int index = oldest_live; index < next_index; index++) begin
       if (entries[index % SLOTS].state == QUEUED || entries[index % SLOTS].state == TAKEN) begin
