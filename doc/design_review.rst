@@ -719,10 +719,11 @@ none, and the testbench run or flow record that covers it.
        two a cycle, and the first taken after the completion leaves about 60
        edges later; a flag hold that frees 30 writes gives 17.
      - serious
-     - The interface's list also requires every older header still in the
-       block at the transfer to have been unblocked. The testbench's checker
-       does not apply this item, so it holds more headers to the bound than
-       the list promises, and passes.
+     - The interface's list requires a header to be due 10 edges after its
+       ingress: a drain that loads two headers a cycle in sequence order,
+       and a held header no earlier than it reached the release register,
+       must load it then. A backlog counts only while it lasts. The
+       testbench's checker applies the item.
      - testbench, every run
    * - Z2
      - Sections 13.1 and 14.3 said that two claimed writes never execute in
