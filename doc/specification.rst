@@ -65,7 +65,7 @@ total                                                                           
 ===================  =========  =====================================================  ============  ===========
 
 The arbiter of section 3.2 replaced the round-robin pick after run r05. Run
-r18's synthesis gives it 1,475 cells, and 58,482 in all.
+r19's synthesis gives it 1,770 cells, and 58,981 in all.
 
 Wrappers hold every library cell that the RTL names: ``ord_sram_256x128`` and
 ``ord_sram_256x32`` (the macros ``fakeram_256x128`` and ``fakeram7_256x32``),
@@ -1290,7 +1290,7 @@ command does not measure:
   equivalence proofs of that RTL against release 2.0's (``make
   equiv-release``, which must fail on its planted errors in ``make
   equiv-release-bad``). The pick and the claimed-write execution changed
-  after it, so the proofs do not apply to the RTL of run r18,
+  after it, so the proofs do not apply to the RTL of runs r18 and r19,
 * the power of a sign-off run by class, unit and tree cell, and the register
   census and SRAM accesses of the RTL on the workload (section 11.5).
 

@@ -38,6 +38,7 @@ with the 14,045 um2 of macros.
    "r17", "as r16, ECO stage 9e14aab (release 2.1, a89feca)", "GDS after ECO, record run (28 PASS, faults stopped on the configuration), faults alone (PASS, 22 of 22), release sign-off (PASS, a89feca)", "met (+25.5)", "met", "0", "met (+8.0)", "0 short (177 over adjusted)", "0", "58,095", "22,327"
    "r18 trial 1", "first latency mend (skid-queue yield), flow bcd5f94 less the revision repeater", "GDS after ECO, slack 54/54, electrical FAIL (5 pins, revision buffer nets, 417 ps)", "met", "met", "0", "met", "n/r", "0", "59,107", "n/r"
    "r18", "latency change (a5c173f), flow bcd5f94", "GDS after ECO, record run (24 PASS, bench, gatesim FAIL, coverage, mutants ERROR, faults not completed), clock tree check FAIL (94.0 ps)", "met (+27.5)", "met", "0", "met (+8.1)", "n/r", "0", "58,482", "22,363"
+   "r19", "bank wait to 69 ahead (40f6b89), flow bcd5f94", "GDS after ECO, record run (28 PASS, faults FAIL: 26 of 28 caught), project checks PASS", "met (+29.2)", "met", "0", "met (+8.1)", "0 short (1,699 over adjusted)", "0", "58,965", "22,416"
 
 n/r: the run did not reach the stage that measures it. From r06 on, "met"
 means that the sign-off command's slack check passed in every mode at SS and
@@ -62,6 +63,7 @@ alone.
 * ``r12_metal_lock.rst``: LOCK and the ID revision as a metal-only change on the spares of r11, the change list, the trials that failed, the frozen figures, the proofs against r11 and rtl/, layers and masks, worst paths by class before and after, DRC draws over the changed windows, the spares left, the release run of release 1.3.
 * ``r16_revision_cells.rst``: release 2.1, ID 0x4F520002 and the revision cells, the testbench changes line by line, faults, mutants, coverage and the message model, the proofs against release 2.0, r16's setup and clock-transition misses and the ECO stage that mended them, every target against r15 with the worse ones' paths and causes, power by class, the metal-step rehearsal, the record and release runs.
 * ``r18_latency_bound.rst``: the three causes of unblocked headers over 12 edges and their fixes, the testbench's classification and new runs, the message model, the revision-buffer slew of the first trial and the ECO step that mends it, r18 against r17, the clock transition miss and the trial that cloned tree drivers, the record run.
+* ``r19_due_edges.rst``: the backlog item by due edges of an in-order drain and the checker that applies it, its results on main and on release 2.1, the corrected fault patch, r19 against r18, the clock tree on the new placement, the record run and its two surviving faults.
 * ``r13_power_recovery.rst``: release 2.0 from rtl/ in one flow, the measurements of r12 (``power_r12.txt``, ``census_r12.txt``), the plan and its review, the census after (``census_r13.txt``), synthesis with the area goal, the spares, the clock gates in the tree and trials t1 to t3, every target against r12 by class, power by class, r14's register split, r15's ECO stage on the sign-off extraction, its whole sign-off run and the release run.
 
 The pictures are drawn by ``make pictures`` from the final DEF and reduced
@@ -76,7 +78,7 @@ with the clock gates of the core framed), ``routed_r13.png``,
 ``congestion_r13.png`` and ``spares_r13.png``, the same four of r15,
 the layout of release 2.0, the same four of r17, the layout of release
 2.1, whose placement picture colours every unit and frames the clock gates
-and the revision cells, and the same four of r18.
+and the revision cells, and the same four of r18 and of r19.
 
 3 Recorded figures
 ==================
@@ -84,7 +86,7 @@ and the revision cells, and the same four of r18.
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/emuwren_ord.toml --record``, and its record check
 holds later runs to those figures within 2%. It is not edited by hand. All
-its figures were last written by the record run of the r17 layout, release
-2.1 on the layout of commit ad66442 (``make signoff SIGNOFF_RECORD=1``, eight
-jobs, 28 checks passed; its faults check stopped on the configuration and
-passed in a run of its own).
+its figures were last written by the record run of the r19 layout, the RTL
+of commit 40f6b89 (``make signoff SIGNOFF_RECORD=1`` started on commit
+21fbaba, eight jobs, 28 checks passed, the faults check failed with two
+survivors, run record r19).
