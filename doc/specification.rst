@@ -1300,34 +1300,36 @@ their own, which stay in those releases' commits.
 12.5 Status
 -----------
 
-The state of each check on the layout of run r17, release 2.1 laid out from
-the RTL, is listed below, from its record run (28 checks passed, the faults
-check stopped on a duplicated configuration entry and then passed in a run of
-its own) and the project checks of the same run. Run records are kept in
-``runs/``, and the README gives the sign-off verdict.
+The state of each check on the layout of run r19, the RTL on main laid out
+from rtl/, is listed below, from its record run (28 checks passed, the
+faults check failed on two faults) and the project checks of the same run.
+Run records are kept in ``runs/``, and the README gives the sign-off verdict.
 
 =========================================  ====================================================
 Check                                      State
 =========================================  ====================================================
-protocol models                            both pass
-reference model self-test                  33 cases pass
+protocol models                            both pass (message model at commit f183dec, not run
+                                           on r19)
+reference model self-test                  33 cases pass (not run on r19)
 testbench, twelve runs on the RTL          all pass, 2.00 headers per cycle, unblocked
-                                           latency 10 edges (11 at most over all runs)
-mutants of the sign-off command            30 of 30, and 19 of 20 in control logic
-faults of ORDER_CTRL, LOCK and ID          22 patches, each caught
-clock-gate assertions                      pass on four runs, no antecedent vacuous
-equivalence against release 2.0            every point equal at METAL_REV 0, 3, 5 and 8,
-                                           six planted errors fail
+                                           latency 10 edges on the workload (11 at most over
+                                           all runs)
+mutants of the sign-off command            pass, one survivor in control logic (93)
+faults                                     26 of 28 caught, ``pair_lock_lane1_write`` and
+                                           ``pair_limit_lane1_old`` survive
+clock-gate assertions                      pass on four runs (CI)
+equivalence against release 2.0            applies to release 2.1's RTL only (commit 5dac933),
+                                           not run on this RTL
 revision cells                             kept as planned through floorplan, placement and
                                            the ECO stage, each bit's net on M1, V1 and M2
 clock-switch simulation                    pass on the RTL and on the routed switch at SS
                                            and FF
-clock tree at SS                           insertion 320.7 ps, skew 66.4 ps, largest
-                                           transition 74.7 ps
+clock tree at SS                           insertion 330.2 ps, skew 66.3 ps, largest
+                                           transition 66.8 ps
 clock gate enables                         met in every mode at SS and FF
-hold buffers                               1,904, limit 4,000
-setup and hold, SS and FF, every mode      met, +25.5 ps setup and +8.0 ps hold at worst
-power on the workload                      88.6 mW, goal 104.5 mW, budget 91.3 mW
+hold buffers                               2,388, limit 4,000
+setup and hold, SS and FF, every mode      met, +29.2 ps setup and +8.1 ps hold at worst
+power on the workload                      90.6 mW, goal 104.5 mW, budget 91.3 mW
 =========================================  ====================================================
 
 13 Ordering control change
