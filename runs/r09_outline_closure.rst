@@ -402,8 +402,8 @@ have not been checked by the deck.
 =============
 
 ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=8`` ran once, uninterrupted,
-on a clean clone of commit 4a4d165 with an empty build folder, ``../shared``
-beside it and an empty environment apart from the tool paths. It rebuilt
+on a clean clone of commit 4a4d165 with an empty build folder, the locked
+limits beside it and an empty environment apart from the tool paths. It rebuilt
 the layout from the RTL (the ECO DEF equal byte for byte to the one of the
 runs above), emptied the command's output folder, ran the whole sign-off
 command with the release bars, the project checks, the hand-off package and
