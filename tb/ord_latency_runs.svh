@@ -153,6 +153,7 @@
              spread_stream(SPREAD_TWO_PORTS, 900, 5, "port 1 or 3");
         default: begin
           claimed_pairs();
+          same_register_pairs();
           claimed_stream(900, "claimed writes among messages");
         end
       endcase
@@ -240,6 +241,52 @@
       claimed_pair(REG_STATUS, 1'b1, REG_STATUS, 1'b1, read_after);
       claimed_pair(REG_ID, 1'b0, REG_HIGH_WATER, 1'b1, read_after);
     end
+  endtask
+
+  // Both writes of a pair to one register, the second over what the first
+  // left. Only the edge they were taken at is checked here, because a limit
+  // write may hold the window and so these make no latency case.
+  task automatic register_pair(int register, logic [31:0] first_data, logic [3:0] first_enables,
+                               logic [31:0] second_data, logic [3:0] second_enables,
+                               logic [31:0] expected, string name, string what);
+    int first;
+    int read;
+
+    offers_begin(1'b1, what);
+    cfg_write(register, first_data, first_enables, 1'b1, 0);
+    first = last_index;
+    cfg_write(register, second_data, second_enables, 1'b1, 1);
+    offers_end();
+    if (board.capture_edge_of(last_index) != board.capture_edge_of(first))
+      board.fail($sformatf("testbench: %s taken at edges %0d and %0d", what,
+                           board.capture_edge_of(first), board.capture_edge_of(last_index)));
+
+    cfg_read(register);
+    read = last_index;
+    board.expect_read(read, READ_EXACT, expected, 32'hFFFF_FFFF);
+    wait_released(read, 300, what);
+    if (board.result_of(read) != expected)
+      board.fail($sformatf("%s: %s read 0x%08h, expected 0x%08h", what, name,
+                           board.result_of(read), expected));
+  endtask
+
+  // Lane 1 merges into the limit that lane 0 left, and leaves byte 0 alone.
+  // Lane 1 after a locking write on lane 0 is a locked write, and only a
+  // reset clears LOCK again.
+  task automatic same_register_pairs();
+    logic [31:0] value;
+
+    value = 32'(rng.between(6, board.depth - 6));
+    register_pair(REG_WINDOW_LIM, value, 4'h1, {24'h0, 8'(rng.next())}, 4'hE, value, "WINDOW_LIM",
+                  $sformatf("WINDOW_LIM %0d on lane 0, bytes 3:1 on lane 1, in %s", value, mode_name()));
+    cfg_write(REG_WINDOW_LIM, 32'd63);
+    settle();
+    cfg_check(REG_WINDOW_LIM, board.depth);
+
+    register_pair(REG_ORDER_CTRL, 32'h8000_0000, 4'h9, {30'(rng.next()), 2'(rng.between(1, 3))},
+                  4'h1, 32'h8000_0000, "ORDER_CTRL",
+                  $sformatf("locking ORDER_CTRL write on lane 0, bits 1:0 on lane 1, in %s", mode_name()));
+    unlock_by_reset($sformatf("rst_n after a locking pair in %s", mode_name()));
   endtask
 
   task automatic run_latency_claimed_pairs();
