@@ -1187,7 +1187,9 @@ latency_ports          RO messages at two a cycle, ports in the order 0, 1, 0, 0
 latency_two_ports      the same on port 1 or port 3 at random, so that one port runs eight or
                        more sequence numbers ahead
 latency_claimed_pairs  pairs of claimed CfgWr0s taken at one edge (HIGH_WATER and STATUS,
-                       without data, registers 11 and above), alone and with a read behind
+                       without data, registers 11 and above), alone and with a read behind,
+                       and two pairs on one register read back: WINDOW_LIM with lane 1's
+                       byte 0 disabled, and a locking ORDER_CTRL write beside a lane 1 write
 =====================  ========================================================================
 
 The sign-off command accepts twelve runs, so the last five runs above share

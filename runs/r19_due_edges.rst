@@ -156,8 +156,36 @@ which no input within the interface's 20 ns hold of ``clk_sel`` reaches
 The two faults break the execution of two claimed writes in one drain cycle:
 a lane 1 ORDER_CTRL write that sees LOCK as it was before lane 0's locking
 write, and a lane 1 WINDOW_LIM write merged into the limit as it was before
-lane 0's. No bench run drains two such writes together, so neither is
-caught, and the faults check is listed in ``signoff/pending``.
+lane 0's. No bench run then drained two such writes together, so neither
+was caught.
+
+Two directed cases were then added to latency_claimed_pairs (commit
+b3df80b), in mode A and mode B: a WINDOW_LIM write on lane 0 beside a lane 1
+WINDOW_LIM write with byte 0 disabled, and a locking ORDER_CTRL write on
+lane 0 beside a lane 1 write of bits 1:0, each read back, LOCK then cleared
+by ``rst_n``. In Verilator the bench passes on the RTL and fails on each
+fault::
+
+   locking ORDER_CTRL write on lane 0, bits 1:0 on lane 1, in mode A:
+     ORDER_CTRL read 0x80000002, expected 0x80000000
+   WINDOW_LIM 22 on lane 0, bytes 3:1 on lane 1, in mode A: WINDOW_LIM read
+     0x00000020, expected 0x00000016
+
+The sign-off command was then run once more on the same layout with the
+record flag (``signoff run signoff/emuwren_ord.toml -D build=build -j 8
+--record`` on commit d430e2d, the command of ``make signoff`` without the
+project checks, which had passed on this layout in the run above)::
+
+   PASS  lock, size, structure, placement, design, crossings, lvs, equiv,
+         parasitics, electrical 19/19, grid, slack 54/54, corners, rtl,
+         power, routing, bench 17/17, macros, coverage, ir, gatesim 24/24,
+         drc, mutants, exceptions, clocks 15/15, constrained, sdc, goals
+
+Its faults check had judged the first eight faults (each caught) when the
+work was landed, and then went on one fault at
+a time; the two faults above had not yet been judged by the command. The
+faults check stays listed in ``signoff/pending``, and ``runs/signoff.csv``
+keeps the figures of the record run above.
 
 5 Not run
 =========

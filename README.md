@@ -64,7 +64,10 @@ FAIL with 28 checks passed and one failed: the faults check caught 26 of the
 the bench (section Status). Every layout check passed (slack 54 of 54,
 electrical 19 of 19, clocks, DRC, LVS, IR, power), as did the bench (17 of
 17), coverage, mutants and gate-level simulation (24 of 24), and every
-project check after it.
+project check after it. Two bench cases then added for the surviving faults
+fail on each in Verilator; a second run of the sign-off command on the same
+layout with them passed every check but the faults check, which had not
+finished when this commit was made (run record r19, section 4).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -122,7 +125,9 @@ Done on main since release 2.1:
 - Testbench: unblocked headers classified by the interface's list, due
   edges from a model of the in-order drain (commit d95cec7); runs
   latency_ports, latency_two_ports and latency_claimed_pairs fail on release
-  2.1 and pass on the RTL on main; six new faults.
+  2.1 and pass on the RTL on main; six new faults; two claimed writes to
+  one register in one drain cycle (WINDOW_LIM, and ORDER_CTRL beside a
+  locking write) read back (commit b3df80b).
 - Message model: two ORDER_CTRL writes in one drain cycle, 25.6 million
   states, two planted errors fail it.
 - The clock-gate enable check exempts the clock switch's gates in shift
@@ -135,12 +140,14 @@ Done on main since release 2.1:
 
 Open on main:
 
-- Not signed off: `signoff/pending` lists the faults check. The bench
-  drains no two claimed writes to ORDER_CTRL, or to WINDOW_LIM, in one
-  cycle, so a lane 1 write that ignores a LOCK set by lane 0
+- Not signed off: `signoff/pending` lists the faults check. In the record
+  run of r19 a lane 1 write that ignores a LOCK set by lane 0
   (`pair_lock_lane1_write`) and a lane 1 WINDOW_LIM write merged into the
-  value before lane 0's (`pair_limit_lane1_old`) pass it (run record r19,
-  section 4).
+  value before lane 0's (`pair_limit_lane1_old`) passed the bench. The
+  cases added for them (commit b3df80b) fail on each in Verilator and pass
+  on the RTL, and the sign-off command's bench, coverage, mutants and
+  gate-level checks passed with them, but its faults check on that bench
+  did not finish at this commit (run record r19, section 4).
 - Where flags wait, the block lets younger headers pass them while the
   interface's due edges follow an in-order drain, so those headers are due
   late and are not held to the bound: ordering_stalls measures 139 of
