@@ -704,9 +704,10 @@ in the table below.
 ====================================================  ========================================================
 Events in one cycle                                   Outcome
 ====================================================  ========================================================
-two ports, headers for one bank                       the older is written first, the other three or more cycles later, nothing lost
+two ports, headers for one bank                       the older is written first, the other one or more cycles later, nothing lost
 two ports, one sequence number                        one header survives, which one is free (section 6)
-buffer write and drain read on one bank               a read of a head known to be stored goes first, then the
+buffer write and drain read on one bank               a read of a head known to be stored goes first, unless a
+                                                      second word for the bank waits behind the write, then the
                                                       write, then a read of a head not yet seen. Only delay.
 pick of an entry and an arrival                       the arrival sets no dependency on the picked entry
 two arrivals                                          lane 1 is younger and is compared with lane 0

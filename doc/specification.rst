@@ -146,24 +146,24 @@ to the lower port. Younger heads of other ports never pass the head that the
 drain needs next, so a port that carries consecutive sequence numbers keeps
 up with its arrivals.
 
-A bank is closed to the arbiter while its request flop or a lane register
-holds a word for it, so one bank takes at most one write every three cycles. A
-head therefore never goes ahead of an older header of its own bank. It yields
-to an older offered head of its bank, and it waits while the previous header
-of its bank (eight sequence numbers before it) lies at or after the commit
-pointer and has not been taken. The arbiter keeps a 64-bit map of the sequence
-numbers taken from the commit pointer on for this, indexed by bits 5:0. A take
-less than 62 ahead of the pointer sets its bit, the two bits just behind the
-pointer are cleared in every cycle, since the pointer moves two a cycle at
-most, and a core reset clears the map. A set and a clear never meet on one
-bit. Otherwise a port that runs ahead would close a bank for three cycles in
-front of an older header that arrives a cycle later, and every header behind
-that one would wait too. Each port sends in increasing order, so the header
-waited for is never behind the waiting head in its own port. A head 70 or more
-ahead of the commit pointer does not wait, since the header eight before it is
-then 62 or more ahead and sets no bit. Words of one bank share sequence bits
-2:0, so the sign of the difference of bits 11:3 orders them. The bank is sent
-to the band decoded, so the request flop needs no compare after the long wire.
+A bank is closed to the arbiter while its request flop is full and a lane
+register holds a word for it. It is also closed while it holds one of the two
+and the drain may read a stored word of the bank in the next cycle, that is a
+word known to be written at one of the four sequence numbers from the launch
+pointer on. A word in a lane register moves to the request flop at the next
+edge. A full request flop with a word behind it in a lane register is written
+in that cycle, and the drain launches no read of that bank then, so the
+request flop is empty or being written whenever a picked word reaches it. The
+drain waits for such a write only after a retry has moved its launch pointer
+back. A bank that the drain is not about to read takes writes in two
+consecutive cycles. A head yields to an older offered head of its bank, so the
+two lanes never meet in one bank, and it never waits for a header that has not
+reached the front of a port. A younger header of a port that runs ahead can
+therefore take a bank one cycle before an older one of that bank arrives, and
+the older one is taken in the next cycle, or after the drain's read of that
+bank when the drain is at least eight sequence numbers short of it. The bank
+is sent to the band decoded, so the request flop needs no compare after the
+long wire.
 
 The reorder buffer holds 2,048 headers in eight banks. Sequence number s is
 stored in bank s[2:0] at row s[10:3], so consecutive sequence numbers never

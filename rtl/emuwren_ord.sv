@@ -91,7 +91,6 @@ module emuwren_ord
   logic [PORTS-1:0]                    offer_valid;
   logic [PORTS-1:0][WORD_BITS-1:0]     offer_word;
   logic [PORTS-1:0]                    take;
-  logic [PORTS-1:0][SEQ_BITS-1:0]      offer_distance;
   logic [PORTS-1:0]                    port_dropped;
   logic [PORTS-1:0]                    port_ahead;
 
@@ -116,7 +115,6 @@ module emuwren_ord
       .offer_valid    (offer_valid[p]),
       .offer_word     (offer_word[p]),
       .take           (take[p]),
-      .offer_distance (offer_distance[p]),
       .dropped        (port_dropped[p]),
       .ahead          (port_ahead[p])
     );
@@ -126,16 +124,16 @@ module emuwren_ord
   logic [LANES-1:0][BANKS-1:0]     lane_bank;
   logic [LANES-1:0][WORD_BITS-1:0] lane_word;
   logic [BANKS-1:0]                bank_busy;
+  logic [BANKS-1:0]                read_soon;
 
   ord_ingress_arbiter u_arbiter (
     .clk            (ck_core),
     .rst            (rst),
     .offer_valid    (offer_valid),
     .offer_word     (offer_word),
-    .offer_distance (offer_distance),
-    .head_low       (head_seq[5:0]),
     .take           (take),
     .bank_busy      (bank_busy),
+    .read_soon      (read_soon),
     .lane_valid     (lane_valid),
     .lane_bank      (lane_bank),
     .lane_word      (lane_word)
@@ -166,6 +164,7 @@ module emuwren_ord
     .lane_bank       (lane_bank),
     .lane_word       (lane_word),
     .bank_busy       (bank_busy),
+    .read_soon       (read_soon),
     .head_seq        (head_seq),
     .sweep           (sweep),
     .group_shift     (group_shift),

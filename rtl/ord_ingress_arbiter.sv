@@ -8,15 +8,14 @@ module ord_ingress_arbiter
   input  logic                             clk,
   input  logic                             rst,
 
-  // port heads and their distance from the drain head
+  // port heads
   input  logic [PORTS-1:0]                 offer_valid,
   input  logic [PORTS-1:0][WORD_BITS-1:0]  offer_word,
-  input  logic [PORTS-1:0][SEQ_BITS-1:0]   offer_distance,
   output logic [PORTS-1:0]                 take,
 
   // reorder buffer
-  input  logic [5:0]                       head_low,
   input  logic [BANKS-1:0]                 bank_busy,
+  input  logic [BANKS-1:0]                 read_soon,
 
   // write lanes to the reorder buffer
   output logic [LANES-1:0]                 lane_valid,
@@ -27,14 +26,22 @@ module ord_ingress_arbiter
   // ----------------------------------------------------------------------------
   // Banks that cannot take a write
   // ----------------------------------------------------------------------------
-  // A bank is closed while its request flop is full or while a lane register
-  // holds a word for it, so the request flop is always empty when a picked word
-  // reaches it two edges later.
+  // A bank is closed while its request flop is full and a lane register holds
+  // a word for it. A word in a lane register moves to the request flop at the
+  // next edge, and a full request flop with a word behind it in a lane register
+  // is written in that cycle, since the drain launches no read of the bank
+  // then. A bank that a read of a stored word may take in the next cycle is
+  // also closed while it holds one word, so the drain rarely waits for such a
+  // write. The request flop is always empty or being written when a picked
+  // word reaches it two edges later.
   logic [BANKS-1:0]                 bank_closed;
   logic [PORTS-1:0][SEQ_BITS-1:0]   offer_seq;
   logic [PORTS-1:0][2:0]            port_bank;
 
-  assign bank_closed = bank_busy | lane_bank[0] | lane_bank[1];
+  logic [BANKS-1:0]                 bank_held;
+
+  assign bank_held   = lane_bank[0] | lane_bank[1];
+  assign bank_closed = (bank_busy & bank_held) | ((bank_busy | bank_held) & read_soon);
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -64,53 +71,18 @@ module ord_ingress_arbiter
   end
 
   // ----------------------------------------------------------------------------
-  // Sequence numbers taken from the drain head on
-  // ----------------------------------------------------------------------------
-  // One bit for each of the 64 sequence numbers from the drain head on,
-  // indexed by seq[5:0], set when the header is taken and cleared once the
-  // head has passed it. The head moves two a cycle at most, so the two below
-  // it are cleared in every cycle. A header 62 or more ahead sets nothing.
-  logic [63:0] taken;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      taken <= '0;
-    end else begin
-      for (int i = 0; i < 64; i++) begin
-        if (i[5:0] == head_low - 6'd1 || i[5:0] == head_low - 6'd2) begin
-          taken[i] <= 1'b0;
-        end
-      end
-      for (int p = 0; p < PORTS; p++) begin
-        if (take[p] && offer_distance[p] < 12'd62) begin
-          taken[offer_seq[p][5:0]] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------------------
   // Bank order
   // ----------------------------------------------------------------------------
-  // A write closes its bank for three cycles, so a head of a bank never goes
-  // ahead of an older header of that bank. It yields to an older offered head
-  // of its bank, and it waits while the header eight before it, the previous
-  // one of its bank, is at or after the drain head and not yet taken. That
-  // header is then still in a port or yet to come, and each port sends in
-  // increasing order, so it is never behind the waiting head in its own port.
-  // Two heads of one bank share bits 2:0, so older[][] orders them, and equal
-  // sequence numbers go to the lower port. The bank is open or closed for
-  // both, so bank_closed stays out of this term.
+  // A head yields to an older offered head of its bank, so at most one head of
+  // a bank is eligible in a cycle. It never waits for a header that is not at
+  // the front of a port. Two heads of one bank share bits 2:0, so older[][]
+  // orders them, and equal sequence numbers go to the lower port. The bank is
+  // open or closed for both, so bank_closed stays out of this term.
   logic [PORTS-1:0] yields;
   logic [PORTS-1:0] eligible;
-  logic [PORTS-1:0] previous_open;
 
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      previous_open[p] = offer_distance[p] >= 12'd8 && offer_distance[p] < 12'd70
-                         && !taken[offer_seq[p][5:0] - 6'd8];
-    end
-    yields = previous_open;
+    yields = '0;
     for (int p = 0; p < PORTS; p++) begin
       for (int q = 0; q < PORTS; q++) begin
         if (q != p && older[q][p] && port_bank[q] == port_bank[p]) begin

@@ -23,7 +23,6 @@ module ord_ingress_port
   output logic                   offer_valid,
   output logic [WORD_BITS-1:0]   offer_word,
   input  logic                   take,
-  output logic [SEQ_BITS-1:0]    offer_distance,
 
   // events
   output logic                   dropped,
@@ -74,7 +73,6 @@ module ord_ingress_port
 
   assign offer_valid = slot_valid[0] & in_range;
   assign offer_word  = slot_word[0];
-  assign offer_distance = distance;
 
   // ----------------------------------------------------------------------------
   // Skid queue, head always in slot 0

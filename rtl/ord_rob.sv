@@ -14,6 +14,7 @@ module ord_rob
   input  logic [LANES-1:0][BANKS-1:0]      lane_bank,
   input  logic [LANES-1:0][WORD_BITS-1:0]  lane_word,
   output logic [BANKS-1:0]                 bank_busy,
+  output logic [BANKS-1:0]                 read_soon,
 
   // ingress state
   output logic [SEQ_BITS-1:0]              head_seq,
@@ -127,17 +128,25 @@ module ord_rob
 
   // A speculative read of a word that is still in a lane register would miss,
   // and the retry would add to its latency, so the read waits for the write.
+  // A bank whose request flop is full while a lane register holds its next
+  // word must write in this cycle, so no read is launched to it then.
+  logic [BANKS-1:0] write_due;
+  logic [LANES-1:0] forced;
+
+  assign write_due = bank_busy & (lane_bank[0] | lane_bank[1]);
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       read_bank[l] = lane_seq[l][2:0];
       known[l]     = written[lane_seq[l][5:0]];
+      forced[l]    = write_due[read_bank[l]];
       arriving[l]  = 1'b0;
       for (int k = 0; k < LANES; k++) begin
         if (lane_valid[k] && lane_word[k][SEQ_MSB:SEQ_LSB] == lane_seq[l]) begin
           arriving[l] = 1'b1;
         end
       end
-      free[l] = known[l] | (~bank_busy[read_bank[l]] & ~arriving[l]);
+      free[l] = ~forced[l] & (known[l] | (~bank_busy[read_bank[l]] & ~arriving[l]));
     end
   end
 
@@ -160,6 +169,22 @@ module ord_rob
     for (int b = 0; b < BANKS; b++) begin
       for (int l = 0; l < LANES; l++) begin
         read_lane[b][l] = launch[l] & (read_bank[l] == b[2:0]);
+      end
+    end
+  end
+
+  // Banks that a read of a stored word can take in the next cycle, when the
+  // drain reads from launch_seq + 0 to + 3. The arbiter gives such a bank no
+  // second write, so that its request flop need not be written ahead of the
+  // read and the drain keeps its rate.
+  logic [SEQ_BITS-1:0] soon_seq;
+
+  always_comb begin
+    read_soon = '0;
+    for (int k = 0; k < 4; k++) begin
+      soon_seq = launch_seq + SEQ_BITS'(k);
+      if (written[soon_seq[5:0]]) begin
+        read_soon[soon_seq[2:0]] = go;
       end
     end
   end

@@ -50,7 +50,9 @@ module ord_rob_bank
   assign read_enable = |read_lane;
 
   // A known-hit read takes the bank ahead of a waiting write, which then goes
-  // in the next cycle.
+  // in the next cycle. The drain launches no read while a word for this bank
+  // waits in a lane register behind a full request flop, so a full request
+  // flop is always written in the cycle before the next word loads.
   assign write = request_valid & ~read_enable;
 
   always_ff @(posedge clk) begin
@@ -144,5 +146,24 @@ module ord_rob_bank
       bus_out[l] = bus_in[l] | ({read_high, read_low} & {WORD_BITS{selected[l]}});
     end
   end
+
+  // ----------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------
+  // Assertions hold once the first reset has cleared the state. The flag
+  // exists only for them and has no load in the design.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  request_not_overwritten : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !(load && request_valid && !write));
+
+  one_lane_per_bank : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !(lane_hit[0] && lane_hit[1]));
 
 endmodule

@@ -227,11 +227,22 @@ patch = "tests/faults/latency_pick_by_port.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/latency_bank_previous.patch"
+patch = "tests/faults/latency_bank_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/latency_bank_read_soon.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/latency_claimed_pair.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Faults of the bank write order
+# ----------------------------------------------------------------------------
+[[fault]]
+patch = "tests/faults/bank_read_over_write.patch"
 fails = "bench"
 
 # ----------------------------------------------------------------------------
