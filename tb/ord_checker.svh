@@ -37,6 +37,7 @@ typedef struct {
   // unblocked-latency bookkeeping
   bit          held;
   bit          blocked;
+  bit          window_held;
   string       why;
   bit          classified;
   bit          judged;
@@ -121,6 +122,8 @@ class ord_checker;
   int          drain_count;
   int          drain_slots;
   bit          drain_readys[int];
+  int          drain_returns[int];
+  int          drain_owed;
   int          loads;
 
   // figures
@@ -221,6 +224,8 @@ class ord_checker;
     drain_count     = 0;
     drain_slots     = 0;
     drain_readys.delete();
+    drain_returns.delete();
+    drain_owed      = 0;
     loads           = 0;
     foreach (rate_front[p])
       rate_front[p] = -1000000000;
@@ -272,6 +277,7 @@ class ord_checker;
     e.transfer_edge = -1;
     e.held         = 1'b0;
     e.blocked      = 1'b0;
+    e.window_held  = 1'b0;
     e.why          = "";
     e.classified   = 1'b0;
     e.judged       = 1'b0;
@@ -479,6 +485,12 @@ class ord_checker;
     entries[index % SLOTS].blocked = 1'b1;
   endfunction
 
+  // Held in the window, where younger headers pass it
+  function void hold_window(int index, string reason);
+    hold(index, reason);
+    entries[index % SLOTS].window_held = 1'b1;
+  endfunction
+
   // Once a header and every older one are taken, its ingress edge is held
   // against all older ones: the header k places before it at least k/2 edges
   // (rounded down) earlier, and the last one of its bank at least three.
@@ -584,11 +596,11 @@ class ord_checker;
     if (cycles_full != e.snap_full)
       hold_block(index, "the window may have held its limit");
     if (e.flag && (e.scope_all ? cycles_nonzero_any : cycles_nonzero[e.group]) != e.snap_scope)
-      hold_block(index, "a count in its scope was not zero");
+      hold_window(index, "a count in its scope was not zero");
     if (e.counted && cycles_block[e.group] != e.snap_block)
-      hold_block(index, "a flag whose scope holds its group may have waited");
+      hold_window(index, "a flag whose scope holds its group may have waited");
     if (e.counted && cycles_near[e.group] != e.snap_near)
-      hold_block(index, "its group's count was near 1,020");
+      hold_window(index, "its group's count was near 1,020");
 
     drain();
   endfunction
@@ -605,7 +617,8 @@ class ord_checker;
       return;
     entries[slot].classified = 1'b1;
     e = entries[slot];
-    for (int older = e.scan_from; older < index && !entries[slot].blocked; older++) begin
+    for (int older = e.scan_from;
+         older < index && !entries[slot].blocked && !entries[slot].window_held; older++) begin
       entry_t o;
       o = entries[older % SLOTS];
       if (o.state == KILLED || o.state == UNUSED)
@@ -616,11 +629,11 @@ class ord_checker;
                      o.kind, o.order_id, o.txn))
         continue;
       if (o.load_edge < 0 || o.load_rank > e.load_rank)
-        hold_block(index, $sformatf("it waits for older %s, still in the block", describe(older)));
+        hold_window(index, $sformatf("it waits for older %s, still in the block", describe(older)));
       else if (o.held)
-        hold_block(index, $sformatf("it waits for older %s, which was not unblocked", describe(older)));
+        hold_window(index, $sformatf("it waits for older %s, which was not unblocked", describe(older)));
       else if (o.capture_edge >= e.capture_edge)
-        hold_block(index, $sformatf("it waits for older %s, taken at the same edge", describe(older)));
+        hold_window(index, $sformatf("it waits for older %s, taken at the same edge", describe(older)));
     end
   endfunction
 
@@ -632,6 +645,11 @@ class ord_checker;
   // not reached the release register yet, because only then is it known
   // whether it is held from the block's side. It goes on from that edge once
   // the header is loaded.
+  // A header held in the window takes a slot in its turn, so it delays no
+  // header behind it, and a second slot at its own load edge, ahead of the
+  // headers due there or at the next edge at which the register is free. One
+  // held from the block's side takes a single slot, no earlier than its load
+  // edge, and stops the drain until then.
   function void drain();
     if (drain_edge < 0)
       return;
@@ -642,6 +660,17 @@ class ord_checker;
           drain_count = 0;
         drain_slots = (drain_count == 0) ? 2 : 0;
         drain_open  = 1'b1;
+
+        // held headers reaching the register
+        if (drain_returns.exists(drain_edge)) begin
+          drain_owed += drain_returns[drain_edge];
+          drain_returns.delete(drain_edge);
+        end
+        while (drain_owed > 0 && drain_slots > 0) begin
+          drain_owed--;
+          drain_slots--;
+          drain_count++;
+        end
       end
       while (drain_slots > 0 && drain_next < next_index) begin
         int     slot;
@@ -659,6 +688,12 @@ class ord_checker;
         classify(drain_next);
         if (entries[slot].blocked && drain_edge < e.load_edge)
           break;
+        if (entries[slot].window_held && !entries[slot].blocked && drain_edge < e.load_edge) begin
+          if (drain_returns.exists(e.load_edge))
+            drain_returns[e.load_edge]++;
+          else
+            drain_returns[e.load_edge] = 1;
+        end
         judge(drain_next, drain_edge);
         drain_next++;
         drain_slots--;
