@@ -682,11 +682,15 @@ Due edges are those of a drain that loads the release register in sequence
 order from the last reset on. At every edge at which the register is empty or
 its headers are transferred, this drain loads the next one or two headers in
 sequence order that may load. A header may load from 10 edges after its
-ingress, and one that fails an item of the list other than the first,
-second and fourth only from the edge at which it reached the release
-register. A header's due edge is the edge at which this drain loads it. A
-hold of the readys, the tracker or the group map thus leaves later headers
-due late until arrivals fall below two a cycle and the drain catches up.
+ingress. A header that fails the third, fifth or sixth item, and none after
+them, waits in the window while later headers pass it, so the drain loads it
+in its turn and again at the edge at which it reached the release register.
+One that fails the seventh, eighth or ninth item may load only from the edge
+at which it reached the release register. A header's due edge is the edge at
+which this drain loads it. A hold of the readys or the group map thus leaves
+later headers due late until arrivals fall below two a cycle and the drain
+catches up, and so does the backlog of headers that a hold in the window
+releases together.
 
 With unblocked headers offered at two per cycle and both release readys high,
 two headers leave per cycle. A sustained run must measure at least 1.95
