@@ -720,10 +720,12 @@ none, and the testbench run or flow record that covers it.
        edges later; a flag hold that frees 30 writes gives 17.
      - serious
      - The interface's list requires a header to be due 10 edges after its
-       ingress: a drain that loads two headers a cycle in sequence order,
-       and a held header no earlier than it reached the release register,
-       must load it then. A backlog counts only while it lasts. The
-       testbench's checker applies the item.
+       ingress: a drain that loads two headers a cycle in sequence order
+       must load it then. The drain loads a header held in the window in its
+       turn and again when it reached the release register, and a header
+       held by the group map, the readys or the window limit no earlier than
+       it reached the release register. A backlog counts only while it
+       lasts. The testbench's checker applies the item.
      - testbench, every run
    * - Z2
      - Sections 13.1 and 14.3 said that two claimed writes never execute in
@@ -742,11 +744,12 @@ none, and the testbench run or flow record that covers it.
        the pointer would alias a bit 16 ahead, which then lets a later
        header of that bank go in front of the older one (13 edges).
      - serious
-     - The specification says that only takes less than 62 ahead set a bit,
-       that the two bits behind the pointer are cleared every cycle and
-       that a core reset clears the map, so a set and a clear never meet.
-       A case with a port more than 64 ahead is not simulated.
-     - sections 3.2, testbench reorder_wrap (headers 2,048 or more ahead only)
+     - The map and the wait on the previous header of a bank were removed
+       (section 3.2), since they also held in-range heads for headers that
+       had not reached a port. A bank now takes a second write in the next
+       cycle, so the older header is taken a cycle after the younger.
+     - section 3.2, testbench latency_two_ports, faults latency_bank_closed
+       and latency_bank_read_soon
    * - Z4
      - After a duplicate on two ports, the second copy waits three cycles for
        its bank, and the next header of its port takes 13 edges although it
@@ -754,7 +757,8 @@ none, and the testbench run or flow record that covers it.
      - minor
      - A duplicate is a root-port error. The interface says that the headers
        behind the second copy may wait up to three more edges and are then
-       not held to the bound.
+       not held to the bound. Since the bank rule of section 3.2 the second
+       copy waits one cycle, or until the drain's read of the bank.
      - document review
    * - Z5
      - The unit table gave r05's 1,216 cells for the new arbiter, which adds a
