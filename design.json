@@ -74,7 +74,7 @@
       "+test=mode_switch",
       "+test=resets",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=range_underflow"
+      "+test=range_underflow,ingress_gap,ingress_gap_switch,ingress_two_valids,ingress_backlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -792,6 +792,7 @@ module emuwren_ord_tb;
   `include "ord_review_runs.svh"
   `include "ord_order_runs.svh"
   `include "ord_latency_runs.svh"
+  `include "ord_ingress_runs.svh"
 
   // ==========================================================================
   // Start

@@ -1576,6 +1576,10 @@
       "latency_ports":    run_latency_ports();
       "latency_two_ports": run_latency_two_ports();
       "latency_claimed_pairs": run_latency_claimed_pairs();
+      "ingress_gap":        run_ingress_gap();
+      "ingress_gap_switch": run_ingress_gap_switch();
+      "ingress_two_valids": run_ingress_two_valids();
+      "ingress_backlog":    run_ingress_backlog();
       default:            board.fail($sformatf("no run named %s", name));
     endcase
   endtask
