@@ -94,6 +94,7 @@ export CLOCK_PORT_BUFFER       =  BUFx4f_ASAP7_75t_L
 export CTS_MAX_SLEW            =  60
 export CLOCK_REACH             =  75
 export CLOCK_SRAM_CLIMB        =  20
+export CLOCK_SRAM_GATES_PER_NET = 2
 export CLOCK_GATE_GROUP        =  8
 export CLOCK_LEAF_GATES        =  g_port*
 export CTS_GATE_FEEDER         =  BUFx12f_ASAP7_75t_L

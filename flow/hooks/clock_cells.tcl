@@ -136,9 +136,15 @@ proc place_in_row {inst x row_index mirror} {
 # ----------------------------------------------------------------------------
 # Tree cells
 # ----------------------------------------------------------------------------
+# Placement repair also uses the tree's buffer masters on data nets, so a
+# tree cell must drive a clock net as well.
 proc tree_cell {inst} {
   set master [[$inst getMaster] getName]
-  return [expr {$master in $::env(CTS_BUF_LIST) || $master eq $::env(CTS_ROOT_BUFFER)}]
+  if {!($master in $::env(CTS_BUF_LIST) || $master eq $::env(CTS_ROOT_BUFFER))} {
+    return 0
+  }
+  set net [output_net $inst]
+  return [expr {$net ne "" && [$net getSigType] eq "CLOCK"}]
 }
 
 # a tree cell reached from the root net through tree cells alone

@@ -82,8 +82,12 @@ set mouth_y [expr {$row_south - round(2 * $dbu)}]
 
 # A climb of over CLOCK_SRAM_CLIMB up the channel makes an SRAM's last stage
 # slower than a leaf's, so such a gate starts a level higher, beside the
-# leaf's driver, with a small buffer there that drives it.
+# leaf's driver, with a small buffer there that drives it. A gate whose leaf
+# net already clocks CLOCK_SRAM_GATES_PER_NET gates starts there as well,
+# since each gate's pin and wire to the mouth load that net like a leaf
+# (four on one net gave 90.6 ps of slew at SS, against 80).
 set sram_feeder [$db findMaster $::env(CTS_SRAM_FEEDER)]
+set net_gates [dict create]
 set index 0
 foreach gate $::sram_gates iterm $::sram_clock_pins {
   set mouth_x [lindex [centre [$iterm getBBox]] 0]
@@ -97,9 +101,12 @@ foreach gate $::sram_gates iterm $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  set parent [driver_of [[$best findITerm A] getNet]]
+  set leaf_net [[$best findITerm A] getNet]
+  set parent [driver_of $leaf_net]
   set climb [expr {[lindex [centre [$iterm getBBox]] 1] - $mouth_y}]
-  if {$climb > $::env(CLOCK_SRAM_CLIMB) * $dbu && $parent ne "" && [tree_cell $parent]
+  set crowded [expr {[dict exists $net_gates [$leaf_net getName]]
+                     && [dict get $net_gates [$leaf_net getName]] >= $::env(CLOCK_SRAM_GATES_PER_NET)}]
+  if {($climb > $::env(CLOCK_SRAM_CLIMB) * $dbu || $crowded) && $parent ne "" && [tree_cell $parent]
       && [[$parent findITerm A] getNet] ne $root_net} {
     set feeder [odb::dbInst_create $block $sram_feeder clkbuf_sram_feed_$index]
     set feed [odb::dbNet_create $block clknet_sram_feed_$index]
@@ -112,7 +119,8 @@ foreach gate $::sram_gates iterm $::sram_clock_pins {
     [$gate findITerm CLK] connect $feed
     set source [$parent getName]
   } else {
-    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+    [$gate findITerm CLK] connect $leaf_net
+    dict incr net_gates [$leaf_net getName]
     set source [$best getName]
   }
   [output_net $gate] setSigType CLOCK
