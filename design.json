@@ -69,7 +69,7 @@
       "+test=ack_withheld",
       "+test=config_remap,order_ctrl",
       "+test=reorder_wrap,latency_ports",
-      "+test=window_full,latency_claimed_pairs",
+      "+test=window_full,latency_claimed_pairs,bank_forced_write",
       "+test=completion_chain,latency_two_ports",
       "+test=mode_switch",
       "+test=resets",

@@ -793,6 +793,7 @@ module emuwren_ord_tb;
   `include "ord_order_runs.svh"
   `include "ord_latency_runs.svh"
   `include "ord_ingress_runs.svh"
+  `include "ord_bank_runs.svh"
 
   // ==========================================================================
   // Start

@@ -1580,6 +1580,7 @@
       "ingress_gap_switch": run_ingress_gap_switch();
       "ingress_two_valids": run_ingress_two_valids();
       "ingress_backlog":    run_ingress_backlog();
+      "bank_forced_write":  run_bank_forced_write();
       default:            board.fail($sformatf("no run named %s", name));
     endcase
   endtask
