@@ -1190,14 +1190,26 @@ latency_claimed_pairs  pairs of claimed CfgWr0s taken at one edge (HIGH_WATER an
                        without data, registers 11 and above), alone and with a read behind,
                        and two pairs on one register read back: WINDOW_LIM with lane 1's
                        byte 0 disabled, and a locking ORDER_CTRL write beside a lane 1 write
+ingress_gap            sequence number 0 held back while 1 to 60 arrive on ports 1 to 3 in
+                       turn. All 60 are taken within 34 cycles, then 0 is sent and every
+                       header leaves in order.
+ingress_gap_switch     1 to 12 on port 1 with 0 not yet sent. The group goes quiet within 16
+                       cycles, the switch to mode B is made with them in the buffer, and 0
+                       follows after it.
+ingress_two_valids     at most two valids high: 8 to 15 on ports 2 and 3 are taken before 0
+                       to 7 are offered. Then at most three valids, in a random stream and in
+                       blocks with one port that rests three cycles in four.
+ingress_backlog        the ordering mix with release readys high in 70% of cycles. While the
+                       block holds fewer than 512 headers, a port that holds valid on an
+                       in-range header transfers it within 32 edges.
 =====================  ========================================================================
 
-The sign-off command accepts twelve runs, so the last five runs above share
+The sign-off command accepts twelve runs, so the last nine runs above share
 a simulation with an earlier one. A list given as
 ``+test=config_remap,order_ctrl`` runs config_remap and then order_ctrl.
 ordering_stalls is followed by order_random, reorder_wrap by latency_ports,
-window_full by latency_claimed_pairs and completion_chain by
-latency_two_ports in the same way. The first run alone seeds the stimulus and
+window_full by latency_claimed_pairs, completion_chain by latency_two_ports
+and range_underflow by the four ingress runs in the same way. The first run alone seeds the stimulus and
 selects ``cfg_self_id``, so config_remap and ordering_stalls keep their
 stimulus. The check that follows every reset in the resets, reset_random and
 mode_switch runs also reads ORDER_CTRL as 0.
