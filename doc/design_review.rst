@@ -764,8 +764,9 @@ none, and the testbench run or flow record that covers it.
      - The unit table gave r05's 1,216 cells for the new arbiter, which adds a
        64-bit map and its selects.
      - minor
-     - Section 2.1 gives run r18's synthesis: 1,475 cells for the arbiter,
-       58,482 in all. The outline is unchanged.
+     - Section 2.1 gives the synthesis of the latest run: 1,059 cells for
+       the arbiter in run r20, without the map, 57,603 in all. The outline
+       is unchanged.
      - run r18
    * - Z6
      - The proofs against releases 2.0 and 1.3 cannot pass, since the pick

@@ -65,7 +65,7 @@ total                                                                           
 ===================  =========  =====================================================  ============  ===========
 
 The arbiter of section 3.2 replaced the round-robin pick after run r05. Run
-r19's synthesis gives it 1,770 cells, and 58,981 in all.
+r20's synthesis gives it 1,059 cells, and 57,603 in all.
 
 Wrappers hold every library cell that the RTL names: ``ord_sram_256x128`` and
 ``ord_sram_256x32`` (the macros ``fakeram_256x128`` and ``fakeram7_256x32``),
@@ -196,7 +196,8 @@ commits in order at the commit pointer. Each bank serves one access per
 cycle, chosen in this order:
 
 1. a read of a head known to be written, after which a waiting write goes in
-   the next cycle,
+   the next cycle, unless a second word for the bank waits in a lane register
+   behind the request flop, when the write goes first (section 3.2),
 2. a write from the bank's request flop,
 3. a speculative read, made only when the bank's request flop is empty and the
    word is not in a lane register.
@@ -1202,14 +1203,19 @@ ingress_two_valids     at most two valids high: 8 to 15 on ports 2 and 3 are tak
 ingress_backlog        the ordering mix with release readys high in 70% of cycles. While the
                        block holds fewer than 512 headers, a port that holds valid on an
                        in-range header transfers it within 32 edges.
+bank_forced_write      a GROUP_MAP write, the header after it and two younger headers of that
+                       header's bank offered together 0 to 15 cycles after it, so that the
+                       re-read behind the map write meets a full request flop with a second
+                       word behind it
 =====================  ========================================================================
 
-The sign-off command accepts twelve runs, so the last nine runs above share
+The sign-off command accepts twelve runs, so the last ten runs above share
 a simulation with an earlier one. A list given as
 ``+test=config_remap,order_ctrl`` runs config_remap and then order_ctrl.
 ordering_stalls is followed by order_random, reorder_wrap by latency_ports,
-window_full by latency_claimed_pairs, completion_chain by latency_two_ports
-and range_underflow by the four ingress runs in the same way. The first run alone seeds the stimulus and
+window_full by latency_claimed_pairs and bank_forced_write, completion_chain
+by latency_two_ports and range_underflow by the four ingress runs in the same
+way. The first run alone seeds the stimulus and
 selects ``cfg_self_id``, so config_remap and ordering_stalls keep their
 stimulus. The check that follows every reset in the resets, reset_random and
 mode_switch runs also reads ORDER_CTRL as 0.
@@ -1314,23 +1320,27 @@ their own, which stay in those releases' commits.
 12.5 Status
 -----------
 
-The state of each check on the layout of run r19, the RTL on main laid out
-from rtl/, is listed below, from its record run (28 checks passed, the
-faults check failed on two faults) and the project checks of the same run.
-Run records are kept in ``runs/``, and the README gives the sign-off verdict.
+The state of each check on the layout of run r20, the RTL on main laid out
+from rtl/, is listed below, from the sign-off command's run on commit 977760a
+(28 checks passed, the faults check stopped when the run was killed for lack
+of memory) and the project checks of the same layout. Run records are kept
+in ``runs/``, and the README gives the sign-off verdict.
 
 =========================================  ====================================================
 Check                                      State
 =========================================  ====================================================
 protocol models                            both pass (message model at commit f183dec, not run
-                                           on r19)
-reference model self-test                  33 cases pass (not run on r19)
+                                           on r20)
+reference model self-test                  33 cases pass (not run on r20)
 testbench, twelve runs on the RTL          all pass, 2.00 headers per cycle, unblocked
-                                           latency 10 edges on the workload (11 at most over
+                                           latency 10 edges on the workload (12 at most over
                                            all runs)
 mutants of the sign-off command            pass, one survivor in control logic (93)
-faults                                     26 of 28 caught, ``pair_lock_lane1_write`` and
-                                           ``pair_limit_lane1_old`` survive
+faults                                     12 of 30 caught before the run was killed. The
+                                           eight of the latency bound, the bank rule and
+                                           the two claimed writes were caught in a faults
+                                           check of their own, and ten were not judged on
+                                           this bench.
 clock-gate assertions                      pass on four runs (CI)
 equivalence against release 2.0            applies to release 2.1's RTL only (commit 5dac933),
                                            not run on this RTL
@@ -1338,12 +1348,13 @@ revision cells                             kept as planned through floorplan, pl
                                            the ECO stage, each bit's net on M1, V1 and M2
 clock-switch simulation                    pass on the RTL and on the routed switch at SS
                                            and FF
-clock tree at SS                           insertion 330.2 ps, skew 66.3 ps, largest
-                                           transition 66.8 ps
+clock tree at SS                           insertion 319.9 ps, skew 56.9 ps, largest
+                                           transition 77.7 ps
 clock gate enables                         met in every mode at SS and FF
-hold buffers                               2,388, limit 4,000
-setup and hold, SS and FF, every mode      met, +29.2 ps setup and +8.1 ps hold at worst
-power on the workload                      90.6 mW, goal 104.5 mW, budget 91.3 mW
+hold buffers                               2,216, limit 4,000
+setup and hold, SS and FF, every mode      met, +25.5 ps setup and +8.1 ps hold at worst
+power on the workload                      the sign-off power check passes; its figure was
+                                           not written, since the run ended before its report
 =========================================  ====================================================
 
 13 Ordering control change

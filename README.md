@@ -9,18 +9,18 @@ header from becoming visible ahead of the posted writes it may not pass. Two
 headers enter and two leave per cycle. It is built from RTL to GDS in ASAP7 at
 1.0 GHz (mode A) and 800 MHz (mode B), with a shift mode for scan.
 
-![Placement by unit with the clock gates and revision cells framed, run r19](runs/placement_r19.png)
+![Placement by unit with the clock gates and revision cells framed, run r20](runs/placement_r20.png)
 
 The macro row (eight 256x128 and eight 256x32 SRAMs, the reorder buffer) runs
 along the north edge with six pin channels. The root ports enter on the west
 edge and the release and acknowledge ports leave on the east edge. The
-picture shows the placement of run r19, the layout of the RTL on main, with
+picture shows the placement of run r20, the layout of the RTL on main, with
 routing hidden, standard cells coloured by unit, the 58 clock gates of the
 core framed in red and the four revision cells of METAL_REV framed in cyan in
 the configuration unit. The routed layout is in
-[runs/routed_r19.png](runs/routed_r19.png), the wire demand in
-[runs/congestion_r19.png](runs/congestion_r19.png), and the 64 spare
-clusters in [runs/spares_r19.png](runs/spares_r19.png).
+[runs/routed_r20.png](runs/routed_r20.png), the wire demand in
+[runs/congestion_r20.png](runs/congestion_r20.png), and the 64 spare
+clusters in [runs/spares_r20.png](runs/spares_r20.png).
 
 ## Releases
 
@@ -34,7 +34,7 @@ clusters in [runs/spares_r19.png](runs/spares_r19.png).
 | 1.0 | 4a4d165 | r09 | 0x4F520001 | first signed-off release |
 
 The RTL on main is release 2.1's with the latency bound mended (below), laid
-out as run r19. It is not a release, and it reads release 2.1's ID.
+out as run r20. It is not a release, and it reads release 2.1's ID.
 
 Releases 2.0 and 1.3 read the same ID. Each release builds from its own
 commit: check it out into a clean clone with the locked limits beside it and
@@ -47,48 +47,56 @@ and 1.3 rebuild their bases from their own commits as well. Releases 2.0 and
 
 The RTL on main mends three causes of unblocked headers taking more than 12
 edges (Emuwren-ORD interface, Latency and throughput): the arbiter takes the
-two oldest eligible heads in place of round robin, a head waits while the
-previous header of its bank is still to be taken, and two claimed writes
-execute in one cycle (Emuwren-ORD specification, sections 3.2 and 6). The
-interface's list of conditions holds a header to the bound only if it is
-due 10 edges after its ingress behind an in-order drain, and the
-testbench's checker applies it. Three bench runs hold the failing inputs;
-each fails on release 2.1 (run records r18 and r19).
+two oldest eligible heads in place of round robin, a bank takes the older of
+two headers a cycle after the younger, and two claimed writes execute in one
+cycle (Emuwren-ORD specification, sections 3.2 and 6). No in-range head
+waits at its port for a header that has not reached a port front, so a
+lagging link or a root port that raises fewer valids never stops the other
+ports. The interface's list of conditions holds a header to the bound only
+if it is due 10 edges after its ingress behind an in-order drain that passes
+over headers held in the window, and the testbench's checker applies it.
+Three bench runs hold the failing latency inputs, each failing on release
+2.1, and four ingress runs fail on the RTL of commit 40f6b89 (run records
+r18, r19 and r20).
 
-The figures below are those of run r19, the layout of the RTL of commit
-40f6b89 by the flow of main, from its record run (`make signoff
-SIGNOFF_RECORD=1`, eight jobs, started on commit 21fbaba), whose figures are
-in `runs/signoff.csv`. **It is not signed off.** That run ended in SIGNOFF
-FAIL with 28 checks passed and one failed: the faults check caught 26 of the
-28 faults, and `pair_lock_lane1_write` and `pair_limit_lane1_old` survived
-the bench (section Status). Every layout check passed (slack 54 of 54,
-electrical 19 of 19, clocks, DRC, LVS, IR, power), as did the bench (17 of
-17), coverage, mutants and gate-level simulation (24 of 24), and every
-project check after it. Two bench cases then added for the surviving faults
-fail on each in Verilator; a second run of the sign-off command on the same
-layout with them passed every check but the faults check, which had not
-finished when this commit was made (run record r19, section 4).
+The figures below are those of run r20, the layout of the RTL of commit
+14774bd by the flow of commit dbbe710, from the sign-off command's reports
+of its run on commit 977760a and the project checks of the same layout (run
+record r20, section 5). **It is not signed off.** That run (`signoff run
+signoff/emuwren_ord.toml -D build=build -j 12 --record`) passed 28 checks,
+every check but the faults check: slack 54 of 54, electrical 19 of 19,
+clocks, DRC, LVS, IR, power, bench 17 of 17, coverage, mutants and
+gate-level simulation 24 of 24. Its faults check had judged 12 of 30 faults,
+each caught, when the machine ran out of memory with twelve fault builds at
+once and the run was killed, so it wrote no report and no record:
+`runs/signoff.csv` still holds r19's figures, and the power and cell figures
+of the command are not known for r20. The eight faults of the latency bound, the bank rule and the
+two claimed writes, which that run had not reached, were then judged by the
+faults check alone with a configuration of those eight faults in build/
+(`signoff run ... --only faults -j 8`, 31 minutes): each was caught (8 of 8
+passed, SIGNOFF PARTIAL). The ten other faults were caught in r19's record
+run and are not yet judged on this bench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells | about 48,000 | 58,965 synthesized from rtl/ at window depth 32 by the sign-off command (58,079 in r17; 23% over); 70,406 in the layout with tree, repair, scan buffers, spare, tie and revision cells | r19 |
-| Standard-cell area | not above release 1.3's synthesis | **not met**: 8,370.9 um2 against 8,294.6 um2 (+0.92%), the arbiter's map, pick and wait; 8,318.5 um2 in r18, 8,281.8 um2 in r17 | r19 |
+| Cells | about 48,000 | 57,603 in the flow's synthesis from rtl/ at window depth 32 (58,981 in r19; the sign-off command's synthesis gave 58,965 in r19 and 58,079 in r17); 68,357 in the layout with tree, repair, scan buffers, spare, tie and revision cells | r20 |
+| Standard-cell area | not above release 1.3's synthesis | met: 8,266.8 um2 against 8,294.6 um2 (-0.34%) in the flow's synthesis, 57,603 cells, the arbiter 1,059 of them; 8,370.9 um2 in r19, 8,281.8 um2 in r17 | r20 |
 | Window depth | 32 to 44, planned 40 | 32 | r01, r05 |
-| Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um, unchanged | r19 |
-| Release rate | 1.95 or more headers a cycle | 2.00, ORDER_CTRL clear (workload) | bench, record run of r19 |
-| Unblocked latency | at most 12 edges | met: 10 on the workload (sign-off bench, record run of r19); 11 at most over the twelve runs and 10 to 11 in the three latency runs, 5,753 headers measured on the workload (Verilator, commit d95cec7) | r19 |
-| Setup and hold, SS and FF, mode_a, mode_b, shift | met, and not under r17's +25.5 and +8.0 ps | met, 54 of 54 slack items; worst setup +29.2 ps (mode_a, SS, a reorder-buffer read into ``u_rob.data_word[97]``), worst hold +8.1 ps (FF, a reorder-buffer macro's write data) | r19 |
-| Lane 1 read data, worst since release 1.2 | met | +73.8 ps on bit 0 and +131.7 ps on bit 1 at SS (+92.0 and +129.0 ps in r18, +93.6 and +112.9 ps in r17) | r19 |
-| Hold buffers | at most 4,000 (specification, section 11.4) | 2,388 (2,530 in r18, 1,904 in r17) | r19 |
-| SLVT share | at most 25% of cells | 8.9% of 70,406 cells (6,301; 9.2% in r17) | r19 |
-| ck_core skew | at most 80 ps | 66.3 ps (SS), 44.2 ps (FF) on the router's extraction (79.4 ps at SS in r18, 66.4 ps in r17) | r19 |
-| Insertion delay | at most 350 ps from either source, built to 335 | 330.2 ps (SS), 217.2 ps (FF); 331.8 ps at SS in r18, 320.7 ps in r17 | r19 |
-| Clock transition | at most 80 ps at every pin of the tree, SS, built to 75 | 66.8 ps (SS), 54.0 ps (TT), 53.4 ps (FF) in mode_a and mode_b, 67.2 ps at SS in shift; 94.0 ps in r18, 74.7 ps in r17 | r19 |
-| Mode A/B insertion difference | at most 25 ps a flop | 0.6 ps (SS), 0.5 ps (FF) | r19 |
-| Static IR drop | at most 3% per rail | 9.01 mV (1.29%) on VDD, 8.76 mV (1.25%) on VSS; estimate | r19 |
-| Power | goal 104.5 mW at TT on the workload, budget 91.3 mW, SRAMs at most 79.9 mW | 90.6 mW at TT on the workload: SRAMs 59.5 mW, flops 11.8 mW, combinational 13.7 mW, clock tree 5.6 mW (88.6 mW in r17); estimate | r19 |
-| Utilization | 54% at start | 53.9% planned, 56.0% routed | r19 |
-| Revision cells | kept by every stage, each bit's net on M1, V1 and M2 | 12 cells fixed as planned in the floorplan, placed and final DEFs, METAL_REV 0; three planted changes found | r19 |
+| Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um, unchanged | r20 |
+| Release rate | 1.95 or more headers a cycle | 2.00, ORDER_CTRL clear (workload) | bench, record run of r20 |
+| Unblocked latency | at most 12 edges | met: 10 on the workload, 12 at most over the twelve bench entries (one header of latency_two_ports, run record r20, section 2), sign-off bench of the record run; the same in Verilator, 5,753 headers measured on the workload | r20 |
+| Setup and hold, SS and FF, mode_a, mode_b, shift | met, and not under r17's +25.5 and +8.0 ps | met, 54 of 54 slack items; worst setup +25.5 ps (mode_a, SS, from ``u_rob.launch_seq[0]`` through the banks about to be read and the pick into ``g_port[3].u_port.last_word[143]``), worst hold +8.1 ps (FF) | r20 |
+| Lane 1 read data, worst since release 1.2 | met | +81.5 ps on bit 0 and +129.7 ps on bit 1 at SS (+73.8 and +131.7 ps in r19, +93.6 and +112.9 ps in r17) | r20 |
+| Hold buffers | at most 4,000 (specification, section 11.4) | 2,216 (2,388 in r19, 1,904 in r17) | r20 |
+| SLVT share | at most 25% of cells | 10.2% of 68,357 cells (6,970; 8.9% in r19, 9.2% in r17) | r20 |
+| ck_core skew | at most 80 ps | 56.9 ps (SS), 48.2 ps (FF) on the router's extraction, 56.8 ps at SS on the sign-off one (66.3 ps in r19, 66.4 ps in r17) | r20 |
+| Insertion delay | at most 350 ps from either source, built to 335 | 319.9 ps (SS), 216.0 ps (FF); 321.6 ps at SS on the sign-off extraction; 330.2 ps in r19, 320.7 ps in r17 | r20 |
+| Clock transition | at most 80 ps at every pin of the tree, SS, built to 75 | 77.7 ps (SS), 68.8 ps (TT), 66.8 ps (FF) in mode_a, mode_b and shift, 78.9 ps at SS on the sign-off extraction, at one leaf input; 66.8 ps in r19, 74.7 ps in r17 | r20 |
+| Mode A/B insertion difference | at most 25 ps a flop | 0.7 ps (SS), 0.6 ps (FF) | r20 |
+| Static IR drop | at most 3% per rail | 9.59 mV (1.37%) on VDD, 8.51 mV (1.22%) on VSS; estimate | r20 |
+| Power | goal 104.5 mW at TT on the workload, budget 91.3 mW, SRAMs at most 79.9 mW | the sign-off power check passed, its figure not written (see above); 90.6 mW in r19, 88.6 mW in r17 | r20 |
+| Utilization | 54% at start | 55.6% routed (56.0% in r19) | r20 |
+| Revision cells | kept by every stage, each bit's net on M1, V1 and M2 | 12 cells fixed as planned in the floorplan, placed and final DEFs, METAL_REV 0; three planted changes found | r20 |
 
 SRAM timing, power and IR figures rest on typical-only abstract views of the
 macros and are estimates.
@@ -101,7 +109,7 @@ failing test (the arbiter's bank order, commit dbce7a7), for ORDER_CTRL
 changes of release 2.0, each with its reason from a report (the power split,
 register census and SRAM access counts of r12 in runs/), and for the ID and
 revision cells of release 2.1, and on main for the latency bound, from the
-failing runs of the testbench (run records r18 and r19). The RTL of release 2.1 is
+failing runs of the testbench (run records r18, r19 and r20). The RTL of release 2.1 is
 proved equal to that of release 2.0 with its ID set to 0x4F520002, and at
 METAL_REV 3, 5 and 8 to release 2.0 with the matching IDs, with the team's
 equivalence tool (`make equiv-release` at commit 5dac933, six planted errors
@@ -117,63 +125,77 @@ Done on main since release 2.1:
   header names the holds of the tracker and the group map, replaces the rate
   items by one (every header k places before it transferred at least k/2
   edges before it) and holds a header to the bound only if it is due 10
-  edges after its ingress behind an in-order drain of the release register;
-  the sentences on registered inputs name the root-port exceptions.
-- RTL: the two oldest eligible heads are taken, a head waits while the
-  previous header of its bank is still to be taken, and two claimed writes
-  execute in one cycle (commits a5c173f, 40f6b89).
+  edges after its ingress behind an in-order drain of the release register,
+  which passes over headers held in the window; the sentences on registered
+  inputs name the root-port exceptions.
+- RTL: the two oldest eligible heads are taken and two claimed writes
+  execute in one cycle (commit a5c173f). No head waits for the previous
+  header of its bank: a bank takes a second write while it holds one word,
+  unless the drain is about to read a stored word of it, and a full request
+  flop with a word behind it is written ahead of any read (commit 14774bd).
 - Testbench: unblocked headers classified by the interface's list, due
-  edges from a model of the in-order drain (commit d95cec7); runs
-  latency_ports, latency_two_ports and latency_claimed_pairs fail on release
-  2.1 and pass on the RTL on main; six new faults; two claimed writes to
-  one register in one drain cycle (WINDOW_LIM, and ORDER_CTRL beside a
-  locking write) read back (commit b3df80b).
+  edges from a model of the in-order drain that passes over headers held in
+  the window (commits d95cec7, f5c36ab); runs latency_ports,
+  latency_two_ports and latency_claimed_pairs fail on release 2.1; two
+  claimed writes to one register in one drain cycle read back (commit
+  b3df80b); runs ingress_gap, ingress_gap_switch, ingress_two_valids and
+  ingress_backlog fail on the RTL of 40f6b89 (commit 14a7cc0). Every run
+  passes on the RTL on main.
+- Faults: the latency and claimed-pair faults, and latency_bank_closed,
+  latency_bank_read_soon and bank_read_over_write for the bank rule.
 - Message model: two ORDER_CTRL writes in one drain cycle, 25.6 million
   states, two planted errors fail it.
 - The clock-gate enable check exempts the clock switch's gates in shift
   alone, and `check-gate-timing-bad` shows it fail on dumps with those gates
-  untimed in mode_a (passed in the record run of r19).
-- The ECO stage puts a repeater before far loads of a revision buffer (four
-  in r19).
-- Layout r19 from rtl/ in one flow, record run of 28 checks passed and the faults check failed (two survivors); project checks, clock tree on the sign-off parasitics, hand-off views and package constraints passed.
+  untimed in mode_a.
+- The ECO stage puts a repeater before far loads of a revision buffer.
+- Tree hook: a tree cell must drive a clock net, so placement-repair buffers
+  of a tree master are no longer taken for tree cells, and at most two SRAM
+  clock gates hang on one leaf net (commit dbbe710).
+- Layout r20 from rtl/ in one flow (run record r20).
 - Design review rows Z1 to Z6 of the change.
 
 Open on main:
 
-- Not signed off: `signoff/pending` lists the faults check. In the record
-  run of r19 a lane 1 write that ignores a LOCK set by lane 0
-  (`pair_lock_lane1_write`) and a lane 1 WINDOW_LIM write merged into the
-  value before lane 0's (`pair_limit_lane1_old`) passed the bench. The
-  cases added for them (commit b3df80b) fail on each in Verilator and pass
-  on the RTL, and the sign-off command's bench, coverage, mutants and
-  gate-level checks passed with them, but its faults check on that bench
-  did not finish at this commit (run record r19, section 4).
-- Where flags wait, the block lets younger headers pass them while the
-  interface's due edges follow an in-order drain, so those headers are due
-  late and are not held to the bound: ordering_stalls measures 139 of
-  10,152 headers, and 6,374 reached the release register before their due
-  edge (run record r19, section 2). The bound promises less there than the
-  block delivers.
+- Not signed off: `signoff/pending` lists the faults check, which the run
+  on commit 977760a did not finish (killed for lack of memory after 12 of
+  30 faults, each caught). A faults check of the eight faults of the latency bound, the bank rule
+  and the two claimed writes alone caught all eight; the other ten were
+  caught in r19's record run and are not judged on this bench. A whole run with eight jobs, and
+  a record of its figures, is the next step.
+- The power of r20 on the workload is not known: the power check passed,
+  but its figure went with the run's report. The budget of 91.3 mW is not
+  shown to hold.
+- One header of latency_two_ports (mode B) takes 12 edges, the bound: a
+  younger header of its bank took the bank a cycle before it reached its
+  port front, and the drain's coming read of the bank's previous header kept
+  the bank closed two more cycles (run record r20, section 2).
+- bank_forced_write reaches the forced write of a bank at one offset of
+  sixteen in each of its two lead counts; a change of the map commit's
+  latency by more than six cycles would let it pass without reaching it
+  (run record r20, section 2).
 - The latency runs for the arbiter and bank cases let the ports that run
   ahead hand over younger headers first, so only the headers of the port
   that falls behind are measured (at least 5%, 1% for any port); an input
   in which every header is offered only after all older ones is not a run of
   its own. turn_after_single_pick no longer bounds the third head of one
   edge.
+- ordering_stalls,order_random holds 132 of 10,153 headers to the bound,
+  since nearly all of its headers see a release ready low, an open GROUP_MAP
+  completion or the window at its limit (run record r20, section 3).
 - The proofs against release 2.0 apply to release 2.1's RTL only (commit
   5dac933) and are out of CI and sign-off; no proof replaces them beyond the
   placed netlist against rtl/.
-- Standard-cell area is 0.92% above release 1.3's synthesis.
 - The RTL on main reads release 2.1's ID although its function differs.
-- The flow has no step that acts on a tree driver over the clock transition
-  limit; r18's miss (94.0 ps) went with its placement, and the project's
-  clock tree check is the guard (run record r19, section 3).
-- Found and not changed: the post-tree hook takes placement-repair buffers
-  of a tree buffer's master for tree cells, and the ECO stage's slew
-  listing can end before data pins within their margin (run record r18,
-  section 6).
+- The clock transition at SS is 77.7 ps on the router's extraction and
+  78.9 ps on the sign-off one, within the 80 ps limit but above the 75 ps
+  that the tree is built to, at a leaf input 40 um from its BUFx16f driver
+  (run record r20, section 4). The flow has no step that splits such a net,
+  and the project's clock tree check is the guard.
+- Found and not changed: the ECO stage's slew listing can end before data
+  pins within their margin (run record r18, section 6).
 - The message model now runs 832 s, past the five-minute mark, and was not
-  cut down.
+  cut down; it was not run on this RTL.
 
 Closed in release 2.1:
 
@@ -261,10 +283,12 @@ package (`make views`) and its constraints check. `make signoff
 SIGNOFF_RELEASE=1` applies the release bars (`--release`), and
 `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`
 (`--record`); the command refuses both in one run. The flow from synthesis
-to the ECO stage's GDS takes about 13 minutes on four threads; the record
+to the ECO stage's GDS takes about 18 minutes on four threads (r20); the record
 run of r19 took 117 minutes on eight jobs, 69 in the sign-off command (24
 of them in the faults check) and the rest in the project checks and the
-hand-off views.
+hand-off views. Each fault of the faults check builds its own bench, of up
+to 4.6 GB, so the command is run with at most eight jobs on a machine of
+47 GB: twelve jobs ran it out of memory on r20.
 
 | Target | What it does |
 |---|---|
