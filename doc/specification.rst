@@ -764,8 +764,9 @@ macro is enabled or not. Release 2.0 gates the macro clocks with their
 accesses (section 11.5): run r13 draws 88.7 mW and run r15, the layout of
 the release, 89.5 mW. The budget is r15's figure with 2% for glitch power,
 which the check leaves out, and release 2.1 keeps it: run r17, its layout,
-draws 88.6 mW. The macro figures rest on a typical-only view and are
-estimates.
+draws 88.6 mW, and run r20, the layout on main, 88.8 mW (macros 59.4 mW,
+12,959 flops 11.7 mW, combinational cells 13.0 mW, clock tree 4.8 mW). The
+macro figures rest on a typical-only view and are estimates.
 
 ====================  ======================================  ========  ========  ========  ========  ========
 Part                  Basis                                   r11       r12       r13       r15       r17
@@ -1321,9 +1322,9 @@ their own, which stay in those releases' commits.
 -----------
 
 The state of each check on the layout of run r20, the RTL on main laid out
-from rtl/, is listed below, from the sign-off command's run on commit 977760a
-(28 checks passed, the faults check stopped when the run was killed for lack
-of memory) and the project checks of the same layout. Run records are kept
+from rtl/, is listed below, from the sign-off command's whole run on commit
+871f1dc (every check of the design passed; the verdict failed on a pending
+row that no longer applied) and the project checks of the same layout. Run records are kept
 in ``runs/``, and the README gives the sign-off verdict.
 
 =========================================  ====================================================
@@ -1336,11 +1337,7 @@ testbench, twelve runs on the RTL          all pass, 2.00 headers per cycle, unb
                                            latency 10 edges on the workload (12 at most over
                                            all runs)
 mutants of the sign-off command            pass, one survivor in control logic (93)
-faults                                     12 of 30 caught before the run was killed. The
-                                           eight of the latency bound, the bank rule and
-                                           the two claimed writes were caught in a faults
-                                           check of their own, and ten were not judged on
-                                           this bench.
+faults                                     30 of 30 caught
 clock-gate assertions                      pass on four runs (CI)
 equivalence against release 2.0            applies to release 2.1's RTL only (commit 5dac933),
                                            not run on this RTL
@@ -1353,8 +1350,7 @@ clock tree at SS                           insertion 319.9 ps, skew 56.9 ps, lar
 clock gate enables                         met in every mode at SS and FF
 hold buffers                               2,216, limit 4,000
 setup and hold, SS and FF, every mode      met, +25.5 ps setup and +8.1 ps hold at worst
-power on the workload                      the sign-off power check passes; its figure was
-                                           not written, since the run ended before its report
+power on the workload                      88.8 mW at TT, SRAMs 59.4 mW
 =========================================  ====================================================
 
 13 Ordering control change

@@ -41,7 +41,7 @@ with the 14,045 um2 of macros.
    "r19", "bank wait to 69 ahead (40f6b89), flow bcd5f94", "GDS after ECO, record run (28 PASS, faults FAIL: 26 of 28 caught), project checks PASS", "met (+29.2)", "met", "0", "met (+8.1)", "0 short (1,699 over adjusted)", "0", "58,965", "22,416"
    "r20 trial 1", "bank wait removed (14774bd), flow of r19", "GDS after ECO, clock transition 83.8 and 90.6 ps at two SRAM gates (four on one leaf net); ECO stage setup +24.9 ps, hold +8.2 ps on the router's extraction", "n/r", "n/r", "n/r", "n/r", "n/r", "n/r", "57,603", "22,312"
    "r20 trial 2", "as trial 1, two SRAM gates a leaf net", "GDS after ECO, setup -44.7 ps before the ECO stage (data buffers taken for tree cells)", "n/r", "n/r", "n/r", "n/r", "n/r", "n/r", "57,603", "22,312"
-   "r20", "as trial 1, flow dbbe710", "GDS after ECO, sign-off run (28 PASS, faults stopped after 12 of 30 caught, run killed for memory), project checks PASS", "met (+25.5)", "met", "0", "met (+8.1)", "0 short (209 over adjusted)", "0", "57,603", "22,312"
+   "r20", "as trial 1, flow dbbe710", "GDS after ECO, whole sign-off run (28 PASS, faults 30 of 30 caught, verdict FAIL on a stale pending row), project checks PASS", "met (+25.5)", "met", "0", "met (+8.1)", "0 short (209 over adjusted)", "0", "57,603", "22,312"
 
 n/r: the run did not reach the stage that measures it. From r06 on, "met"
 means that the sign-off command's slack check passed in every mode at SS and
@@ -67,7 +67,7 @@ alone.
 * ``r16_revision_cells.rst``: release 2.1, ID 0x4F520002 and the revision cells, the testbench changes line by line, faults, mutants, coverage and the message model, the proofs against release 2.0, r16's setup and clock-transition misses and the ECO stage that mended them, every target against r15 with the worse ones' paths and causes, power by class, the metal-step rehearsal, the record and release runs.
 * ``r18_latency_bound.rst``: the three causes of unblocked headers over 12 edges and their fixes, the testbench's classification and new runs, the message model, the revision-buffer slew of the first trial and the ECO step that mends it, r18 against r17, the clock transition miss and the trial that cloned tree drivers, the record run.
 * ``r19_due_edges.rst``: the backlog item by due edges of an in-order drain and the checker that applies it, its results on main and on release 2.1, the corrected fault patch, r19 against r18, the clock tree on the new placement, the record run and its two surviving faults.
-* ``r20_ingress_wait.rst``: the root-port stalls of the bank wait and the four ingress runs, the bank rule that replaces the wait and its 16-edge trial, the due-edge drain over headers held in the window, the bank_forced_write run, the tree hook's two faults and r20 against r19, the sign-off run that ran out of memory.
+* ``r20_ingress_wait.rst``: the root-port stalls of the bank wait and the four ingress runs, the bank rule that replaces the wait and its 16-edge trial, the due-edge drain over headers held in the window, the bank_forced_write run, the tree hook's two faults and r20 against r19, the sign-off run that ran out of memory and the whole run after it.
 * ``r13_power_recovery.rst``: release 2.0 from rtl/ in one flow, the measurements of r12 (``power_r12.txt``, ``census_r12.txt``), the plan and its review, the census after (``census_r13.txt``), synthesis with the area goal, the spares, the clock gates in the tree and trials t1 to t3, every target against r12 by class, power by class, r14's register split, r15's ECO stage on the sign-off extraction, its whole sign-off run and the release run.
 
 The pictures are drawn by ``make pictures`` from the final DEF and reduced
@@ -90,8 +90,7 @@ and the revision cells, and the same four of r18, of r19 and of r20.
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/emuwren_ord.toml --record``, and its record check
 holds later runs to those figures within 2%. It is not edited by hand. All
-its figures were last written by the record run of the r19 layout, the RTL
-of commit 40f6b89 (``make signoff SIGNOFF_RECORD=1`` started on commit
-21fbaba, eight jobs, 28 checks passed, the faults check failed with two
-survivors, run record r19). The run of r20 wrote no record, since it was
-killed before its report (run record r20).
+its figures were last written by the whole run of the r20 layout, the RTL
+of commit 14774bd (``signoff run signoff/emuwren_ord.toml -D build=build -j
+8 --record`` on commit 871f1dc, 28 checks passed, the faults check caught 30
+of 30 faults and failed only on its pending row, run record r20, section 5).

@@ -12,7 +12,8 @@ r20 Ingress without the bank wait, and the due-edge drain
 r20 is the layout of the RTL of commit 14774bd, built from rtl/ in one flow
 by the flow of commit dbbe710. Two trial layouts of the same RTL came first
 (section 4). r19 (RTL of 40f6b89) is the comparison, and r17 (release 2.1)
-the floor. The sign-off command was run on commit 977760a (section 5).
+the floor. The sign-off command was run on commit 977760a and as a whole
+run on commit 871f1dc (section 5).
 
 2 Root ports stopped by the bank wait
 =====================================
@@ -242,7 +243,35 @@ only those eight and is otherwise the project's::
 
 The other ten faults (ORDER_CTRL LOCK reads and writes, STRICT_IDO, the ID
 and revision cells) were caught in r19's record run and were not judged on
-this bench. No whole run of the command has passed on r20.
+this bench.
+
+A whole run was then made on commit 871f1dc, eight jobs (``signoff run
+signoff/emuwren_ord.toml -D build=build -j 8 --out build/signoff/emuwren_ord
+--record``, started 06:49, ended 10:30)::
+
+   PASS  lock, size, structure, placement, design, crossings, equiv, lvs,
+         grid, parasitics, electrical 19/19, slack 54/54, corners 14/14,
+         rtl, macros, power, ir, routing, bench 17/17, coverage,
+         gatesim 24/24, drc, mutants, exceptions, clocks 15/15,
+         constrained 26/26, sdc 31/31, goals
+   N/A   rebuilt, frozen, antenna, levels, record
+   FAIL  faults       30 of 31 items passed, 7499 s
+           fail pending/*: nothing fails under the pending row
+           emuwren_ord:faults: remove the row
+   SIGNOFF FAIL emuwren_ord (not signed off): 28 passed; failed: faults
+
+Each of the 30 faults failed the bench (caught), and the clean copy of the
+bench passed 17 of 17. The one failed item is the pending row of the faults
+check, which the command fails once nothing fails under it; the row was then
+removed. The run wrote its figures to ``runs/signoff.csv``: synthesized
+cells 57,587, cell area 10,393.2 um2, wire length 911,050 um, power
+88.82 mW, setup +25.5 ps, hold +8.1 ps, 95,813 timed endpoints. Power by
+class (``make power-split POWER_RUN=build/signoff/emuwren_ord``): SRAMs
+59.40 mW, flops 11.65 mW, combinational cells 12.97 mW, clock tree 4.80 mW,
+of which leakage 2.18 mW; within the budget of 91.3 mW. The faults check
+took 2 h 5 min, each fault's bench on one job for 22 to 26 minutes. No
+whole run has been made since the row was removed, so no run has printed
+SIGNOFF PASS on r20.
 
 6 Not run
 =========
@@ -258,3 +287,5 @@ this bench. No whole run of the command has passed on r20.
   run on their own on the same layout (section 5).
 - Seeds other than 1 were run only on the RTL of 40f6b89, for the checker
   change.
+- No whole sign-off run has been made with the faults check's pending row
+  removed (about 3 h 40 min on eight jobs).

@@ -60,26 +60,22 @@ Three bench runs hold the failing latency inputs, each failing on release
 r18, r19 and r20).
 
 The figures below are those of run r20, the layout of the RTL of commit
-14774bd by the flow of commit dbbe710, from the sign-off command's reports
-of its run on commit 977760a and the project checks of the same layout (run
-record r20, section 5). **It is not signed off.** That run (`signoff run
-signoff/emuwren_ord.toml -D build=build -j 12 --record`) passed 28 checks,
-every check but the faults check: slack 54 of 54, electrical 19 of 19,
-clocks, DRC, LVS, IR, power, bench 17 of 17, coverage, mutants and
-gate-level simulation 24 of 24. Its faults check had judged 12 of 30 faults,
-each caught, when the machine ran out of memory with twelve fault builds at
-once and the run was killed, so it wrote no report and no record:
-`runs/signoff.csv` still holds r19's figures, and the power and cell figures
-of the command are not known for r20. The eight faults of the latency bound, the bank rule and the
-two claimed writes, which that run had not reached, were then judged by the
-faults check alone with a configuration of those eight faults in build/
-(`signoff run ... --only faults -j 8`, 31 minutes): each was caught (8 of 8
-passed, SIGNOFF PARTIAL). The ten other faults were caught in r19's record
-run and are not yet judged on this bench.
+14774bd by the flow of commit dbbe710, from the sign-off command's whole run
+on commit 871f1dc (`signoff run signoff/emuwren_ord.toml -D build=build -j 8
+--record`, 3 h 40 min) and the project checks of the same layout (run record
+r20, section 5). **It is not signed off: that run ended SIGNOFF FAIL, not
+SIGNOFF PASS.** Every check of the design passed in it: slack 54 of 54,
+electrical 19 of 19, clocks, DRC, LVS, IR, power, bench 17 of 17, coverage,
+mutants, gate-level simulation 24 of 24, and the faults check caught all 30
+faults. The one failed item is the faults check's pending row itself:
+`signoff/pending` still listed the faults check, under which nothing failed,
+and the command fails a row that it no longer needs. That row is removed
+here; no whole run has been made since, so no run has printed SIGNOFF PASS
+on this commit. `runs/signoff.csv` holds the figures of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells | about 48,000 | 57,603 in the flow's synthesis from rtl/ at window depth 32 (58,981 in r19; the sign-off command's synthesis gave 58,965 in r19 and 58,079 in r17); 68,357 in the layout with tree, repair, scan buffers, spare, tie and revision cells | r20 |
+| Cells | about 48,000 | 57,603 in the flow's synthesis from rtl/ at window depth 32 (58,981 in r19); 57,587 in the sign-off command's synthesis (58,965 in r19, 58,079 in r17); 68,357 in the layout with tree, repair, scan buffers, spare, tie and revision cells | r20 |
 | Standard-cell area | not above release 1.3's synthesis | met: 8,266.8 um2 against 8,294.6 um2 (-0.34%) in the flow's synthesis, 57,603 cells, the arbiter 1,059 of them; 8,370.9 um2 in r19, 8,281.8 um2 in r17 | r20 |
 | Window depth | 32 to 44, planned 40 | 32 | r01, r05 |
 | Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um, unchanged | r20 |
@@ -94,7 +90,7 @@ run and are not yet judged on this bench.
 | Clock transition | at most 80 ps at every pin of the tree, SS, built to 75 | 77.7 ps (SS), 68.8 ps (TT), 66.8 ps (FF) in mode_a, mode_b and shift, 78.9 ps at SS on the sign-off extraction, at one leaf input; 66.8 ps in r19, 74.7 ps in r17 | r20 |
 | Mode A/B insertion difference | at most 25 ps a flop | 0.7 ps (SS), 0.6 ps (FF) | r20 |
 | Static IR drop | at most 3% per rail | 9.59 mV (1.37%) on VDD, 8.51 mV (1.22%) on VSS; estimate | r20 |
-| Power | goal 104.5 mW at TT on the workload, budget 91.3 mW, SRAMs at most 79.9 mW | the sign-off power check passed, its figure not written (see above); 90.6 mW in r19, 88.6 mW in r17 | r20 |
+| Power | goal 104.5 mW at TT on the workload, budget 91.3 mW, SRAMs at most 79.9 mW | met: 88.8 mW, of which SRAMs 59.4 mW, flops 11.7, combinational 13.0, clock tree 4.8 (`make power-split`); 90.6 mW in r19, 88.6 mW in r17 | r20 |
 | Utilization | 54% at start | 55.6% routed (56.0% in r19) | r20 |
 | Revision cells | kept by every stage, each bit's net on M1, V1 and M2 | 12 cells fixed as planned in the floorplan, placed and final DEFs, METAL_REV 0; three planted changes found | r20 |
 
@@ -157,15 +153,11 @@ Done on main since release 2.1:
 
 Open on main:
 
-- Not signed off: `signoff/pending` lists the faults check, which the run
-  on commit 977760a did not finish (killed for lack of memory after 12 of
-  30 faults, each caught). A faults check of the eight faults of the latency bound, the bank rule
-  and the two claimed writes alone caught all eight; the other ten were
-  caught in r19's record run and are not judged on this bench. A whole run with eight jobs, and
-  a record of its figures, is the next step.
-- The power of r20 on the workload is not known: the power check passed,
-  but its figure went with the run's report. The budget of 91.3 mW is not
-  shown to hold.
+- Not signed off: the whole run on commit 871f1dc passed every check of
+  the design, the faults check with all 30 faults caught, and ended SIGNOFF
+  FAIL on the faults check's stale pending row alone. The row is removed; a
+  whole run that prints SIGNOFF PASS (about 3 h 40 min on eight jobs) is the
+  next step.
 - One header of latency_two_ports (mode B) takes 12 edges, the bound: a
   younger header of its bank took the bank a cycle before it reached its
   port front, and the drain's coming read of the bank's previous header kept
@@ -283,10 +275,9 @@ package (`make views`) and its constraints check. `make signoff
 SIGNOFF_RELEASE=1` applies the release bars (`--release`), and
 `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`
 (`--record`); the command refuses both in one run. The flow from synthesis
-to the ECO stage's GDS takes about 18 minutes on four threads (r20); the record
-run of r19 took 117 minutes on eight jobs, 69 in the sign-off command (24
-of them in the faults check) and the rest in the project checks and the
-hand-off views. Each fault of the faults check builds its own bench, of up
+to the ECO stage's GDS takes about 18 minutes on four threads (r20); the whole
+sign-off run of r20 took 3 h 40 min on eight jobs, 2 h 5 min of it in the
+faults check. Each fault of the faults check builds its own bench, of up
 to 4.6 GB, so the command is run with at most eight jobs on a machine of
 47 GB: twelve jobs ran it out of memory on r20.
 
