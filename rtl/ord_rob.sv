@@ -78,6 +78,7 @@ module ord_rob
   // Banks
   // ----------------------------------------------------------------------------
   logic [BANKS-1:0]                        near_written;
+  logic [BANKS-1:0]                        request_read;
   logic [BANKS-1:0][2:0]                   near_slot;
   logic [BANKS-1:0][LANES-1:0]             read_lane;
   logic [BANKS-1:0]                        read_window;
@@ -95,11 +96,12 @@ module ord_rob
       .lane_hit         ({lane_bank[1][b], lane_bank[0][b]}),
       .lane_word        (lane_word),
       .request_valid    (bank_busy[b]),
+      .request_read     (request_read[b]),
       .head_seq         (commit_seq),
       .near_written     (near_written[b]),
       .near_slot        (near_slot[b]),
-      .launch_row       (launch_seq[10:3]),
-      .launch_row_next  (launch_seq[10:3] + 8'd1),
+      .launch_tag       (launch_seq[11:3]),
+      .launch_tag_next  (launch_seq[11:3] + 9'd1),
       .launch_bank      (launch_seq[2:0]),
       .read_lane        (read_lane[b]),
       .read_window      (read_window[b]),
@@ -126,8 +128,10 @@ module ord_rob
   assign lane_seq[0] = launch_seq;
   assign lane_seq[1] = launch_seq + 12'd1;
 
-  // A speculative read of a word that is still in a lane register would miss,
-  // and the retry would add to its latency, so the read waits for the write.
+  // A speculative read of a word that is still in a lane register or in the
+  // bank's request flop would miss, and the retry would add to its latency,
+  // so the read waits for the write. A request flop that holds another word
+  // is written in the cycle after the read.
   // A bank whose request flop is full while a lane register holds its next
   // word must write in this cycle, so no read is launched to it then.
   logic [BANKS-1:0] write_due;
@@ -146,7 +150,7 @@ module ord_rob
           arriving[l] = 1'b1;
         end
       end
-      free[l] = ~forced[l] & (known[l] | (~bank_busy[read_bank[l]] & ~arriving[l]));
+      free[l] = ~forced[l] & (known[l] | (~request_read[read_bank[l]] & ~arriving[l]));
     end
   end
 

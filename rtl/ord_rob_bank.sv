@@ -15,13 +15,14 @@ module ord_rob_bank
   input  logic [LANES-1:0]                 lane_hit,
   input  logic [LANES-1:0][WORD_BITS-1:0]  lane_word,
   output logic                             request_valid,
+  output logic                             request_read,
 
   // drain
   input  logic [SEQ_BITS-1:0]              head_seq,
   output logic                             near_written,
   output logic [2:0]                       near_slot,
-  input  logic [7:0]                       launch_row,
-  input  logic [7:0]                       launch_row_next,
+  input  logic [8:0]                       launch_tag,
+  input  logic [8:0]                       launch_tag_next,
   input  logic [2:0]                       launch_bank,
   input  logic [LANES-1:0]                 read_lane,
   input  logic                             read_window,
@@ -49,10 +50,11 @@ module ord_rob_bank
   assign load        = |lane_hit;
   assign read_enable = |read_lane;
 
-  // A known-hit read takes the bank ahead of a waiting write, which then goes
-  // in the next cycle. The drain launches no read while a word for this bank
-  // waits in a lane register behind a full request flop, so a full request
-  // flop is always written in the cycle before the next word loads.
+  // A read takes the bank ahead of a waiting write of another sequence
+  // number, which then goes in the next cycle. The drain launches no read
+  // while a word for this bank waits in a lane register behind a full request
+  // flop, so a full request flop is always written in the cycle before the
+  // next word loads.
   assign write = request_valid & ~read_enable;
 
   always_ff @(posedge clk) begin
@@ -78,12 +80,16 @@ module ord_rob_bank
   assign near_written  = write & (head_distance[SEQ_BITS-1:6] == '0);
   assign near_slot     = request_word[SEQ_LSB+3 +: 3];
 
+  // Request flop holding the word read here
+  assign request_read = request_valid & (request_word[SEQ_MSB:SEQ_LSB+3] == read_tag);
+
   // ----------------------------------------------------------------------------
   // Macro pins
   // ----------------------------------------------------------------------------
   logic         enable;
   logic         clock_enable;
   logic         write_strobe;
+  logic [8:0]   read_tag;
   logic [7:0]   read_row;
   logic [7:0]   idle_row;
   logic [7:0]   address;
@@ -98,7 +104,8 @@ module ord_rob_bank
   // The row of a read comes from registers alone, so the late read enable
   // only switches the last mux. A bank that lies before the bank of the launch
   // sequence number reads the next row.
-  assign read_row = LATER_BANKS[launch_bank] ? launch_row_next : launch_row;
+  assign read_tag = LATER_BANKS[launch_bank] ? launch_tag_next : launch_tag;
+  assign read_row = read_tag[7:0];
   assign idle_row = sweep ? sweep_row : request_word[SEQ_LSB+3 +: 8];
   assign address  = read_enable ? read_row : idle_row;
 
