@@ -70,7 +70,7 @@
       "+test=config_remap,order_ctrl",
       "+test=reorder_wrap,latency_ports",
       "+test=window_full,latency_claimed_pairs,bank_forced_write",
-      "+test=completion_chain,latency_two_ports",
+      "+test=completion_chain,latency_two_ports,latency_far_writes",
       "+test=mode_switch",
       "+test=resets",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",

@@ -1576,6 +1576,7 @@
       "latency_ports":    run_latency_ports();
       "latency_two_ports": run_latency_two_ports();
       "latency_claimed_pairs": run_latency_claimed_pairs();
+      "latency_far_writes": run_latency_far_writes();
       "ingress_gap":        run_ingress_gap();
       "ingress_gap_switch": run_ingress_gap_switch();
       "ingress_two_valids": run_ingress_two_valids();

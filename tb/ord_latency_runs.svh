@@ -151,6 +151,13 @@
         end
         1: repeat (4)
              spread_stream(SPREAD_TWO_PORTS, 900, 5, "port 1 or 3");
+        3: begin
+          far_writes_case();
+          repeat (2)
+            runs_stream(1'b0, 900, 5);
+          repeat (2)
+            runs_stream(1'b1, 900, 5);
+        end
         default: begin
           claimed_pairs();
           same_register_pairs();
@@ -291,4 +298,115 @@
 
   task automatic run_latency_claimed_pairs();
     in_both_modes(2);
+  endtask
+
+  // ==========================================================================
+  // latency_far_writes: a drain stall behind headers written far ahead
+  // ==========================================================================
+  // Port 3 holds back the first 100 numbers while port 1 writes the next
+  // eight, 100 or more ahead of the commit pointer, so the drain reads them
+  // later as words it has not seen written. Port 3 then sends the 100 missing
+  // numbers and 60 more, one a cycle, and from number 108 on it writes eight
+  // behind the drain, into the banks that the drain reads next.
+  // Number 99 leaves 10 edges after its ingress, and 100 beside it. The drain
+  // reads two a cycle from the commit pointer, so 101 to 113 follow two a
+  // cycle and 114 leaves at its due edge, 10 edges after its ingress. From
+  // 114 on every header is unblocked, taken alone by one port and alone in
+  // its bank, so 10 edges is the bound for them and not the interface's 12.
+  // Numbers 108 to 113 fail the rate item and have no bound.
+  task automatic far_writes_case();
+    int    first;
+    int    start;
+    int    waited;
+    int    expected;
+    string what;
+
+    what = $sformatf("eight headers written far ahead, then one port in %s", mode_name());
+    offers_begin(1'b0, what);
+    while (board.next_index % 8 != 0)
+      send(free_message(), 1'b0, 0);
+    settle();
+
+    ports[3].enabled = 1'b0;
+    first = board.next_index;
+    for (int k = 0; k < 168; k++)
+      send(free_message(), 1'b0, (k >= 100 && k < 108) ? 1 : 3);
+    waited = 0;
+    while (!board.is_taken(first + 107) && waited < 40) begin
+      @(cycle_done);
+      waited++;
+    end
+    cycles(12);
+    ports[3].enabled = 1'b1;
+    offers_end();
+
+    // stimulus as intended
+    start = board.capture_edge_of(first);
+    for (int k = 0; k < 168; k++) begin
+      expected = (k < 100) ? start + k : start + k - 8;
+      if ((k >= 100 && k < 108) ? board.capture_edge_of(first + k) > start - 12
+                                : board.capture_edge_of(first + k) != expected) begin
+        board.fail($sformatf("testbench: %s: %s taken at edge %0d, port 3 started at %0d", what,
+                             board.describe(first + k), board.capture_edge_of(first + k), start));
+        return;
+      end
+    end
+
+    // release order
+    for (int k = 0; k < 8; k++) begin
+      expected = board.load_edge_of(first + 99) + (k + 1) / 2;
+      if (board.load_edge_of(first + 100 + k) > expected)
+        board.fail($sformatf("%s: %s reached the release register at edge %0d, expected by %0d, two a cycle after %s",
+                             what, board.describe(first + 100 + k),
+                             board.load_edge_of(first + 100 + k), expected,
+                             board.describe(first + 99)));
+    end
+    expect_unblocked(first, first + 99, 10, 100, {what, ", numbers 0 to 99"});
+    expect_unblocked(first + 114, first + 167, 10, 100, {what, ", numbers 114 to 167"});
+    $display("NOTE %s: 99 took %0d edges, 100 and 107 left %0d and %0d edges after it, 114 took %0d edges",
+             what, board.load_edge_of(first + 99) - board.capture_edge_of(first + 99),
+             board.load_edge_of(first + 100) - board.load_edge_of(first + 99),
+             board.load_edge_of(first + 107) - board.load_edge_of(first + 99),
+             board.load_edge_of(first + 114) - board.capture_edge_of(first + 114));
+  endtask
+
+  // Each port in turn carries a run of 8 to 120 consecutive numbers, and up
+  // to 160 headers wait in the ports, so one port often writes far ahead of
+  // the one that holds the commit pointer.
+  task automatic runs_stream(bit three_ports, int count, int share);
+    int    first;
+    int    choices [3];
+    int    size;
+    int    slot;
+    int    left;
+    string what;
+
+    if (three_ports) begin
+      choices = '{0, 1, 3};
+      size    = 3;
+      what    = "runs on ports 0, 1 and 3";
+    end else begin
+      choices = '{0, 2, 0};
+      size    = 2;
+      what    = "runs on ports 0 and 2";
+    end
+    offers_begin(1'b0, what);
+    first = board.next_index;
+    slot  = 0;
+    left  = 0;
+    for (int k = 0; k < count; k++) begin
+      if (left == 0) begin
+        slot = (slot + 1 + rng.below(size - 1)) % size;
+        left = rng.between(8, 120);
+      end
+      keep_fed(160);
+      send(free_message(), 1'b0, choices[slot]);
+      left--;
+    end
+    offers_end();
+    expect_unblocked(first, board.next_index - 1, 12, share, {what, " in ", mode_name()});
+  endtask
+
+  task automatic run_latency_far_writes();
+    in_both_modes(3);
   endtask
