@@ -195,18 +195,23 @@ The drain launches up to two reads per cycle from its launch pointer and
 commits in order at the commit pointer. Each bank serves one access per
 cycle, chosen in this order:
 
-1. a read of a head known to be written, after which a waiting write goes in
-   the next cycle, unless a second word for the bank waits in a lane register
+1. a read, after which a waiting write of another sequence number goes in the
+   next cycle, unless a second word for the bank waits in a lane register
    behind the request flop, when the write goes first (section 3.2),
-2. a write from the bank's request flop,
-3. a speculative read, made only when the bank's request flop is empty and the
-   word is not in a lane register.
+2. a write from the bank's request flop.
 
 A header is known to be written when its bit is set in a 64-bit bitmap that
 covers the head to the head plus 63, set by writes and cleared on commit. A
-speculative read never blocks a write, because the head's own write could
-otherwise starve. Reads carry their sequence number, and only the one equal to
-the commit pointer is taken. A miss or a deferral re-reads from the commit
+read of any other header is speculative, and it is not launched while its own
+word is in a lane register or in the bank's request flop, where the read
+would miss. Each bank compares the sequence number in its request flop with
+the one that the drain reads there for this purpose. A header written 64 or
+more ahead of the head therefore waits for writes of other sequence numbers
+no longer than a header known to be written. The head's own write cannot
+starve, because the reads in flight reach at most five sequence numbers past
+the commit pointer and never meet the head's bank with another number. Reads
+carry their sequence number, and only the one equal to the commit pointer is
+taken. A miss or a deferral re-reads from the commit
 pointer, which costs three edges, and after a miss the drain waits until the
 bitmap shows the entry. The drain keeps the headers in its read, data and
 transfer stages at or below ``win_free`` (section 4.3).
@@ -1188,6 +1193,11 @@ latency_ports          RO messages at two a cycle, ports in the order 0, 1, 0, 0
                        3 and then any port, in mode A and mode B
 latency_two_ports      the same on port 1 or port 3 at random, so that one port runs eight or
                        more sequence numbers ahead
+latency_far_writes     100 to 107 written while 0 to 99 wait in their port, then 0 to 167 on
+                       one port, so that from 108 on it writes eight numbers behind the
+                       drain. 100 to 107 leave two a cycle behind 99 and 114 on leaves
+                       within 10 edges. Then runs of 8 to 120 numbers on two or three ports,
+                       one port often far ahead of another. In mode A and mode B
 latency_claimed_pairs  pairs of claimed CfgWr0s taken at one edge (HIGH_WATER and STATUS,
                        without data, registers 11 and above), alone and with a read behind,
                        and two pairs on one register read back: WINDOW_LIM with lane 1's
@@ -1210,13 +1220,13 @@ bank_forced_write      a GROUP_MAP write, the header after it and two younger he
                        word behind it
 =====================  ========================================================================
 
-The sign-off command accepts twelve runs, so the last ten runs above share
+The sign-off command accepts twelve runs, so the last eleven runs above share
 a simulation with an earlier one. A list given as
 ``+test=config_remap,order_ctrl`` runs config_remap and then order_ctrl.
 ordering_stalls is followed by order_random, reorder_wrap by latency_ports,
 window_full by latency_claimed_pairs and bank_forced_write, completion_chain
-by latency_two_ports and range_underflow by the four ingress runs in the same
-way. The first run alone seeds the stimulus and
+by latency_two_ports and latency_far_writes, and range_underflow by the four
+ingress runs in the same way. The first run alone seeds the stimulus and
 selects ``cfg_self_id``, so config_remap and ordering_stalls keep their
 stimulus. The check that follows every reset in the resets, reset_random and
 mode_switch runs also reads ORDER_CTRL as 0.

@@ -238,6 +238,10 @@ fails = "bench"
 patch = "tests/faults/latency_claimed_pair.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/latency_far_read.patch"
+fails = "bench"
+
 # ----------------------------------------------------------------------------
 # Faults of the bank write order
 # ----------------------------------------------------------------------------
