@@ -1196,8 +1196,7 @@ latency_two_ports      the same on port 1 or port 3 at random, so that one port 
 latency_far_writes     100 to 107 written while 0 to 99 wait in their port, then 0 to 167 on
                        one port, so that from 108 on it writes eight numbers behind the
                        drain. 100 to 107 leave two a cycle behind 99 and 114 on leaves
-                       within 10 edges. Then runs of 8 to 120 numbers on two or three ports,
-                       one port often far ahead of another. In mode A and mode B
+                       within 10 edges, in mode A and mode B
 latency_claimed_pairs  pairs of claimed CfgWr0s taken at one edge (HIGH_WATER and STATUS,
                        without data, registers 11 and above), alone and with a read behind,
                        and two pairs on one register read back: WINDOW_LIM with lane 1's

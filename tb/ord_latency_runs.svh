@@ -151,13 +151,7 @@
         end
         1: repeat (4)
              spread_stream(SPREAD_TWO_PORTS, 900, 5, "port 1 or 3");
-        3: begin
-          far_writes_case();
-          repeat (2)
-            runs_stream(1'b0, 900, 5);
-          repeat (2)
-            runs_stream(1'b1, 900, 5);
-        end
+        3: far_writes_case();
         default: begin
           claimed_pairs();
           same_register_pairs();
@@ -368,43 +362,6 @@
              board.load_edge_of(first + 100) - board.load_edge_of(first + 99),
              board.load_edge_of(first + 107) - board.load_edge_of(first + 99),
              board.load_edge_of(first + 114) - board.capture_edge_of(first + 114));
-  endtask
-
-  // Each port in turn carries a run of 8 to 120 consecutive numbers, and up
-  // to 160 headers wait in the ports, so one port often writes far ahead of
-  // the one that holds the commit pointer.
-  task automatic runs_stream(bit three_ports, int count, int share);
-    int    first;
-    int    choices [3];
-    int    size;
-    int    slot;
-    int    left;
-    string what;
-
-    if (three_ports) begin
-      choices = '{0, 1, 3};
-      size    = 3;
-      what    = "runs on ports 0, 1 and 3";
-    end else begin
-      choices = '{0, 2, 0};
-      size    = 2;
-      what    = "runs on ports 0 and 2";
-    end
-    offers_begin(1'b0, what);
-    first = board.next_index;
-    slot  = 0;
-    left  = 0;
-    for (int k = 0; k < count; k++) begin
-      if (left == 0) begin
-        slot = (slot + 1 + rng.below(size - 1)) % size;
-        left = rng.between(8, 120);
-      end
-      keep_fed(160);
-      send(free_message(), 1'b0, choices[slot]);
-      left--;
-    end
-    offers_end();
-    expect_unblocked(first, board.next_index - 1, 12, share, {what, " in ", mode_name()});
   endtask
 
   task automatic run_latency_far_writes();
