@@ -65,7 +65,7 @@ total                                                                           
 ===================  =========  =====================================================  ============  ===========
 
 The arbiter of section 3.2 replaced the round-robin pick after run r05. Run
-r20's synthesis gives it 1,059 cells, and 57,603 in all.
+r21's synthesis gives it 1,048 cells, and 57,971 in all.
 
 Wrappers hold every library cell that the RTL names: ``ord_sram_256x128`` and
 ``ord_sram_256x32`` (the macros ``fakeram_256x128`` and ``fakeram7_256x32``),
@@ -769,8 +769,8 @@ macro is enabled or not. Release 2.0 gates the macro clocks with their
 accesses (section 11.5): run r13 draws 88.7 mW and run r15, the layout of
 the release, 89.5 mW. The budget is r15's figure with 2% for glitch power,
 which the check leaves out, and release 2.1 keeps it: run r17, its layout,
-draws 88.6 mW, and run r20, the layout on main, 88.8 mW (macros 59.4 mW,
-12,959 flops 11.7 mW, combinational cells 13.0 mW, clock tree 4.8 mW). The
+draws 88.6 mW, and run r21, the layout on main, 88.7 mW (macros 59.4 mW,
+12,959 flops 11.7 mW, combinational cells 12.9 mW, clock tree 4.7 mW). The
 macro figures rest on a typical-only view and are estimates.
 
 ====================  ======================================  ========  ========  ========  ========  ========

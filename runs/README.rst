@@ -42,6 +42,7 @@ with the 14,045 um2 of macros.
    "r20 trial 1", "bank wait removed (14774bd), flow of r19", "GDS after ECO, clock transition 83.8 and 90.6 ps at two SRAM gates (four on one leaf net); ECO stage setup +24.9 ps, hold +8.2 ps on the router's extraction", "n/r", "n/r", "n/r", "n/r", "n/r", "n/r", "57,603", "22,312"
    "r20 trial 2", "as trial 1, two SRAM gates a leaf net", "GDS after ECO, setup -44.7 ps before the ECO stage (data buffers taken for tree cells)", "n/r", "n/r", "n/r", "n/r", "n/r", "n/r", "57,603", "22,312"
    "r20", "as trial 1, flow dbbe710", "GDS after ECO, whole sign-off run (28 PASS, faults 30 of 30 caught, verdict FAIL on a stale pending row), project checks PASS", "met (+25.5)", "met", "0", "met (+8.1)", "0 short (209 over adjusted)", "0", "57,603", "22,312"
+   "r21", "drain read rule (2fa8a80), flow dbbe710", "GDS after ECO, layout checks (22 PASS), whole sign-off run RESULT_R21", "met (+30.8)", "met", "0", "met (+8.2)", "0 short (236 over adjusted)", "0", "57,971", "22,305"
 
 n/r: the run did not reach the stage that measures it. From r06 on, "met"
 means that the sign-off command's slack check passed in every mode at SS and
@@ -68,6 +69,7 @@ alone.
 * ``r18_latency_bound.rst``: the three causes of unblocked headers over 12 edges and their fixes, the testbench's classification and new runs, the message model, the revision-buffer slew of the first trial and the ECO step that mends it, r18 against r17, the clock transition miss and the trial that cloned tree drivers, the record run.
 * ``r19_due_edges.rst``: the backlog item by due edges of an in-order drain and the checker that applies it, its results on main and on release 2.1, the corrected fault patch, r19 against r18, the clock tree on the new placement, the record run and its two surviving faults.
 * ``r20_ingress_wait.rst``: the root-port stalls of the bank wait and the four ingress runs, the bank rule that replaces the wait and its 16-edge trial, the due-edge drain over headers held in the window, the bank_forced_write run, the tree hook's two faults and r20 against r19, the sign-off run that ran out of memory and the whole run after it.
+* ``r21_far_reads.rst``: the drain held to one header a cycle behind headers written far ahead of the commit pointer, the read rule that mends it, latency_far_writes and its fault, r21 against r20, and its sign-off runs.
 * ``r13_power_recovery.rst``: release 2.0 from rtl/ in one flow, the measurements of r12 (``power_r12.txt``, ``census_r12.txt``), the plan and its review, the census after (``census_r13.txt``), synthesis with the area goal, the spares, the clock gates in the tree and trials t1 to t3, every target against r12 by class, power by class, r14's register split, r15's ECO stage on the sign-off extraction, its whole sign-off run and the release run.
 
 The pictures are drawn by ``make pictures`` from the final DEF and reduced
@@ -82,7 +84,8 @@ with the clock gates of the core framed), ``routed_r13.png``,
 ``congestion_r13.png`` and ``spares_r13.png``, the same four of r15,
 the layout of release 2.0, the same four of r17, the layout of release
 2.1, whose placement picture colours every unit and frames the clock gates
-and the revision cells, and the same four of r18, of r19 and of r20.
+and the revision cells, and the same four of r18, of r19, of r20 and of
+r21.
 
 3 Recorded figures
 ==================

@@ -9,18 +9,18 @@ header from becoming visible ahead of the posted writes it may not pass. Two
 headers enter and two leave per cycle. It is built from RTL to GDS in ASAP7 at
 1.0 GHz (mode A) and 800 MHz (mode B), with a shift mode for scan.
 
-![Placement by unit with the clock gates and revision cells framed, run r20](runs/placement_r20.png)
+![Placement by unit with the clock gates and revision cells framed, run r21](runs/placement_r21.png)
 
 The macro row (eight 256x128 and eight 256x32 SRAMs, the reorder buffer) runs
 along the north edge with six pin channels. The root ports enter on the west
 edge and the release and acknowledge ports leave on the east edge. The
-picture shows the placement of run r20, the layout of the RTL on main, with
+picture shows the placement of run r21, the layout of the RTL on main, with
 routing hidden, standard cells coloured by unit, the 58 clock gates of the
 core framed in red and the four revision cells of METAL_REV framed in cyan in
 the configuration unit. The routed layout is in
-[runs/routed_r20.png](runs/routed_r20.png), the wire demand in
-[runs/congestion_r20.png](runs/congestion_r20.png), and the 64 spare
-clusters in [runs/spares_r20.png](runs/spares_r20.png).
+[runs/routed_r21.png](runs/routed_r21.png), the wire demand in
+[runs/congestion_r21.png](runs/congestion_r21.png), and the 64 spare
+clusters in [runs/spares_r21.png](runs/spares_r21.png).
 
 ## Releases
 
@@ -34,7 +34,7 @@ clusters in [runs/spares_r20.png](runs/spares_r20.png).
 | 1.0 | 4a4d165 | r09 | 0x4F520001 | first signed-off release |
 
 The RTL on main is release 2.1's with the latency bound mended (below), laid
-out as run r20. It is not a release, and it reads release 2.1's ID.
+out as run r21. It is not a release, and it reads release 2.1's ID.
 
 Releases 2.0 and 1.3 read the same ID. Each release builds from its own
 commit: check it out into a clean clone with the locked limits beside it and
@@ -45,54 +45,51 @@ and 1.3 rebuild their bases from their own commits as well. Releases 2.0 and
 
 ## Targets and results
 
-The RTL on main mends three causes of unblocked headers taking more than 12
+The RTL on main mends four causes of unblocked headers taking more than 12
 edges (Emuwren-ORD interface, Latency and throughput): the arbiter takes the
 two oldest eligible heads in place of round robin, a bank takes the older of
-two headers a cycle after the younger, and two claimed writes execute in one
-cycle (Emuwren-ORD specification, sections 3.2 and 6). No in-range head
+two headers a cycle after the younger, two claimed writes execute in one
+cycle, and a read of a header written 64 or more ahead of the commit pointer
+waits only for its own write, not for writes of other sequence numbers to its
+bank (Emuwren-ORD specification, sections 3.2, 3.4 and 6). No in-range head
 waits at its port for a header that has not reached a port front, so a
 lagging link or a root port that raises fewer valids never stops the other
 ports. The interface's list of conditions holds a header to the bound only
 if it is due 10 edges after its ingress behind an in-order drain that passes
 over headers held in the window, and the testbench's checker applies it.
-Three bench runs hold the failing latency inputs, each failing on release
-2.1, and four ingress runs fail on the RTL of commit 40f6b89 (run records
-r18, r19 and r20).
+Three bench runs hold the failing latency inputs of release 2.1, each
+failing on it, four ingress runs fail on the RTL of commit 40f6b89, and
+latency_far_writes fails on the RTL of commit 14774bd (run records r18 to
+r21).
 
-The figures below are those of run r20, the layout of the RTL of commit
-14774bd by the flow of commit dbbe710, from the sign-off command's whole run
-on commit 871f1dc (`signoff run signoff/emuwren_ord.toml -D build=build -j 8
---record`, 3 h 40 min) and the project checks of the same layout (run record
-r20, section 5). **It is not signed off: that run ended SIGNOFF FAIL, not
-SIGNOFF PASS.** Every check of the design passed in it: slack 54 of 54,
-electrical 19 of 19, clocks, DRC, LVS, IR, power, bench 17 of 17, coverage,
-mutants, gate-level simulation 24 of 24, and the faults check caught all 30
-faults. The one failed item is the faults check's pending row itself:
-`signoff/pending` still listed the faults check, under which nothing failed,
-and the command fails a row that it no longer needs. That row is removed
-here; no whole run has been made since, so no run has printed SIGNOFF PASS
-on this commit. `runs/signoff.csv` holds the figures of that run.
+The figures below are those of run r21, the layout of the RTL of commit
+2fa8a80 by the flow of commit dbbe710, from the sign-off command's layout
+checks on it (`signoff run signoff/emuwren_ord.toml -D build=build -j 6
+--only` with every check that does not run the bench, 22 checks PASS) and
+the project checks of the same layout (run record r21, section 4). **It is
+not signed off**: no whole sign-off run of r21 has completed at this commit.
+`runs/signoff.csv` still holds the figures of r20's whole run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells | about 48,000 | 57,603 in the flow's synthesis from rtl/ at window depth 32 (58,981 in r19); 57,587 in the sign-off command's synthesis (58,965 in r19, 58,079 in r17); 68,357 in the layout with tree, repair, scan buffers, spare, tie and revision cells | r20 |
-| Standard-cell area | not above release 1.3's synthesis | met: 8,266.8 um2 against 8,294.6 um2 (-0.34%) in the flow's synthesis, 57,603 cells, the arbiter 1,059 of them; 8,370.9 um2 in r19, 8,281.8 um2 in r17 | r20 |
+| Cells | about 48,000 | 57,971 in the flow's synthesis from rtl/ at window depth 32 (57,603 in r20); 57,955 in the sign-off command's synthesis (57,587 in r20); 68,681 in the layout with tree, repair, scan buffers, spare, tie and revision cells | r21 |
+| Standard-cell area | not above release 1.3's synthesis | met: 8,260.5 um2 against 8,294.6 um2 (-0.41%) in the flow's synthesis, 57,971 cells, the arbiter 1,048 of them; 8,266.8 um2 in r20 | r21 |
 | Window depth | 32 to 44, planned 40 | 32 | r01, r05 |
-| Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um, unchanged | r20 |
-| Release rate | 1.95 or more headers a cycle | 2.00, ORDER_CTRL clear (workload) | bench, record run of r20 |
-| Unblocked latency | at most 12 edges | met: 10 on the workload, 12 at most over the twelve bench entries (one header of latency_two_ports, run record r20, section 2), sign-off bench of the record run; the same in Verilator, 5,753 headers measured on the workload | r20 |
-| Setup and hold, SS and FF, mode_a, mode_b, shift | met, and not under r17's +25.5 and +8.0 ps | met, 54 of 54 slack items; worst setup +25.5 ps (mode_a, SS, from ``u_rob.launch_seq[0]`` through the banks about to be read and the pick into ``g_port[3].u_port.last_word[143]``), worst hold +8.1 ps (FF) | r20 |
-| Lane 1 read data, worst since release 1.2 | met | +81.5 ps on bit 0 and +129.7 ps on bit 1 at SS (+73.8 and +131.7 ps in r19, +93.6 and +112.9 ps in r17) | r20 |
-| Hold buffers | at most 4,000 (specification, section 11.4) | 2,216 (2,388 in r19, 1,904 in r17) | r20 |
-| SLVT share | at most 25% of cells | 10.2% of 68,357 cells (6,970; 8.9% in r19, 9.2% in r17) | r20 |
-| ck_core skew | at most 80 ps | 56.9 ps (SS), 48.2 ps (FF) on the router's extraction, 56.8 ps at SS on the sign-off one (66.3 ps in r19, 66.4 ps in r17) | r20 |
-| Insertion delay | at most 350 ps from either source, built to 335 | 319.9 ps (SS), 216.0 ps (FF); 321.6 ps at SS on the sign-off extraction; 330.2 ps in r19, 320.7 ps in r17 | r20 |
-| Clock transition | at most 80 ps at every pin of the tree, SS, built to 75 | 77.7 ps (SS), 68.8 ps (TT), 66.8 ps (FF) in mode_a, mode_b and shift, 78.9 ps at SS on the sign-off extraction, at one leaf input; 66.8 ps in r19, 74.7 ps in r17 | r20 |
-| Mode A/B insertion difference | at most 25 ps a flop | 0.7 ps (SS), 0.6 ps (FF) | r20 |
-| Static IR drop | at most 3% per rail | 9.59 mV (1.37%) on VDD, 8.51 mV (1.22%) on VSS; estimate | r20 |
-| Power | goal 104.5 mW at TT on the workload, budget 91.3 mW, SRAMs at most 79.9 mW | met: 88.8 mW, of which SRAMs 59.4 mW, flops 11.7, combinational 13.0, clock tree 4.8 (`make power-split`); 90.6 mW in r19, 88.6 mW in r17 | r20 |
-| Utilization | 54% at start | 55.6% routed (56.0% in r19) | r20 |
-| Revision cells | kept by every stage, each bit's net on M1, V1 and M2 | 12 cells fixed as planned in the floorplan, placed and final DEFs, METAL_REV 0; three planted changes found | r20 |
+| Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um, unchanged | r21 |
+| Release rate | 1.95 or more headers a cycle | 2.00, ORDER_CTRL clear (workload) | bench in Verilator on commit 8bf7826 |
+| Unblocked latency | at most 12 edges | met: 10 on the workload, 12 at most over the twelve bench entries (one header of latency_two_ports, run record r20, section 2), latency_far_writes 10 | bench in Verilator on commit 8bf7826 |
+| Setup and hold, SS and FF, mode_a, mode_b, shift | met, and not under r17's +25.5 and +8.0 ps | met, 54 of 54 slack items; worst setup +30.8 ps (mode_a, SS, from ``u_window.g_entry[30].attr[2]`` through the pick into ``u_window.write_pick[1]``), worst hold +8.2 ps (FF); +25.5 and +8.1 ps in r20 | r21 |
+| Lane 1 read data, worst since release 1.2 | met | +164.3 ps on bit 0 and +208.9 ps on bit 1 at SS (+81.5 and +129.7 ps in r20, +93.6 and +112.9 ps in r17) | r21 |
+| Hold buffers | at most 4,000 (specification, section 11.4) | 2,174 (2,216 in r20, 1,904 in r17) | r21 |
+| SLVT share | at most 25% of cells | 8.6% of 68,681 cells (5,920; 10.2% in r20, 9.2% in r17) | r21 |
+| ck_core skew | at most 80 ps | 72.6 ps (SS), 52.4 ps (FF) on the router's extraction (56.9 ps at SS in r20, 66.4 ps in r17) | r21 |
+| Insertion delay | at most 350 ps from either source, built to 335 | 333.4 ps (SS), 220.5 ps (FF) on the router's extraction; 319.9 ps at SS in r20, 320.7 ps in r17 | r21 |
+| Clock transition | at most 80 ps at every pin of the tree, SS, built to 75 | 71.8 ps (SS), 64.4 ps (TT), 62.6 ps (FF) in mode_a, mode_b and shift on the router's extraction, at ``clkbuf_repeat_3/A``; 77.7 ps at SS in r20, 74.7 ps in r17 | r21 |
+| Mode A/B insertion difference | at most 25 ps a flop | 0.6 ps (SS), 0.5 ps (FF) | r21 |
+| Static IR drop | at most 3% per rail | 8.95 mV (1.28%) on VDD, 8.31 mV (1.19%) on VSS; estimate | r21 |
+| Power | goal 104.5 mW at TT on the workload, budget 91.3 mW, SRAMs at most 79.9 mW | met: 88.7 mW, of which SRAMs 59.4 mW, flops 11.7, combinational 12.9, clock tree 4.7 (`make power-split`); 88.8 mW in r20, 88.6 mW in r17 | r21 |
+| Utilization | 54% at start | 55.7% routed (55.6% in r20) | r21 |
+| Revision cells | kept by every stage, each bit's net on M1, V1 and M2 | 12 cells fixed as planned in the floorplan, placed and final DEFs, METAL_REV 0; three planted changes found | r21 |
 
 SRAM timing, power and IR figures rest on typical-only abstract views of the
 macros and are estimates.
@@ -105,7 +102,7 @@ failing test (the arbiter's bank order, commit dbce7a7), for ORDER_CTRL
 changes of release 2.0, each with its reason from a report (the power split,
 register census and SRAM access counts of r12 in runs/), and for the ID and
 revision cells of release 2.1, and on main for the latency bound, from the
-failing runs of the testbench (run records r18, r19 and r20). The RTL of release 2.1 is
+failing runs of the testbench (run records r18 to r21). The RTL of release 2.1 is
 proved equal to that of release 2.0 with its ID set to 0x4F520002, and at
 METAL_REV 3, 5 and 8 to release 2.0 with the matching IDs, with the team's
 equivalence tool (`make equiv-release` at commit 5dac933, six planted errors
@@ -129,16 +126,22 @@ Done on main since release 2.1:
   header of its bank: a bank takes a second write while it holds one word,
   unless the drain is about to read a stored word of it, and a full request
   flop with a word behind it is written ahead of any read (commit 14774bd).
+  A speculative read, of a header written 64 or more ahead of the commit
+  pointer, waits only while its own word is in a lane register or in the
+  bank's request flop, so writes of other sequence numbers to its bank no
+  longer hold the drain to one header a cycle (commit 2fa8a80).
 - Testbench: unblocked headers classified by the interface's list, due
   edges from a model of the in-order drain that passes over headers held in
   the window (commits d95cec7, f5c36ab); runs latency_ports,
   latency_two_ports and latency_claimed_pairs fail on release 2.1; two
   claimed writes to one register in one drain cycle read back (commit
   b3df80b); runs ingress_gap, ingress_gap_switch, ingress_two_valids and
-  ingress_backlog fail on the RTL of 40f6b89 (commit 14a7cc0). Every run
-  passes on the RTL on main.
-- Faults: the latency and claimed-pair faults, and latency_bank_closed,
-  latency_bank_read_soon and bank_read_over_write for the bank rule.
+  ingress_backlog fail on the RTL of 40f6b89 (commit 14a7cc0);
+  latency_far_writes fails on the RTL of 14774bd, 114 at 14 edges (commit
+  8bf7826). Every run passes on the RTL on main.
+- Faults: the latency and claimed-pair faults, latency_bank_closed,
+  latency_bank_read_soon and bank_read_over_write for the bank rule, and
+  latency_far_read for the drain's read rule.
 - Message model: two ORDER_CTRL writes in one drain cycle, 25.6 million
   states, two planted errors fail it.
 - The clock-gate enable check exempts the clock switch's gates in shift
@@ -148,16 +151,14 @@ Done on main since release 2.1:
 - Tree hook: a tree cell must drive a clock net, so placement-repair buffers
   of a tree master are no longer taken for tree cells, and at most two SRAM
   clock gates hang on one leaf net (commit dbbe710).
-- Layout r20 from rtl/ in one flow (run record r20).
+- Layout r21 from rtl/ in one flow (run record r21), after r20 (run record
+  r20).
 - Design review rows Z1 to Z6 of the change.
 
 Open on main:
 
-- Not signed off: the whole run on commit 871f1dc passed every check of
-  the design, the faults check with all 30 faults caught, and ended SIGNOFF
-  FAIL on the faults check's stale pending row alone. The row is removed; a
-  whole run that prints SIGNOFF PASS (about 3 h 40 min on eight jobs) is the
-  next step.
+- Not signed off: no whole sign-off run of r21 has completed (about 3 h 40
+  min on eight jobs).
 - One header of latency_two_ports (mode B) takes 12 edges, the bound: a
   younger header of its bank took the bank a cycle before it reached its
   port front, and the drain's coming read of the bank's previous header kept
@@ -179,11 +180,13 @@ Open on main:
   5dac933) and are out of CI and sign-off; no proof replaces them beyond the
   placed netlist against rtl/.
 - The RTL on main reads release 2.1's ID although its function differs.
-- The clock transition at SS is 77.7 ps on the router's extraction and
-  78.9 ps on the sign-off one, within the 80 ps limit but above the 75 ps
-  that the tree is built to, at a leaf input 40 um from its BUFx16f driver
-  (run record r20, section 4). The flow has no step that splits such a net,
-  and the project's clock tree check is the guard.
+- The random input of the drain case (runs of consecutive numbers on two
+  or three ports, one port far ahead of another) is not in the bench: a
+  trial measured 24 or 25 of 900 headers, under its 5% share, and those
+  stayed at 10 edges with the fault (run record r21, section 2).
+- The skew at SS rose from 56.9 to 72.6 ps and the insertion from 319.9 to
+  333.4 ps between r20 and r21, within 80 and 350 ps; the cause was not
+  traced.
 - Found and not changed: the ECO stage's slew listing can end before data
   pins within their margin (run record r18, section 6).
 - The message model now runs 832 s, past the five-minute mark, and was not
@@ -275,7 +278,7 @@ package (`make views`) and its constraints check. `make signoff
 SIGNOFF_RELEASE=1` applies the release bars (`--release`), and
 `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`
 (`--record`); the command refuses both in one run. The flow from synthesis
-to the ECO stage's GDS takes about 18 minutes on four threads (r20); the whole
+to the ECO stage's GDS takes about 13 minutes on four threads (r21); the whole
 sign-off run of r20 took 3 h 40 min on eight jobs, 2 h 5 min of it in the
 faults check. Each fault of the faults check builds its own bench, of up
 to 4.6 GB, so the command is run with at most eight jobs on a machine of
