@@ -1330,23 +1330,24 @@ their own, which stay in those releases' commits.
 12.5 Status
 -----------
 
-The state of each check on the layout of run r20, the RTL on main laid out
+The state of each check on the layout of run r21, the RTL on main laid out
 from rtl/, is listed below, from the sign-off command's whole run on commit
-871f1dc (every check of the design passed; the verdict failed on a pending
-row that no longer applied) and the project checks of the same layout. Run records are kept
-in ``runs/``, and the README gives the sign-off verdict.
+8bf7826 (every other check passed; the faults check failed on one fault
+patch that no longer applied to the RTL) and the project checks of the same
+layout. Run records are kept in ``runs/``, and the README gives the sign-off
+verdict.
 
 =========================================  ====================================================
 Check                                      State
 =========================================  ====================================================
 protocol models                            both pass (message model at commit f183dec, not run
-                                           on r20)
-reference model self-test                  33 cases pass (not run on r20)
+                                           on r21)
+reference model self-test                  33 cases pass (not run on r21)
 testbench, twelve runs on the RTL          all pass, 2.00 headers per cycle, unblocked
                                            latency 10 edges on the workload (12 at most over
                                            all runs)
 mutants of the sign-off command            pass, one survivor in control logic (93)
-faults                                     30 of 30 caught
+faults                                     30 of 31 caught, bank_read_over_write not applied
 clock-gate assertions                      pass on four runs (CI)
 equivalence against release 2.0            applies to release 2.1's RTL only (commit 5dac933),
                                            not run on this RTL
@@ -1354,12 +1355,13 @@ revision cells                             kept as planned through floorplan, pl
                                            the ECO stage, each bit's net on M1, V1 and M2
 clock-switch simulation                    pass on the RTL and on the routed switch at SS
                                            and FF
-clock tree at SS                           insertion 319.9 ps, skew 56.9 ps, largest
-                                           transition 77.7 ps
+clock tree at SS                           insertion 333.4 ps, skew 72.6 ps, largest
+                                           transition 71.8 ps (76.0 ps on the sign-off
+                                           extraction)
 clock gate enables                         met in every mode at SS and FF
-hold buffers                               2,216, limit 4,000
-setup and hold, SS and FF, every mode      met, +25.5 ps setup and +8.1 ps hold at worst
-power on the workload                      88.8 mW at TT, SRAMs 59.4 mW
+hold buffers                               2,174, limit 4,000
+setup and hold, SS and FF, every mode      met, +30.8 ps setup and +8.2 ps hold at worst
+power on the workload                      88.7 mW at TT, SRAMs 59.4 mW
 =========================================  ====================================================
 
 13 Ordering control change

@@ -42,7 +42,7 @@ with the 14,045 um2 of macros.
    "r20 trial 1", "bank wait removed (14774bd), flow of r19", "GDS after ECO, clock transition 83.8 and 90.6 ps at two SRAM gates (four on one leaf net); ECO stage setup +24.9 ps, hold +8.2 ps on the router's extraction", "n/r", "n/r", "n/r", "n/r", "n/r", "n/r", "57,603", "22,312"
    "r20 trial 2", "as trial 1, two SRAM gates a leaf net", "GDS after ECO, setup -44.7 ps before the ECO stage (data buffers taken for tree cells)", "n/r", "n/r", "n/r", "n/r", "n/r", "n/r", "57,603", "22,312"
    "r20", "as trial 1, flow dbbe710", "GDS after ECO, whole sign-off run (28 PASS, faults 30 of 30 caught, verdict FAIL on a stale pending row), project checks PASS", "met (+25.5)", "met", "0", "met (+8.1)", "0 short (209 over adjusted)", "0", "57,603", "22,312"
-   "r21", "drain read rule (2fa8a80), flow dbbe710", "GDS after ECO, layout checks (22 PASS), whole sign-off run RESULT_R21", "met (+30.8)", "met", "0", "met (+8.2)", "0 short (236 over adjusted)", "0", "57,971", "22,305"
+   "r21", "drain read rule (2fa8a80), flow dbbe710", "GDS after ECO, layout checks (22 PASS), whole sign-off run (28 PASS, faults 30 of 31 caught, one fault patch not applied), project checks PASS", "met (+30.8)", "met", "0", "met (+8.2)", "0 short (236 over adjusted)", "0", "57,971", "22,305"
 
 n/r: the run did not reach the stage that measures it. From r06 on, "met"
 means that the sign-off command's slack check passed in every mode at SS and
@@ -93,7 +93,8 @@ r21.
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/emuwren_ord.toml --record``, and its record check
 holds later runs to those figures within 2%. It is not edited by hand. All
-its figures were last written by the whole run of the r20 layout, the RTL
-of commit 14774bd (``signoff run signoff/emuwren_ord.toml -D build=build -j
-8 --record`` on commit 871f1dc, 28 checks passed, the faults check caught 30
-of 30 faults and failed only on its pending row, run record r20, section 5).
+its figures were last written by the whole run of the r21 layout, the RTL
+of commit 2fa8a80 (``signoff run signoff/emuwren_ord.toml -D build=build -j
+8 --record`` on commit 8bf7826, 28 checks passed, the faults check caught 30
+of 31 faults and failed on one patch that no longer applied, run record r21,
+section 4).

@@ -128,7 +128,10 @@ through the read selects to the macros' enable and address pins, has +46.7
 ps at worst (``u_rob.g_bank[4].u_bank.u_high.u_macro/ce_in``). The skew at SS rose by 15.7 ps and the
 insertion by 13.5 ps, both within their limits of 80 and 350 ps and the
 insertion within the 335 ps that the tree is built to. The clock transition
-at SS fell under the 75 ps build target, at ``clkbuf_repeat_3/A``.
+at SS is 71.8 ps on the router's extraction and 76.0 ps on the sign-off one
+(77.7 and 78.9 ps in r20), at ``clkbuf_repeat_3/A``, whose driver
+``clkbuf_leaf_1__2695_`` the ECO stage lists as already the strongest tree
+buffer. The cause of the skew and insertion rise was not traced.
 
 4 Sign-off run
 ==============
@@ -139,3 +142,58 @@ The sign-off command's layout checks were first run on their own on r21
    SIGNOFF PARTIAL emuwren_ord (not signed off): 22 passed
 
 The project checks (``make project-checks``) passed on the same layout.
+
+A whole run was then made on commit 8bf7826, eight jobs (``signoff run
+signoff/emuwren_ord.toml -D build=build -j 8 --out build/signoff/emuwren_ord
+--record``, started 18:31, ended 21:13)::
+
+   PASS  lock, size, structure, placement, design, grid, equiv, crossings,
+         lvs, parasitics, electrical 19/19, slack 54/54, corners 14/14, rtl,
+         macros, bench 17/17, coverage, routing, power, gatesim 24/24, ir,
+         drc, mutants, clocks 15/15, constrained 26/26, exceptions,
+         sdc 31/31, goals 4/4
+   N/A   frozen, antenna, rebuilt, levels, record
+   ERROR faults       30 of 31 items passed, 6057 s
+           error bank_read_over_write: patch exited with 1: 1 out of 1 hunk
+           FAILED
+   SIGNOFF FAIL emuwren_ord (not signed off): 28 passed; failed: faults
+
+The bench passed 17 of 17 with a release rate of 2.0000 a cycle and a worst
+unblocked latency of 12 edges (the header of latency_two_ports in mode B of
+run record r20, section 2); latency_far_writes measured 10 edges in both
+modes. Coverage is 99.3% of lines and 99.0% of branches, and the mutants
+check caught 30 of 30 and 19 of 20 in control logic (survivor 93). The
+faults check caught 30 faults, latency_far_read among them (seq 0xe32 at 14
+edges). The patch of ``bank_read_over_write`` no longer applied, because
+the line it changes now names ``request_read`` in place of ``bank_busy``;
+the patch was made again against the RTL on main, and every fault patch was
+then seen to apply. The run wrote its figures to ``runs/signoff.csv``
+(synthesized cells 57,955, cell area 10,424.6 um2, wire length 908,868 um,
+power 88.67 mW, setup +30.8 ps, hold +8.2 ps, 95,813 timed endpoints).
+
+The project's clock tree check on the sign-off extraction of that run
+(``make check-clock-tree-signoff``) passed with skew 73.6 ps, insertion
+334.6 ps and clock transition 76.0 ps at SS. The hand-off package and its
+constraints check (``make views check-package-sdc check-package-sdc-bad``)
+passed, the broken copies failing as intended. The clock-gate assertions,
+the equivalence of the placed netlist with the RTL, the floorplan check and
+the revision cells on the placed DEF, the parts of ``make ci`` outside the
+sign-off command, passed on the same build.
+
+5 Not run
+=========
+
+- The RTL of 14774bd was run in Verilator only, on latency_far_writes and
+  its bench entry.
+- The message model and the reference model were not run on this RTL; the
+  change is below the message model's level (the drain's read launch).
+- The proofs against release 2.0 do not apply to this RTL and were not run.
+- latency_far_writes was run with seed 1 alone. It holds 0 to 99 and 114 to
+  167 to 10 edges, so a later change that lets a bank conflict add an edge
+  there would fail it though the interface allows 12.
+- The random input of runs on two or three ports was tried and not kept
+  (section 2), so no random run of the bench shows the stall of 14774bd,
+  in which unblocked headers took 13 and 14 edges behind a backlog of
+  headers written far ahead of the pointer.
+- No whole sign-off run has been made with the remade patch of
+  ``bank_read_over_write``.

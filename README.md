@@ -63,12 +63,17 @@ latency_far_writes fails on the RTL of commit 14774bd (run records r18 to
 r21).
 
 The figures below are those of run r21, the layout of the RTL of commit
-2fa8a80 by the flow of commit dbbe710, from the sign-off command's layout
-checks on it (`signoff run signoff/emuwren_ord.toml -D build=build -j 6
---only` with every check that does not run the bench, 22 checks PASS) and
-the project checks of the same layout (run record r21, section 4). **It is
-not signed off**: no whole sign-off run of r21 has completed at this commit.
-`runs/signoff.csv` still holds the figures of r20's whole run.
+2fa8a80 by the flow of commit dbbe710, from the sign-off command's whole run
+on commit 8bf7826 (`signoff run signoff/emuwren_ord.toml -D build=build -j 8
+--record`, 2 h 42 min) and the project checks of the same layout (run record
+r21, section 4). **It is not signed off: that run ended SIGNOFF FAIL, not
+SIGNOFF PASS.** Every other check passed in it: slack 54 of 54, electrical
+19 of 19, clocks, DRC, LVS, IR, power, bench 17 of 17, coverage, mutants and
+gate-level simulation 24 of 24. The faults check caught 30 of its 31 faults
+and failed on the 31st, `bank_read_over_write`, whose patch no longer
+applied to the changed line of the drain. The patch is made again here, and every
+fault patch applies to the RTL on main. No whole run has been made since. `runs/signoff.csv` holds
+the figures of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,15 +81,15 @@ not signed off**: no whole sign-off run of r21 has completed at this commit.
 | Standard-cell area | not above release 1.3's synthesis | met: 8,260.5 um2 against 8,294.6 um2 (-0.41%) in the flow's synthesis, 57,971 cells, the arbiter 1,048 of them; 8,266.8 um2 in r20 | r21 |
 | Window depth | 32 to 44, planned 40 | 32 | r01, r05 |
 | Outline | 2.5:1, die at most 46,300 um2 | die 339.12 x 136.08 um (2.492:1, 46,147 um2), core 334.80 x 131.76 um, unchanged | r21 |
-| Release rate | 1.95 or more headers a cycle | 2.00, ORDER_CTRL clear (workload) | bench in Verilator on commit 8bf7826 |
-| Unblocked latency | at most 12 edges | met: 10 on the workload, 12 at most over the twelve bench entries (one header of latency_two_ports, run record r20, section 2), latency_far_writes 10 | bench in Verilator on commit 8bf7826 |
+| Release rate | 1.95 or more headers a cycle | 2.00, ORDER_CTRL clear (workload) | bench, whole run of r21 |
+| Unblocked latency | at most 12 edges | met: 10 on the workload and in latency_far_writes, 12 at most over the twelve bench entries (one header of latency_two_ports, run record r20, section 2), sign-off bench of the whole run | r21 |
 | Setup and hold, SS and FF, mode_a, mode_b, shift | met, and not under r17's +25.5 and +8.0 ps | met, 54 of 54 slack items; worst setup +30.8 ps (mode_a, SS, from ``u_window.g_entry[30].attr[2]`` through the pick into ``u_window.write_pick[1]``), worst hold +8.2 ps (FF); +25.5 and +8.1 ps in r20 | r21 |
 | Lane 1 read data, worst since release 1.2 | met | +164.3 ps on bit 0 and +208.9 ps on bit 1 at SS (+81.5 and +129.7 ps in r20, +93.6 and +112.9 ps in r17) | r21 |
 | Hold buffers | at most 4,000 (specification, section 11.4) | 2,174 (2,216 in r20, 1,904 in r17) | r21 |
 | SLVT share | at most 25% of cells | 8.6% of 68,681 cells (5,920; 10.2% in r20, 9.2% in r17) | r21 |
-| ck_core skew | at most 80 ps | 72.6 ps (SS), 52.4 ps (FF) on the router's extraction (56.9 ps at SS in r20, 66.4 ps in r17) | r21 |
-| Insertion delay | at most 350 ps from either source, built to 335 | 333.4 ps (SS), 220.5 ps (FF) on the router's extraction; 319.9 ps at SS in r20, 320.7 ps in r17 | r21 |
-| Clock transition | at most 80 ps at every pin of the tree, SS, built to 75 | 71.8 ps (SS), 64.4 ps (TT), 62.6 ps (FF) in mode_a, mode_b and shift on the router's extraction, at ``clkbuf_repeat_3/A``; 77.7 ps at SS in r20, 74.7 ps in r17 | r21 |
+| ck_core skew | at most 80 ps | 72.6 ps (SS), 52.4 ps (FF) on the router's extraction, 73.6 ps at SS on the sign-off one (56.9 ps at SS in r20, 66.4 ps in r17) | r21 |
+| Insertion delay | at most 350 ps from either source, built to 335 | 333.4 ps (SS), 220.5 ps (FF); 334.6 ps at SS on the sign-off extraction; 319.9 ps in r20, 320.7 ps in r17 | r21 |
+| Clock transition | at most 80 ps at every pin of the tree, SS, built to 75 | 71.8 ps (SS), 64.4 ps (TT), 62.6 ps (FF) in mode_a, mode_b and shift, 76.0 ps at SS on the sign-off extraction, at ``clkbuf_repeat_3/A``; 77.7 ps (78.9 ps) in r20, 74.7 ps in r17 | r21 |
 | Mode A/B insertion difference | at most 25 ps a flop | 0.6 ps (SS), 0.5 ps (FF) | r21 |
 | Static IR drop | at most 3% per rail | 8.95 mV (1.28%) on VDD, 8.31 mV (1.19%) on VSS; estimate | r21 |
 | Power | goal 104.5 mW at TT on the workload, budget 91.3 mW, SRAMs at most 79.9 mW | met: 88.7 mW, of which SRAMs 59.4 mW, flops 11.7, combinational 12.9, clock tree 4.7 (`make power-split`); 88.8 mW in r20, 88.6 mW in r17 | r21 |
@@ -157,8 +162,10 @@ Done on main since release 2.1:
 
 Open on main:
 
-- Not signed off: no whole sign-off run of r21 has completed (about 3 h 40
-  min on eight jobs).
+- Not signed off: the whole run on commit 8bf7826 passed every check but
+  the faults check, which failed on one fault patch that no longer applied.
+  A whole run with the patch made again (about 2 h 45 min on eight jobs) is
+  the next step.
 - One header of latency_two_ports (mode B) takes 12 edges, the bound: a
   younger header of its bank took the bank a cycle before it reached its
   port front, and the drain's coming read of the bank's previous header kept
@@ -184,6 +191,11 @@ Open on main:
   or three ports, one port far ahead of another) is not in the bench: a
   trial measured 24 or 25 of 900 headers, under its 5% share, and those
   stayed at 10 edges with the fault (run record r21, section 2).
+- The clock transition at SS is 76.0 ps on the sign-off extraction (71.8 ps
+  on the router's), within the 80 ps limit but above the 75 ps that the tree
+  is built to, at ``clkbuf_repeat_3/A``, whose driver the ECO stage lists as
+  already the strongest tree buffer. The flow has no step that splits such a
+  net, and the project's clock tree check is the guard.
 - The skew at SS rose from 56.9 to 72.6 ps and the insertion from 319.9 to
   333.4 ps between r20 and r21, within 80 and 350 ps; the cause was not
   traced.
@@ -279,7 +291,7 @@ SIGNOFF_RELEASE=1` applies the release bars (`--release`), and
 `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`
 (`--record`); the command refuses both in one run. The flow from synthesis
 to the ECO stage's GDS takes about 13 minutes on four threads (r21); the whole
-sign-off run of r20 took 3 h 40 min on eight jobs, 2 h 5 min of it in the
+sign-off run of r21 took 2 h 42 min on eight jobs, 1 h 41 min of it in the
 faults check. Each fault of the faults check builds its own bench, of up
 to 4.6 GB, so the command is run with at most eight jobs on a machine of
 47 GB: twelve jobs ran it out of memory on r20.
