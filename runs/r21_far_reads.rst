@@ -167,7 +167,14 @@ faults check caught 30 faults, latency_far_read among them (seq 0xe32 at 14
 edges). The patch of ``bank_read_over_write`` no longer applied, because
 the line it changes now names ``request_read`` in place of ``bank_busy``;
 the patch was made again against the RTL on main, and every fault patch was
-then seen to apply. The run wrote its figures to ``runs/signoff.csv``
+then seen to apply. The faults check of that fault alone, from a copy of the
+configuration in build/ that lists only it, caught it in a run that the
+earlier rule did not reach::
+
+   PASS  faults       1 of 1 items passed, 2104 s
+     caught by bench:run/test=ordering_stalls,order_random: %Error:
+     ord_rob_bank.sv:170: Assertion failed in
+     emuwren_ord_tb.dut.u_rob.g_bank[2].u_bank.request_not_overwritten The run wrote its figures to ``runs/signoff.csv``
 (synthesized cells 57,955, cell area 10,424.6 um2, wire length 908,868 um,
 power 88.67 mW, setup +30.8 ps, hold +8.2 ps, 95,813 timed endpoints).
 

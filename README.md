@@ -71,8 +71,9 @@ SIGNOFF PASS.** Every other check passed in it: slack 54 of 54, electrical
 19 of 19, clocks, DRC, LVS, IR, power, bench 17 of 17, coverage, mutants and
 gate-level simulation 24 of 24. The faults check caught 30 of its 31 faults
 and failed on the 31st, `bank_read_over_write`, whose patch no longer
-applied to the changed line of the drain. The patch is made again here, and every
-fault patch applies to the RTL on main. No whole run has been made since. `runs/signoff.csv` holds
+applied to the changed line of the drain. The patch is made again here, every
+fault patch applies to the RTL on main, and a faults check of that fault
+alone caught it. No whole run has been made since. `runs/signoff.csv` holds
 the figures of that run.
 
 | Target | Limit | Measured | Run |
