@@ -168,8 +168,7 @@ edges). The patch of ``bank_read_over_write`` no longer applied, because
 the line it changes now names ``request_read`` in place of ``bank_busy``;
 the patch was made again against the RTL on main, and every fault patch was
 then seen to apply. The faults check of that fault alone, from a copy of the
-configuration in build/ that lists only it, caught it in a run that the
-earlier rule did not reach::
+configuration in build/ that lists only it, caught it::
 
    PASS  faults       1 of 1 items passed, 2104 s
      caught by bench:run/test=ordering_stalls,order_random: %Error:
